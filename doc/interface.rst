@@ -1,0 +1,617 @@
+Ledsham-DMAP interface
+======================
+
+Ledsham-DMAP turns photon events from a 256-pixel counting array into bit
+log-likelihood ratios (LLRs) for the code decoder. This document specifies
+what is seen at the ports and through the registers, fully enough to verify
+the block from its pins. The structure behind it is described in the plan.
+
+All multi-bit values are unsigned unless stated. ``sat16(x)`` is ``min(x,
+65535)``. ``a mod b`` is the non-negative remainder. Times are in time units
+(eighths of a slot) unless a unit is given.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - Core clock, 137.5 MHz (7.272 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``lane_clk0`` to ``lane_clk3``
+     - in
+     - 1
+     - own
+     - Lane clocks from the front-end CDRs, 62.5 MHz +/-300 ppm
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - in
+     - 1
+     - async
+     - Lane resets, active low
+   * - ``lane_valid0`` to ``lane_valid3``
+     - in
+     - 1
+     - ``lane_clkN``
+     - Event word valid
+   * - ``lane_data0`` to ``lane_data3``
+     - in
+     - 32
+     - ``lane_clkN``
+     - Event word
+   * - ``reg_clk``
+     - in
+     - 1
+     - own
+     - Housekeeping clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Transfer request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Transfer acknowledge
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - LLR word valid
+   * - ``llr_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - Decoder ready
+   * - ``llr_data``
+     - out
+     - 64
+     - ``core_clk``
+     - LLR word
+   * - ``mon_in``
+     - in
+     - 144
+     - ``core_clk``
+     - Raw-event monitor bus from the front end
+   * - ``mon_out``
+     - out
+     - 144
+     - ``core_clk``
+     - ``mon_in`` delayed by exactly two ``core_clk`` cycles
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test: opens every clock gate and holds every reset inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - chain clock
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain clock
+     - Scan chain outputs
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. The scan
+ports are tied off in the RTL (``scan_out`` is 0) and are connected when the
+chains are stitched.
+
+Event words
+-----------
+
+A lane word is accepted on each rising edge of its lane clock at which
+``lane_validN`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Event word (``marker`` = 0)
+     - Marker word (``marker`` = 1)
+   * - 31
+     - ``marker`` = 0
+     - ``marker`` = 1
+   * - 30
+     - reserved, ignored
+     - reserved, ignored
+   * - 29:24
+     - ``pixel``, 0 to 63 within the lane
+     - ``epoch``, the epoch sequence number
+   * - 23:0
+     - ``time``, the photon's arrival time
+     - ``time``, the epoch start time
+
+The global pixel number is ``{lane, pixel}`` (0 to 255). Time stamps wrap
+at 2\ :sup:`24`. Time ``a`` is older than time ``b`` when ``(b - a) mod
+2^24`` lies in 1 to 2\ :sup:`23` - 1. Within one lane, words must arrive in
+time order, each marker after every event of the epoch before it.
+
+A symbol is 320 time units long and holds 40 slots of 8 time units. Slots 0
+to 31 are pulse slots, and slots 32 to 39 are the inter-symbol guard. An
+event at time ``t`` in the epoch that started at ``s`` has the offset ``d =
+(t - s) mod 2^24``. When ``d`` is below 2\ :sup:`23`, it belongs to symbol
+``d div 320`` of the epoch and to slot ``(d mod 320) div 8``. An event whose
+offset is 2\ :sup:`23` or more lies before its epoch's start, and is dropped
+and counted as late. An epoch can therefore last at most 26,214 symbols.
+
+The epoch sequence number counts modulo 64. Epoch ``e`` is newer than epoch
+``c`` when ``(e - c) mod 64`` lies in 1 to 31.
+
+Normal operation
+----------------
+
+Events of the four lanes are merged in time order, weighted by their pixel's
+weight, and summed into the 40 slot metrics of their symbol. When a symbol
+is complete, its 32 pulse metrics are scored against the active codebook of
+256 two-pulse patterns, and one LLR word leaves on ``llr_data``. Every
+symbol from the first epoch marker on gives exactly one LLR word, in order,
+including symbols that received no event.
+
+Merge and alignment
+~~~~~~~~~~~~~~~~~~~
+
+Each lane is either aligned or unaligned. Words of an unaligned lane are
+discarded and counted (``DISCARD_COUNT``) until the lane aligns at a marker.
+An unaligned lane aligns at a marker word whose epoch is newer than the
+merge's current epoch, or equals it. At a marker of a newer epoch, the lane
+joins the barrier of that epoch (below). At a marker equal to the current
+epoch, the marker is consumed without being issued again, and the lane's
+following event words that are older than the last event issued by the
+merge are discarded and counted. Before the first marker has been issued
+after a reset, any marker aligns a lane.
+
+Among the aligned lanes that present a word, the oldest word is the winner.
+Ties go to an event word before a marker word, then to the lowest lane. The
+winner leaves when every aligned lane presents a word, or when it is at least
+``WINDOW`` time units older than the newest time stamp written into the
+buffer of any aligned lane. The newest time stamp of a lane is that of the
+last word written into its buffer since the lane was last flushed, whether or
+not the merge has read it yet.
+
+A marker word that wins leaves only together with the same marker of every
+other aligned lane: it waits until each aligned lane presents the marker of
+that epoch, and one marker is then issued and the current epoch becomes that
+marker's epoch. If instead the marker is ``WINDOW`` or more older than the
+newest time stamp, the marker is issued with the lanes that present it, and
+every other aligned lane becomes unaligned.
+
+A lane becomes unaligned when it leaves reset, when its buffer drops a word
+(overflow), and when a marker is issued without it. After the core reset
+every lane is unaligned until the initialization sweep has ended.
+
+Symbols
+~~~~~~~
+
+The first marker issued after the core reset opens symbol 0 of its epoch.
+Each event goes to its symbol. An event of a later symbol than the open one
+completes the open symbol and every symbol between them; these give empty
+LLR words. An event of an earlier symbol is dropped and counted as late. A
+marker completes the open symbol and every symbol of the old epoch up to the
+one that contains the time ``marker time - 1``, and then opens symbol 0 of
+the new epoch.
+
+Each completed symbol that received at least one event is scored. A
+completed symbol that received none gives the empty LLR word, which is zero.
+
+The codebook select (``CONTROL.cb_select``) is sampled when a symbol takes
+its first event and stays with that symbol. A change of the select applies
+to exactly the symbols whose first event is merged after the register write
+has been acknowledged.
+
+Weights and slot metrics
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event adds the weight of its pixel to its slot's metric. Metrics are 16
+bits and saturate at 65535. Weights are unsigned 16-bit values, read from the
+weight field of the pixel's flux-table word. Because every weight is
+non-negative, a metric equals ``sat16`` of the sum of its events' weights,
+whatever order they arrive in.
+
+Each event also counts in the pixel's hit counts: an event in slots 0 to 31
+adds 1 to the pulse count, and an event in slots 32 to 39 adds 1 to the
+guard count. Both counts saturate at 65535.
+
+Scoring
+~~~~~~~
+
+A scored symbol has the pulse metrics ``m[0]`` to ``m[31]``. Codeword ``i``
+(0 to 255) of the codebook tagged on the symbol names two slots ``a(i)`` and
+``b(i)``. Its pattern metric is ``p(i) = m[a(i)] + m[b(i)]`` (17 bits). For
+each data bit ``k`` (0 to 7):
+
+* ``M0(k)`` is the largest ``p(i)`` over the codewords whose bit ``k`` of
+  ``i`` is 0, and ``M1(k)`` the largest over those whose bit ``k`` is 1;
+* ``L(k) = (M0(k) - M1(k)) >> LLR_SHIFT``, an arithmetic shift (rounding
+  towards minus infinity);
+* the LLR is ``L(k)`` limited to -127 to +127, in two's complement.
+
+A positive LLR favours a data bit of 0. The LLR of bit ``k`` is
+``llr_data[8k+7:8k]``. The LLR byte value 0x80 (-128) never occurs.
+
+The guard sum of a scored symbol is ``sat16`` of the sum of its eight guard
+metrics ``m[32]`` to ``m[39]``. ``GUARD_SUM`` holds the guard sum of the
+last symbol scored.
+
+Codebook word format
+~~~~~~~~~~~~~~~~~~~~
+
+A codebook has 64 words of 64 bits. With ``P = CODEWORDS_PER_CYCLE`` (4, 5
+or 6), word ``w`` holds the codewords ``i = P * w + j`` for ``j = 0`` to
+``P - 1``. Field ``j`` occupies bits ``10j + 9`` down to ``10j``:
+``a(i)`` in bits ``10j + 4:10j`` and ``b(i)`` in bits ``10j + 9:10j + 5``.
+Words from ``ceil(256 / P)`` on, fields of codewords above 255, and bits
+above ``10P - 1`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - Words used
+     - Last word holds
+   * - 4
+     - 64
+     - codewords 252 to 255
+   * - 5
+     - 52
+     - codeword 255 in field 0
+   * - 6
+     - 43
+     - codewords 252 to 255 in fields 0 to 3
+
+The bench and the reference model read the value of P from the ``ID``
+register.
+
+LLR output
+~~~~~~~~~~
+
+``llr_data`` and ``llr_valid`` follow the usual valid/ready rule: a word
+moves on each rising edge of ``core_clk`` at which both ``llr_valid`` and
+``llr_ready`` are 1. While ``llr_valid`` is 1 and ``llr_ready`` is 0, the
+word and ``llr_valid`` hold. ``llr_ready`` may stay low for any time: the
+LLR buffer (256 entries), the completion queue and the metric ring (24
+symbols) then fill, and after them the lane buffers, which then overflow.
+
+Inside the LLR buffer a run of consecutive empty symbols takes one entry,
+so that scoring goes on while a long run leaves the port. This is not
+visible at the port, where each empty symbol gives one zero word.
+
+Update engine
+~~~~~~~~~~~~~
+
+The flux table holds for each pixel a 48-bit word: ``signal`` (bits 47:32),
+``background`` (31:16) and ``weight`` (15:0). The hit counts hold ``pulse``
+(bits 31:16) and ``guard`` (15:0).
+
+An update sweep visits pixels 0 to 255 in order. For each it reads the hit
+counts, clears them, and writes the flux word:
+
+* ``background = sat16(4 * guard)``;
+* ``signal = pulse - background`` if ``pulse > background``, else 0;
+* ``r = min(255, (16 * signal) div (background + 1))``;
+* ``weight = LOG_TABLE[r]``.
+
+A sweep starts on a write of 1 to ``UPDATE_CMD.sweep``, and at every
+``UPDATE_INTERVAL``-th marker issued by the merge when ``UPDATE_INTERVAL``
+is not 0. A start request during a sweep is ignored. ``STATUS.sweep_busy``
+is 1 while a sweep runs.
+
+After the core reset an initialization sweep writes every flux word to
+``{signal = 0, background = 0, weight = WEIGHT_INIT}`` and clears every hit
+count, before any lane can align. A write of 1 to ``UPDATE_CMD.init`` runs
+it again. ``STATUS.init_done`` is 1 once the first initialization sweep has
+ended.
+
+Register port
+-------------
+
+Four-phase protocol
+~~~~~~~~~~~~~~~~~~~
+
+1. The master sets ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and then raises ``reg_req``. They must hold until
+   ``reg_ack`` is 1.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1. For a write, the write has
+   taken effect in the core when ``reg_ack`` rises.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The master may start the next transfer on
+   any later edge.
+
+All signals are sampled on the rising edge of ``reg_clk``. A transfer takes
+about twelve ``reg_clk`` cycles, plus the time of a table access. Writes to
+read-only registers and to unlisted addresses are ignored, and reads of
+unlisted addresses return 0; both are acknowledged.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xD0 in 15:8, P in 3:0
+     - Block identifier and ``CODEWORDS_PER_CYCLE``
+   * - 0x01
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - 0x02
+     - ``STATUS_CLEAR``
+     - W
+     - --
+     - write 1 to a bit to clear the same sticky bit of ``STATUS``
+   * - 0x03
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``cb_select``: codebook for newly opened symbols
+   * - 0x04
+     - ``WINDOW``
+     - RW
+     - 320
+     - merge window ``WINDOW`` in time units
+   * - 0x05
+     - ``LLR_SHIFT``
+     - RW
+     - 4
+     - bits 3:0, right shift of the LLR difference
+   * - 0x06
+     - ``UPDATE_INTERVAL``
+     - RW
+     - 0
+     - markers between automatic sweeps, 0 for none
+   * - 0x07
+     - ``WEIGHT_INIT``
+     - RW
+     - 0x0100
+     - weight written by the initialization sweep
+   * - 0x08
+     - ``UPDATE_CMD``
+     - W
+     - --
+     - bit 0 ``sweep``, bit 1 ``init``: write 1 to start
+   * - 0x10 to 0x13
+     - ``OVERFLOW_COUNT0`` to ``3``
+     - R
+     - 0
+     - words dropped by a full lane buffer, per lane, saturating
+   * - 0x14
+     - ``DISCARD_COUNT``
+     - R
+     - 0
+     - words discarded by the merge, all lanes, saturating
+   * - 0x15
+     - ``LATE_COUNT``
+     - R
+     - 0
+     - events dropped as late, saturating
+   * - 0x16
+     - ``GUARD_SUM``
+     - R
+     - 0
+     - guard sum of the last scored symbol
+   * - 0x17
+     - ``SYMBOL_CYCLES``
+     - R
+     - 0
+     - largest scorer interval seen (below)
+   * - 0x18
+     - ``LLR_LATENCY``
+     - R
+     - 0
+     - largest completion-to-LLR latency seen (below)
+   * - 0x19
+     - ``PERF_CLEAR``
+     - W
+     - --
+     - any write clears ``SYMBOL_CYCLES`` and ``LLR_LATENCY``
+   * - 0x20
+     - ``TABLE_SELECT``
+     - RW
+     - 0
+     - bits 2:0: 0 codebook 0, 1 codebook 1, 2 log table, 3 flux table,
+       4 hit counts
+   * - 0x21
+     - ``TABLE_ADDR``
+     - RW
+     - 0
+     - bits 7:0, entry address
+   * - 0x22 to 0x25
+     - ``TABLE_DATA0`` to ``3``
+     - RW
+     - 0
+     - entry bits 15:0, 31:16, 47:32, 63:48
+   * - 0x26
+     - ``TABLE_CMD``
+     - W
+     - --
+     - bit 0 write, bit 1 read: write 1 to perform
+
+``STATUS`` bits: 0 ``init_done``; 1 ``sweep_busy``; 7:4 ``aligned``, one
+per lane; 11:8 ``overflow``, sticky, one per lane; 12 ``cb_refused``,
+sticky; 13 ``reg_aborted``, sticky, cleared when ``STATUS`` is read; 14
+``late``, sticky. Bits 11, 10, 9, 8, 12 and 14 clear through
+``STATUS_CLEAR``. All counters are 16 bits and stop at 65535.
+
+Counters and status bits keep their values through lane and register port
+resets, and are cleared by the core reset.
+
+Table access
+~~~~~~~~~~~~
+
+A write of 1 to ``TABLE_CMD`` bit 0 writes ``TABLE_DATA0`` to ``3`` (as
+many low bits as the entry has) into entry ``TABLE_ADDR`` of the selected
+table. A write of 1 to bit 1 reads that entry into ``TABLE_DATA0`` to ``3``,
+zero-extended. After either, ``TABLE_ADDR`` increases by 1 (modulo 256).
+The transfer is acknowledged after the access has completed. A read of a
+codebook entry returns the word as written. Entry addresses above 63 of a
+codebook are ignored by writes and read as 0. The flux table and hit counts
+are read-only here; a write to them is ignored.
+
+A codebook write or read is refused while any symbol tagged with that
+codebook is outstanding: open with at least one event, waiting in the
+completion queue, or being scored. A refused access changes neither the
+table nor ``TABLE_ADDR``, sets ``STATUS.cb_refused``, and is acknowledged
+normally. To load a codebook while traffic runs, switch ``cb_select`` to the
+other codebook, wait until the refused bit stays clear, and load it.
+
+Where two requests meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Event hit-count update and the update engine's read-and-clear of the
+       same pixel
+     - Both go through one pipeline in issue order. An event counts in the
+       interval before the clear or the one after it; which one is free. No
+       count is lost or counted twice.
+   * - Event weight read and the update engine's flux write of the same
+       pixel
+     - The event gets the old or the new weight; the order is free.
+   * - Register read of the flux table or hit counts against events and
+       sweeps
+     - The value is that of some moment during the access; the order is
+       free. With no traffic and no sweep the value is exact.
+   * - Codebook load through the register port against scoring
+     - Refused while a symbol tagged with that codebook is outstanding
+       (above). Otherwise the write takes effect before any later symbol
+       tagged with that codebook is scored.
+   * - Log-table write or read against a sweep
+     - The access waits for a free cycle of the update engine. A sweep
+       that is running may use the old or the new entry; the order is free.
+   * - Sweep start against a running sweep
+     - The new request is ignored.
+   * - ``UPDATE_CMD.init`` during traffic
+     - Hit counts are cleared and weights set to ``WEIGHT_INIT`` pixel by
+       pixel; events in flight get the old or the new weight.
+
+Performance registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A scored symbol becomes ready for scoring in the cycle in which the
+completion queue presents it to the scorer, or in the cycle in which the
+scorer wrote the previous symbol's LLR word, whichever is later.
+``LLR_LATENCY`` holds the largest number of ``core_clk`` cycles from that
+cycle to the write of the symbol's LLR word into the LLR buffer.
+``SYMBOL_CYCLES`` holds the largest number of cycles between the LLR-buffer
+writes of two successive scored symbols, counted only when the second was
+presented to the scorer before the first was written. With a backlog it
+equals ``ceil(256 / P)``. Both ignore empty symbols.
+
+Resets
+------
+
+Each reset is active low, is asserted asynchronously, and must last at least
+the time in the table. Each domain learns of another domain's reset through a
+synchronizer on its own clock. The clocks of the domains concerned must run
+during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Survives
+   * - ``core_rst_n``
+     - 200 ns
+     - all core logic and registers, every lane buffer (both sides), the
+       completion queue, ring, scorer and LLR buffer state; then runs the
+       initialization sweep
+     - codebooks, log table (contents are never disturbed: the core domain's
+       reset is synchronized to ``core_clk`` on assertion and release)
+   * - ``lane_rst_nN``
+     - 64 ns
+     - lane N's buffer (both sides); lane N becomes unaligned
+     - everything else, including ``OVERFLOW_COUNTN``
+   * - ``reg_rst_n``
+     - 200 ns
+     - the register port's ``reg_clk`` side and any half-done transfer
+     - all core registers and tables
+
+While a reset is asserted, and until the logic behind a port has left reset,
+the port accepts no transfer:
+
+* lane words arriving while lane N's buffer is held in reset (by
+  ``lane_rst_nN`` or ``core_rst_n``) are dropped. They are not counted,
+  because the counters of that lane are either in reset or unaware of
+  them;
+* ``reg_ack`` stays low during ``reg_rst_n``, and during ``core_rst_n``;
+* ``llr_valid`` is 0 while ``core_rst_n`` is 0 (gated by the raw reset) and
+  until the core has left reset.
+
+A core reset during a register transfer that was already passed to the core
+ends that transfer without performing it again: the ``reg_clk`` side
+withdraws the request, and once the core has left reset it completes the
+transfer with ``reg_ack`` and ``reg_rdata`` = 0 and sets
+``STATUS.reg_aborted``. A write may or may not have taken effect before the
+reset; it never takes effect twice.
+
+After the core reset ends, the lanes stay unaligned until the initialization
+sweep has ended (at most 2,000 ``core_clk`` cycles), and then align at the
+next marker. The register port accepts transfers as soon as the core has
+left reset.
+
+Scan test
+---------
+
+With ``test_mode`` = 1 every clock gate is open and every reset input is held
+inactive inside the block. Every flip-flop is a scan flip-flop; each chain
+lies inside one clock domain. The chains and their lengths are listed in the
+integration notes once they are stitched.

@@ -1,0 +1,312 @@
+Ledsham-DMAP units
+==================
+
+This document gives the ports and the behaviour of each unit of ``dmap``,
+as the RTL implements them. What is visible at the block's ports is in the
+interface specification; the floorplan, clocking and sizes are in the plan.
+
+Conventions
+-----------
+
+Every core unit is clocked by ``core_clk`` and reset by ``rst_n``, the core
+reset after its synchronizer (``reset_sync`` with synchronous assertion and
+release, forced inactive by ``test_mode``). Flip-flops use
+``always_ff @(posedge clk or negedge rst_n)`` where they need a reset. Wide
+data registers that need none have none.
+
+Streams between units use ``valid``/``ready``: a beat moves on a rising edge
+where both are 1; ``valid`` and the payload hold while ``ready`` is 0.
+``ready`` may depend on ``valid`` of the same interface only through
+registers (no combinational path from ``valid`` to ``ready`` inside one
+unit is required, but a unit may drive ``ready`` combinationally from its
+own state).
+
+Pulses are one ``core_clk`` cycle long.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+   * - ``u_lane_buffer0`` to ``u_lane_buffer3``
+     - ``lane_buffer``
+     - ``lane_clkN`` and ``core_clk``
+   * - ``u_event_merge``
+     - ``event_merge``
+     - core
+   * - ``u_slot_decode``
+     - ``slot_decode``
+     - core
+   * - ``u_pixel_weight``
+     - ``pixel_weight``, holding ``u_flux_table`` (``sram_1p_256x48``) and
+       ``u_hit_count`` (``sram_2p_256x32``)
+     - core
+   * - ``u_flux_update``
+     - ``flux_update``, holding ``u_log_table`` (``sram_1p_256x16``)
+     - core
+   * - ``u_slot_accumulate``
+     - ``slot_accumulate``
+     - core
+   * - ``u_ring_bank_a``, ``u_ring_bank_b``
+     - ``sram_2p_256x32`` (in ``dmap``)
+     - core
+   * - ``u_symbol_scorer``
+     - ``symbol_scorer``, holding ``u_codebook0`` and ``u_codebook1``
+       (``sram_1p_64x64``)
+     - core
+   * - ``u_llr_output``
+     - ``llr_output``, holding ``u_llr_buffer`` (``sram_1p_256x64``)
+     - core
+   * - ``u_reg_port``
+     - ``reg_port``
+     - ``reg_clk`` and ``core_clk``
+   * - ``u_control_regs``
+     - ``control_regs``
+     - core
+   * - ``u_monitor_pipe``
+     - ``monitor_pipe`` (registers ``stage1_q`` and ``stage2_q``)
+     - core
+   * - ``u_core_reset``
+     - ``reset_sync``
+     - core
+
+Each SRAM wrapper holds one macro instance named ``u_sram``. The wrappers tie
+``A_DLY`` and ``B_DLY`` to 1, every ``*_BIST_*`` input to 0 and every bit
+mask ``*_BM`` to all ones. Their ports are ``clk``, ``enable``, ``write``,
+``addr``, ``wdata`` and ``rdata`` (single port), and the same with ``a_``
+and ``b_`` prefixes (two-port). ``rdata`` is valid in the cycle after a read
+and must go straight into a register.
+
+Wrappers
+--------
+
+``sync_2ff`` (parameter ``WIDTH``): ``clk``, ``rst_n``, ``d``, ``q``. Two
+flip-flops per bit, named ``stage1_q`` and ``stage2_q``. ``stage1_q`` feeds
+only ``stage2_q``.
+
+``sync_3ff``: the same with a third stage ``stage3_q``, used for the Gray
+pointers, so that a lane's flush always reaches the core side before a
+pointer that changed under an asynchronous reset (see ``lane_buffer``).
+
+``reset_sync`` (parameter ``ASYNC_ASSERT``): ``clk``, ``rst_n_in``,
+``test_mode``, ``rst_n_out``. With ``ASYNC_ASSERT`` = 1 the two stages are
+cleared asynchronously by ``rst_n_in`` (asynchronous assertion, synchronous
+release). With 0 it is a two-stage synchronizer of ``rst_n_in`` (both edges
+synchronous); its flip-flops have no reset. ``rst_n_out`` is
+``stage2_q | test_mode``.
+
+``clock_gate``: ``clk``, ``enable``, ``test_mode``, ``gclk``. One
+``sg13g2_slgcp_1`` (``GATE`` = ``enable``, ``SCE`` = ``test_mode``).
+
+lane_buffer
+-----------
+
+Ports, lane side: ``lane_clk``, ``lane_rst_n`` (raw), ``lane_valid``,
+``lane_data[31:0]``. Core side: ``core_clk``, ``core_rst_raw_n`` (raw
+``core_rst_n``), ``rst_n`` (synchronized core reset), ``test_mode``,
+``pop``; outputs ``head_word[30:0]``, ``head_valid``, ``newest_time[23:0]``,
+``newest_valid``, ``flush``, ``drop_pulse``.
+
+The lane side resets through ``reset_sync`` (asynchronous assertion) on
+``lane_clk`` from ``lane_rst_n & core_rst_raw_n``. It stores
+``{marker, pixel, time}`` (31 bits, reserved bit left out) in 16 words, one
+clock gate per word, and keeps a 5-bit binary and Gray write pointer. A word
+that finds the buffer full is dropped and a 4-bit Gray drop counter
+advances.
+
+The core side learns of the lane reset through a ``sync_2ff`` of
+``lane_rst_n & core_rst_raw_n`` (both edges synchronous): ``flush`` is 1
+while that reset is seen. While ``flush`` is 1 the read pointer returns to
+0, ``head_valid`` and ``newest_valid`` are 0, and the drop counter's
+reference follows the synchronized value without pulsing. The write pointer
+and drop counter reach the core side through ``sync_3ff``, so a pointer that
+jumps under the asynchronous lane reset arrives no earlier than ``flush``.
+
+``head_word`` is the word at the read pointer, ``head_valid`` is
+``write pointer != read pointer``, and ``pop`` (only with ``head_valid``)
+advances the read pointer. ``newest_time`` is the time field of the word at
+``write pointer - 1``; ``newest_valid`` is 1 once a word has been written
+since the last flush. ``drop_pulse`` is 1 for one cycle for each step of
+the synchronized drop counter. The read pointer goes back to the lane side
+through ``sync_2ff`` in Gray code.
+
+event_merge
+-----------
+
+Ports: ``clk``, ``rst_n``; per lane ``head_word[30:0]``, ``head_valid``,
+``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse`` in,
+``pop`` out (as arrays ``[3:0]``); ``window[15:0]``, ``init_done`` in;
+``ev_valid``, ``ev_ready`` in, ``ev_marker``, ``ev_pixel[7:0]``,
+``ev_time[23:0]`` out (for a marker ``ev_pixel`` is ``{2'b00, epoch}``);
+``marker_pulse``, ``discard_pulse`` (count of words discarded this cycle,
+``[2:0]``), ``aligned[3:0]`` out.
+
+Behaviour as in the interface specification (Merge and alignment). A lane is
+made unaligned by ``flush``, by ``drop_pulse`` and while ``init_done`` is 0.
+An unaligned lane pops one word a cycle. The merge keeps a two-entry head per
+lane, refilled from ``head_word``; the winner's head is refilled in the same
+cycle. Wrap-aware comparisons use the 24-bit rule of the interface
+specification.
+
+slot_decode
+-----------
+
+Ports: ``clk``, ``rst_n``; ``ev_*`` stream in; out stream ``dv_valid``,
+``dv_ready``, ``dv_marker``, ``dv_pixel[7:0]``, ``dv_symbol[14:0]``,
+``dv_slot[5:0]``, ``dv_last_valid``, ``dv_last_symbol[14:0]``;
+``late_pulse`` out.
+
+Keeps the epoch start time of the last marker. For an event it gives the
+symbol and slot. An event whose offset is 2\ :sup:`23` or more, or that
+arrives before any marker, is dropped with ``late_pulse``. For a marker,
+``dv_last_valid`` is 1 when an epoch was open and the marker's offset in it
+is between 1 and 2\ :sup:`23` - 1, and ``dv_last_symbol`` is then ``(offset -
+1) div 320``.
+
+pixel_weight
+------------
+
+Ports: ``clk``, ``rst_n``; ``dv_*`` stream in; out stream ``wt_valid``,
+``wt_ready``, ``wt_marker``, ``wt_symbol[14:0]``, ``wt_slot[5:0]``,
+``wt_weight[15:0]``, ``wt_last_valid``, ``wt_last_symbol[14:0]``; operation
+port from ``flux_update``: ``op_valid``, ``op_ready`` out, ``op_kind[2:0]``,
+``op_pixel[7:0]``, ``op_flux[47:0]``; response ``rsp_valid``,
+``rsp_data[47:0]`` out.
+
+Each event reads its pixel's flux word (weight) and reads, increments and
+writes its hit counts (port A reads, port B writes, forwarding for a pixel
+still in flight). Operations take cycles in which no event enters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``op_kind``
+     - Operation
+     - Response
+   * - 0
+     - write ``op_flux`` to the flux word and clear the hit counts
+     - none
+   * - 1
+     - read and clear the hit counts
+     - the old hit-count word
+   * - 2
+     - write ``op_flux`` to the flux word
+     - none
+   * - 3
+     - read the flux word
+     - the flux word
+   * - 4
+     - read the hit counts
+     - the hit-count word
+
+Responses come back in operation order.
+
+flux_update
+-----------
+
+Ports: ``clk``, ``rst_n``; ``op_*`` out and ``rsp_*`` in (to
+``pixel_weight``); ``sweep_start``, ``init_start`` (pulses), ``weight_init[15:0]``
+in; ``init_done``, ``sweep_busy`` out; table port ``tbl_req``,
+``tbl_write``, ``tbl_select[2:0]``, ``tbl_addr[7:0]``, ``tbl_wdata[63:0]``
+in, ``tbl_ack`` (pulse), ``tbl_rdata[63:0]`` out, serving selects 2, 3 and
+4.
+
+Runs the initialization sweep (operation 0 for pixels 0 to 255) after reset
+and on ``init_start``, and the update sweep on ``sweep_start``: operation 1
+for each pixel, a sequential divider, a log-table read, and operation 2
+with the new flux word. ``init_done`` rises after the first initialization
+sweep and stays 1.
+
+slot_accumulate
+---------------
+
+Ports: ``clk``, ``rst_n``; ``wt_*`` stream in; ``cb_select`` in; ring write
+port to both banks: ``ring_a_enable``, ``ring_b_enable``, ``ring_addr[7:0]``,
+``ring_wdata[31:0]`` out (drives port B of ``u_ring_bank_a`` or
+``u_ring_bank_b``); completion queue ``cq_valid``, ``cq_ready`` in,
+``cq_run``, ``cq_count[23:0]``, ``cq_mask[19:0]``, ``cq_tag`` out;
+``slot_free`` in (pulse from the scorer); ``tag_open``, ``tag_open_sel``
+out (pulse and codebook of a symbol that took its first event);
+``late_pulse`` out.
+
+Holds the open symbol's 40 metrics (16 bits, saturating) in flip-flops and
+writes each updated word (two metrics, ``{m[2j+1], m[2j]}``) through to the
+ring. A symbol takes a ring slot at its first event; slots are taken in
+order by a running 5-bit count modulo 24. Slot ``r`` is in bank ``r mod 2``
+at addresses ``(r div 2) * 20`` to ``+ 19``. Words 0 to 15 hold the pulse
+slots, words 16 to 19 the guard slots. If no slot is free the stream stalls.
+
+The completion queue holds symbol entries (``cq_run`` = 0: written-word
+mask, codebook tag) and run entries (``cq_run`` = 1: number of consecutive
+empty symbols, 1 to 2\ :sup:`24` - 1). Ring slots follow symbol entries in
+order, so the queue does not carry them. Empty symbols that complete while
+the queue's last entry is a run not yet taken are added to it.
+
+symbol_scorer
+-------------
+
+Ports: ``clk``, ``rst_n``; completion queue in; ring read port on both
+banks: ``ring_a_read``, ``ring_b_read``, ``ring_addr[7:0]`` out,
+``ring_a_rdata[31:0]``, ``ring_b_rdata[31:0]`` in (port A); ``slot_free``,
+``tag_done``, ``tag_done_sel`` out; ``llr_shift[3:0]`` in; codebook access
+``cb_req``, ``cb_write``, ``cb_select``, ``cb_addr[5:0]``,
+``cb_wdata[63:0]`` in, ``cb_ack`` (pulse), ``cb_rdata[63:0]`` out; LLR
+stream ``lw_valid``, ``lw_ready`` in, ``lw_data[63:0]``; ``guard_sum[15:0]``,
+``symbol_cycles[15:0]``, ``llr_latency[15:0]`` out, ``perf_clear`` in.
+
+Reads a symbol's 16 pulse words into a 512-bit staging register (a word not
+in the mask reads as zero), moves it into the 512-bit evaluation register,
+and evaluates ``P`` codewords a cycle while the next symbol is read out. The
+four guard words are read after the transfer. The slot is freed once all 20
+words are read. A run entry writes one LLR-buffer word
+``{8'h80, 32'h0, count[23:0]}``. ``control_regs`` refuses a codebook access
+while a symbol of that codebook is outstanding, so ``cb_req`` only comes
+for a codebook that the scorer is not reading; it is served within a few
+cycles.
+
+llr_output
+----------
+
+Ports: ``clk``, ``rst_n``, ``core_rst_raw_n``; ``lw_*`` stream in;
+``llr_valid``, ``llr_ready``, ``llr_data[63:0]``.
+
+Keeps the LLR buffer as a 256-entry FIFO, prefetches into a two-entry skid
+register, and expands a run word into ``count`` zero words. ``llr_valid`` is
+gated by ``core_rst_raw_n``.
+
+reg_port
+--------
+
+Ports: ``reg_clk``, ``reg_rst_n`` (raw), ``core_rst_raw_n`` (raw),
+``test_mode``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,
+``reg_wdata[15:0]``, ``reg_ack``, ``reg_rdata[15:0]``; core side
+``core_clk``, ``rst_n``, ``core_req`` (level), ``core_we``,
+``core_addr[7:0]``, ``core_wdata[15:0]`` out, ``core_ack`` (level),
+``core_rdata[15:0]`` in, ``reg_reset_seen`` out (core domain).
+
+The ``reg_clk`` side samples the port, raises a request level that crosses
+to ``core_clk`` through ``sync_2ff`` with the address and data held, and
+waits for the acknowledge level back through ``sync_2ff``. It holds the
+read data and aborts a transfer on a core reset as the interface
+specification says.
+
+control_regs
+------------
+
+Ports: ``clk``, ``rst_n``; the ``core_*`` handshake from ``reg_port``; every
+configuration output (``cb_select``, ``window``, ``llr_shift``,
+``update_interval``, ``weight_init``), the command pulses, the status and
+counter inputs, and the table-access requests to ``flux_update`` and
+``symbol_scorer``. Counts outstanding symbols per codebook from
+``tag_open`` and ``tag_done`` to refuse codebook accesses. Counts markers
+for ``UPDATE_INTERVAL``.
+
+monitor_pipe
+------------
+
+Ports: ``clk``, ``mon_in[143:0]``, ``mon_out[143:0]``. Two registers
+without reset, ``stage1_q`` and ``stage2_q``.
