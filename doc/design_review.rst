@@ -1,0 +1,185 @@
+Design review
+=============
+
+Each row is a fault found by working a concrete case through the plan, with
+its fix and the test or run that shows it gone. Rows R1 to R12 come from the
+first review of the architecture plan, rows S1 to S6 from a second review of
+the plan, and rows F1 to F5 from writing the specification. Test names are
+runs of the top-level testbench (``+test=NAME``); flow checks are named by
+their script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A lane with an empty buffer carries no time, so a strict merge waits
+       for it: with lane 3 silent for 400 ns, lane 0 overflows.
+     - serious
+     - The oldest head leaves when every aligned lane has a head, or when it
+       is ``WINDOW`` (default 320) older than the newest time stamp of any
+       aligned lane.
+     - ``workload``, ``dark_lane``
+   * - R2
+     - Ring read-out and accumulation on one bank port overflow the lanes
+       with a backlog of two; epoch-relative symbol numbers put two symbols
+       on one ring slot.
+     - serious
+     - The open symbol's metrics are flip-flops written through on port B;
+       the scorer reads only port A. Ring slots are taken by a running
+       count that never restarts.
+     - ``workload`` (backlog from decoder stalls), ``empty_runs``
+   * - R3
+     - Guard words are never cleared and saturate over every 24th symbol.
+     - serious
+     - No word is cleared: each descriptor carries a written-word mask and
+       unwritten words read as zero. Pulse words are read first, guard words
+       after the transfer (28 cycles of overhead).
+     - ``empty_runs`` (guard events in symbol k only, ``GUARD_SUM`` 0 at
+       k + 24), ``LLR_LATENCY`` in ``workload``
+   * - R4
+     - A scorer rate equal to the symbol rate lets the backlog grow without
+       bound.
+     - serious
+     - The sustained symbol rate is the scorer's rate less 1.5%.
+     - ``workload`` at 3.150 Msymbol/s, ``SYMBOL_CYCLES``
+   * - R5
+     - Each empty symbol of a fade takes a ring slot and a full scoring
+       time, so the ring overflows.
+     - serious
+     - A run of empty symbols is one queue entry without a ring slot, and
+       one LLR-buffer entry.
+     - ``empty_runs`` (silences of 24, 30 and 1,000 symbols)
+   * - R6
+     - A lost marker or a lane reset just before a marker stops the merge.
+     - serious
+     - A lane that drops a word, or that a marker leaves without, becomes
+       unaligned and realigns at a later marker.
+     - ``lost_marker``
+   * - R7
+     - A lane reset asserted asynchronously into the core side lets a mixed
+       word or a phantom marker into the merge.
+     - moderate
+     - The core side learns of the lane reset through a synchronizer and
+       flushes on its edge; pointers cross in three stages, so the flush
+       is never later than a pointer that changed under the reset.
+     - ``reset_lane``, ``reset_all``
+   * - R8
+     - A codebook select written under a backlog applies to older symbols,
+       and a reload lands while the old codebook still scores them.
+     - moderate
+     - The select is sampled at a symbol's first event and travels with
+       it; a codebook with an outstanding tagged symbol refuses access.
+     - ``codebook_switch``, ``regport``
+   * - R9
+     - Regions overfull: the scorer island at 85%, the west strip at 74%.
+     - serious
+     - Regions are sized from their own cells at no more than 60%.
+     - floorplan check after global placement
+   * - R10
+     - Monitor stage zones too small for 144 scan flip-flops each.
+     - serious
+     - Each stage takes the slice's outer 200 um.
+     - fenced placement, floorplan check
+   * - R11
+     - Macro pins faced the wrong logic, ``core_clk`` sat under a ring bank,
+       and a codebook overhung its island.
+     - moderate
+     - Macros face their logic, ``core_clk`` enters between the ring banks,
+       and positions are computed from the core edges and macro sizes.
+     - floorplan check (macro legality and pin edges)
+   * - R12
+     - The cell ceiling in the limits allows three times the planned size,
+       and the insertion-delay cap is not a locked goal.
+     - none
+     - No change: the planned size stays 32,000 and P is set to come nearest
+       it; insertion delay and skew are measured by the project's own
+       script.
+     - synthesis record in ``runs/``
+   * - S1
+     - A lane that lags by 8 words and is reset alone presents the current
+       epoch's marker after the others have issued it, is never newer than
+       the current epoch, and stays unaligned for good.
+     - serious
+     - An unaligned lane also aligns at the current epoch's marker, which is
+       consumed without being issued again; its events older than the last
+       issued event are discarded.
+     - ``reset_lane`` (lagging lane reset), ``lost_marker``
+   * - S2
+     - With one lane dark, the merge only sees the two heads of each busy
+       lane, so the window never expires and the busy lanes overflow.
+     - serious
+     - Each lane's newest time stamp is the last word written into its
+       buffer, read at the synchronized write pointer minus one.
+     - ``dark_lane``
+   * - S3
+     - After all lanes overflow, the marker completes a run of about 1,070
+       empty symbols, each needing an LLR-buffer write, so the ring and lanes
+       overflow again in every epoch.
+     - serious
+     - A run of empty symbols is one tagged LLR-buffer entry that
+       ``llr_output`` expands, so scoring goes on while the run leaves the
+       port. The block recovers at the first marker.
+     - ``stall_recovery``
+   * - S4
+     - Flux table and hit counts start with random contents, so every LLR
+       until the second sweep is wrong.
+     - serious
+     - After the core reset an initialization sweep writes default flux
+       words (weight ``WEIGHT_INIT``) and clears the hit counts before any
+       lane can align.
+     - every run starts from random memory contents; ``update_engine``
+   * - S5
+     - An asynchronous core reset changes macro inputs inside their setup
+       and hold window and can disturb the codebooks and log table.
+     - serious
+     - The core reset is synchronized to ``core_clk`` on assertion as well
+       as release; the raw reset only gates ``llr_valid``.
+     - ``reset_core`` (tables read back after the reset)
+   * - S6
+     - A core reset during a register write makes the core execute the
+       request again after the reset, at the reset table address.
+     - serious
+     - The ``reg_clk`` side withdraws the request on a core reset and ends
+       the transfer with ``reg_ack``, read data 0 and
+       ``STATUS.reg_aborted``.
+     - ``regport``, ``reset_all``
+   * - F1
+     - Lane words that arrive while a lane is held in reset cannot be
+       counted by counters that are themselves in reset.
+     - minor
+     - The specification states that such words are dropped uncounted.
+     - ``reset_lane``
+   * - F2
+     - The LLR latency and scorer interval are internal events that the
+       ports do not show, so a testbench cannot measure them.
+     - minor
+     - ``SYMBOL_CYCLES`` and ``LLR_LATENCY`` registers record the largest
+       values seen.
+     - ``workload`` prints both
+   * - F3
+     - The update engine's read-and-clear and weight writes meet in-flight
+       events at a cycle that depends on clock phases, so no model can
+       predict which interval an event counts in.
+     - minor
+     - The order is stated as free per pixel; the update engine is checked
+       exactly with traffic stopped.
+     - ``update_engine``
+   * - F4
+     - An event older than its epoch's start gives a huge offset and would
+       complete tens of thousands of empty symbols.
+     - moderate
+     - Offsets of 2\ :sup:`23` time units or more count as late, which
+       limits an epoch to 26,214 symbols.
+     - ``lost_marker``
+   * - F5
+     - A core reset that only the core side sees leaves the lane side
+       writing into a buffer whose read side restarts.
+     - moderate
+     - A lane buffer is cleared when either of its domains is reset.
+     - ``reset_core``

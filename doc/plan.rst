@@ -1,0 +1,233 @@
+Ledsham-DMAP plan
+=================
+
+Ledsham-DMAP is the multipulse PPM slot demapper of an optical ground
+receiver ASIC. It takes photon events from a 256-pixel counting array on
+four lanes, merges them in time order, weights each event by its pixel's
+log-likelihood weight, accumulates slot metrics per symbol, and scores each
+symbol against a codebook of 256 two-of-32 pulse patterns. For every symbol
+it gives the code decoder one 64-bit word of eight max-log bit LLRs.
+
+The block is one flat level in IHP SG13G2 with eight SRAM macros, about
+32,000 cells, a 137.5 MHz core clock, four lane clocks and a register port
+clock. What is visible at the ports is specified in the interface
+specification; the units and their ports are described in the unit
+description. This plan gives the structure, the sizes and margins, the
+clocking and the floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Rate
+   * - Elastic buffer per lane, crossing to ``core_clk``
+     - ``lane_buffer`` x4
+     - one word per lane clock
+   * - Sorted four-way merge with epoch alignment
+     - ``event_merge``
+     - one event per core cycle
+   * - Symbol and slot from the epoch offset
+     - ``slot_decode``
+     - one event per core cycle
+   * - Pixel weight and hit counts
+     - ``pixel_weight``, ``flux_update``
+     - one event per core cycle
+   * - Slot metrics of the open symbol, ring write-through, completion queue
+     - ``slot_accumulate``
+     - one event per core cycle
+   * - Codeword scoring and LLRs
+     - ``symbol_scorer``
+     - one symbol per ``ceil(256 / P)`` cycles
+   * - LLR buffer and decoder port
+     - ``llr_output``
+     - one word per core cycle
+   * - Registers and table access
+     - ``reg_port``, ``control_regs``
+     - one transfer per about twelve ``reg_clk`` cycles
+   * - Monitor bus pass-through
+     - ``monitor_pipe``
+     - 144 bits per core cycle
+
+Sizes and margins
+-----------------
+
+The scorer evaluates ``P = CODEWORDS_PER_CYCLE`` codewords a cycle, so a
+symbol takes ``ceil(256 / P)`` core cycles: 43 at P = 6, which is 312.7 ns
+or 3.198 Msymbol/s. The sustained symbol rate is set 1.5% below this, at
+3.150 Msymbol/s, so that a backlog drains at 1.5% of the scorer's rate. The
+symbol then lasts 317.5 ns, and the time unit (one eighth of a slot, 1/320
+of a symbol) is 0.992 ns.
+
+At 30 M events/s per lane the merge receives 120 M events/s, 87% of one
+event per core cycle, and a symbol carries about 38 events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Lane buffer depth
+     - 16 words
+     - ``WINDOW`` (317 ns) at 30 M events/s is 9.5 words, plus the 8-word
+       lane offset that the window must cover on the leading lane, less
+       the words already in the merge's two heads
+   * - ``WINDOW`` default
+     - 320 time units
+     - 8-word lane offset at 30 M events/s (267 ns) plus the crossing
+       latency (three core cycles and one lane cycle, 38 ns), 305 ns,
+       rounded up to one symbol (317 ns)
+   * - Metric ring
+     - 24 symbols
+     - two two-port banks of 256 words, 12 symbols of 20 words each; a
+       decoder stall of 7.6 us is absorbed before the lane buffers fill
+   * - LLR buffer
+     - 256 words
+     - 81 us of decoder stall at the sustained rate
+   * - Scorer overhead
+     - 28 cycles
+     - 16 read-out, 1 macro latency, 1 transfer, at most 8 pipeline and 2
+       LLR write, within the 30 cycles allowed beyond one symbol time
+   * - Longest epoch
+     - 26,214 symbols
+     - offsets of 2\ :sup:`23` time units and more count as late
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty (``func``)
+   * - ``core_clk``
+     - 7.272 ns (137.5 MHz)
+     - 40 ns
+     - 0.22 / 0.05 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 15.995 ns (62.5 MHz + 300 ppm)
+     - 40 ns
+     - 0.48 / 0.05 ns
+   * - ``reg_clk``
+     - 40 ns
+     - 40 ns
+     - 1.2 / 0.05 ns
+
+The clocks are asynchronous to each other in ``func``. In ``shift`` every
+clock pin carries the chip's 25 MHz test clock with 1.2 / 0.05 ns of
+uncertainty, and ``scan_en`` and ``test_mode`` are 1.
+
+Every crossing goes through a synchronizer wrapper. The Gray pointers of the
+lane buffers, the Gray drop counters, and the register handshake (request,
+acknowledge and the held address, write data and read data) are bounded in
+the constraints by a maximum delay of 5.0 ns without clock latency, with
+their hold checks removed. Their source and destination flip-flops are
+placed together so that the bit-to-bit skew stays within 1.0 ns.
+
+Resets
+------
+
+Each reset is asserted asynchronously at the pin. The core reset is
+synchronized to ``core_clk`` on assertion and on release, so the macros'
+inputs never change inside their setup and hold window when it arrives. The
+lane side of each buffer resets through a synchronizer with asynchronous
+assertion, and the core side flushes on the synchronized edge. The minimum
+lengths and what each reset clears are in the interface specification.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Traffic
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - flux table
+     - 596 x 119
+     - one event read a cycle, sweep writes in free cycles
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - hit counts
+     - 703 x 137
+     - read on A, write on B, one read-modify-write per event
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - log table
+     - 237 x 119
+     - sweep reads, register writes
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` x2
+     - metric ring banks A and B
+     - 703 x 137 each
+     - accumulator writes on B, scorer reads on A
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` x2
+     - codebooks 0 and 1
+     - 784 x 64 each
+     - one read a scorer cycle; loads when no tagged symbol is outstanding
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - LLR buffer
+     - 784 x 119
+     - one write a symbol or run, one read a word
+
+Read data appear about 5.3 ns after the clock at the slow corner, so every
+macro output goes straight into a flip-flop beside the macro's pins.
+
+Floorplan
+---------
+
+The core is sized from the synthesized standard-cell area with scan flip-
+flops and the macro area, at 50% utilization and 1.5:1 with the long side
+east-west. Every macro has its pins on its bottom edge and faces the logic
+that uses it. The floorplan script places each macro by query from the
+core's edges and the macro's own size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - lane buffers 0 to 3 from north to south beside their pins, the merge
+       at mid-height on the strip's east side, the ``reg_clk`` side of the
+       register port, and the test pins at the bottom
+   * - Monitor slice
+     - east of the west strip, no macro; ``mon_in`` pins and stage 1 in the
+       top 200 um, stage 2 and ``mon_out`` pins in the bottom 200 um
+   * - North row (R0, pins south)
+     - flux table, hit counts, log table, from the west
+   * - Weighting band
+     - decode and weighting under the flux table and hit counts, the update
+       engine under the hit counts' east end and the log table
+   * - Centre west
+     - the core side of the register port beside the monitor slice
+   * - LLR buffer (MX, pins north)
+     - under the scorer's west part
+   * - Scorer
+     - centre east; codebook 0 (R0, pins south) at the top, codebook 1 (MX,
+       pins north) at the bottom of the scorer's east end
+   * - South row (MX, pins north)
+     - ring bank A, then ring bank B; ``core_clk`` and ``core_rst_n`` enter
+       in the gap between them
+   * - Slot band
+     - the accumulator above both banks' pins
+   * - South-east corner
+     - output stage and the ``llr_*`` pins on the east edge
+
+Signals route on Metal1 to Metal5. The grid has Metal1 follow-pin rails,
+Metal5 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps that are the block's supply pins. TopMetal2
+belongs to the chip.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Each chain lies inside one clock
+domain, ends on no synchronizer's first stage, and holds at most about 600
+flip-flops. ``test_mode`` opens every clock gate (``sg13g2_slgcp_1``,
+``SCE``) and holds every reset inactive.
