@@ -177,7 +177,10 @@ event at time ``t`` in the epoch that started at ``s`` has the offset ``d =
 (t - s) mod 2^24``. When ``d`` is below 2\ :sup:`23`, it belongs to symbol
 ``d div 320`` of the epoch and to slot ``(d mod 320) div 8``. An event whose
 offset is 2\ :sup:`23` or more lies before its epoch's start, and is dropped
-and counted as late. An epoch can therefore last at most 26,214 symbols.
+and counted as late, without counting in the hit counts. An epoch can
+therefore last at most 26,214 symbols. An event at exactly a marker's time
+counts in the epoch before that marker, so the front end must not send one
+on a lane whose marker may be lost.
 
 The epoch sequence number counts modulo 64. Epoch ``e`` is newer than epoch
 ``c`` when ``(e - c) mod 64`` lies in 1 to 31.
@@ -208,17 +211,21 @@ after a reset, any marker aligns a lane.
 Among the aligned lanes that present a word, the oldest word is the winner.
 Ties go to an event word before a marker word, then to the lowest lane. The
 winner leaves when every aligned lane presents a word, or when it is at least
-``WINDOW`` time units older than the newest time stamp written into the
-buffer of any aligned lane. The newest time stamp of a lane is that of the
-last word written into its buffer since the lane was last flushed, whether or
-not the merge has read it yet.
+``WINDOW`` time units older than the newest time stamp of any lane. The
+newest time stamp of a lane is that of the last word written into its buffer
+since the lane was last flushed, whether or not the merge has read it yet,
+and whether or not the lane is aligned. A lane in reset has none.
 
 A marker word that wins leaves only together with the same marker of every
-other aligned lane: it waits until each aligned lane presents the marker of
-that epoch, and one marker is then issued and the current epoch becomes that
+other lane that is not in reset, aligned or not: it waits until each such
+lane presents the marker of that epoch (an unaligned lane aligns when it
+does), and one marker is then issued and the current epoch becomes that
 marker's epoch. If instead the marker is ``WINDOW`` or more older than the
-newest time stamp, the marker is issued with the lanes that present it, and
-every other aligned lane becomes unaligned.
+newest time stamp of any lane, the marker is issued with the lanes that
+present it, and every other aligned lane becomes unaligned. Waiting for the
+unaligned lanes too lets every lane start together at the first marker after
+a reset, whatever their offsets, and lets a lane that has recovered from an
+overflow rejoin at the next marker.
 
 A lane becomes unaligned when it leaves reset, when its buffer drops a word
 (overflow), and when a marker is issued without it. After the core reset
@@ -233,7 +240,10 @@ completes the open symbol and every symbol between them; these give empty
 LLR words. An event of an earlier symbol is dropped and counted as late. A
 marker completes the open symbol and every symbol of the old epoch up to the
 one that contains the time ``marker time - 1``, and then opens symbol 0 of
-the new epoch.
+the new epoch. A marker whose offset in the old epoch is 0 or 2\ :sup:`23`
+or more completes only the open symbol. An event of an already completed
+symbol has passed the weighting, so it counts in the hit counts although it
+is dropped and counted as late.
 
 Each completed symbol that received at least one event is scored. A
 completed symbol that received none gives the empty LLR word, which is zero.
@@ -337,8 +347,11 @@ counts, clears them, and writes the flux word:
 
 A sweep starts on a write of 1 to ``UPDATE_CMD.sweep``, and at every
 ``UPDATE_INTERVAL``-th marker issued by the merge when ``UPDATE_INTERVAL``
-is not 0. A start request during a sweep is ignored. ``STATUS.sweep_busy``
-is 1 while a sweep runs.
+is not 0. The marker count restarts at 0 on the core reset and on every
+write to ``UPDATE_INTERVAL``; a sweep started by command does not restart
+it. A start request during a sweep is ignored. ``STATUS.sweep_busy`` is 1
+while an update or initialization sweep runs. A sweep takes at most 40
+``core_clk`` cycles a pixel while events leave free cycles.
 
 After the core reset an initialization sweep writes every flux word to
 ``{signal = 0, background = 0, weight = WEIGHT_INIT}`` and clears every hit

@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+# Reference model self-check
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dmap_model as model
+
+START = 1000
+FAR = 640 + 320 * 1000
+
+
+def lonely_codebook():
+    # Codeword 5 owns slots 3 and 9; every other codeword avoids both.
+    spare = [slot for slot in range(32) if slot not in (3, 9)]
+    pairs = [(a, b) for a in spare for b in spare if a < b][:255]
+    return pairs[:5] + [(3, 9)] + pairs[5:]
+
+
+def run_lanes(lane_words, weight_init=model.WEIGHT_INIT_RESET, shift=4, pairs=None):
+    words = model.encode_codebook(pairs or lonely_codebook(), 6)
+    core = model.Core(6, [words, words], model.log_table(), shift, weight_init)
+    lanes = []
+    for lane, entries in enumerate(lane_words):
+        lanes.append([(time + lane, word) for time, word in entries])
+    merge = model.run_stream(core, lanes)
+    return core, merge
+
+
+def markers_everywhere(epoch, time):
+    return (time, model.marker_word(epoch, time))
+
+
+def compare_words(expected, actual):
+    mismatches = []
+    for index in range(max(len(expected), len(actual))):
+        want = expected[index] if index < len(expected) else None
+        got = actual[index] if index < len(actual) else None
+        if want != got:
+            mismatches.append((index, want, got))
+    return mismatches
+
+
+# Scoring
+
+def test_two_events():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    lanes[0].append((START + 3 * 8 + 2, model.event_word(1, START + 26)))
+    lanes[2].append((START + 9 * 8, model.event_word(7, START + 72)))
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 320))
+    core, merge = run_lanes(lanes)
+    assert core.llr == [0x2020202020E020E0], [hex(word) for word in core.llr]
+    assert model.llr_values(core.llr[0]) == [-32, 32, -32, 32, 32, 32, 32, 32]
+    assert merge.discard_count == 0 and core.late_count == 0
+
+
+def test_saturation():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    for lane in range(3):
+        lanes[lane].append((START + 24 + lane, model.event_word(lane, START + 24 + lane)))
+    lanes[3].append((START + 75, model.event_word(2, START + 75)))
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 320))
+    core, _ = run_lanes(lanes, weight_init=0x7000)
+    assert core.llr == [0x7F7F7F7F7F817F81], [hex(word) for word in core.llr]
+
+
+def test_guard_sum_saturates():
+    metrics = [0] * 32 + [30000, 30000, 10000, 0, 0, 0, 0, 0]
+    assert model.guard_sum(metrics) == 65535
+
+
+def test_arithmetic_shift():
+    pairs = [(2, 3), (0, 1)] + [(a, b) for a in range(4, 32) for b in range(a + 1, 32)][:254]
+    metrics = [5, 0, 4] + [0] * 37
+    assert model.score_symbol(metrics, pairs, 4) == 0x00000000000000FF
+
+
+def test_empty_run():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    lanes[1].append((START + 26, model.event_word(1, START + 26)))
+    lanes[1].append((START + 4 * 320 + 72, model.event_word(1, START + 4 * 320 + 72)))
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 6 * 320))
+    core, _ = run_lanes(lanes)
+    assert len(core.llr) == 6
+    assert core.llr[1:4] == [0, 0, 0] and core.llr[5] == 0
+    assert core.llr[0] != 0 and core.llr[4] != 0
+
+
+def test_late_events():
+    core = model.Core(6, [[0] * 64, [0] * 64], model.log_table())
+    core.marker(3, START)
+    core.event(0, 0, START + 2 * 320)
+    core.event(0, 0, START + 5)
+    core.event(0, 0, START - 1)
+    assert core.late_count == 2
+    assert len(core.llr) == 2
+
+
+# Codebook format
+
+def test_codebook_format():
+    pairs = [(1, 2)] + [(3, 4)] * 6 + [(3, 4)] + [(5, 6)] * 248
+    words = model.encode_codebook(pairs, 6)
+    assert words[0] & 0x3FF == 0x041
+    assert (words[1] >> 10) & 0x3FF == 0x083
+    assert words[43:] == [0] * 21
+    assert words[42] >> 40 == 0
+    for p, used, last_fields in ((4, 64, 4), (5, 52, 1), (6, 43, 4)):
+        words = model.encode_codebook([(index % 32, (index * 7) % 32) for index in range(256)], p)
+        assert model.words_used(p) == used
+        assert words[used - 1] != 0 and (used == 64 or words[used] == 0)
+        assert words[used - 1] >> (10 * last_fields) == 0
+        assert model.decode_codebook(words, p)[255] == (255 % 32, (255 * 7) % 32)
+
+
+def test_codebook_ignores_upper_bits():
+    pairs = [(index % 32, (index + 1) % 32) for index in range(256)]
+    words = model.encode_codebook(pairs, 5)
+    words = [word | (0x3FFF << 50) for word in words]
+    words[52] = 0xFFFFFFFFFFFFFFFF
+    assert model.decode_codebook(words, 5) == pairs
+
+
+# Update engine
+
+def test_log_table():
+    table = model.log_table()
+    assert table[0] == 0 and table[1] == 16 and table[16] == 177 and table[255] == 724
+
+
+def test_sweep_formula():
+    table = model.log_table()
+    assert model.sweep_pixel(100, 10, table) == (60, 40, 228)
+    assert model.sweep_pixel(5, 3, table) == (0, 12, 0)
+    assert model.sweep_pixel(65535, 20000, table) == (0, 65535, 0)
+    assert model.sweep_pixel(65535, 0, table) == (65535, 0, 724)
+    assert model.flux_word(60, 40, 228) == 0x003C002800E4
+
+
+def test_init_and_sweep():
+    core = model.Core(6, [[0] * 64, [0] * 64], model.log_table(), weight_init=0x1234)
+    assert core.flux_words()[17] == 0x1234
+    core.hits[17] = (100, 10)
+    core.update_sweep()
+    assert core.last_sweep_hits[17] == 0x0064000A
+    assert core.flux_words()[17] == 0x003C002800E4
+    assert core.hit_words()[17] == 0
+
+
+# Merge
+
+def test_lost_marker_discards_lane():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    for lane in lanes:
+        lane.append((START + 320, model.event_word(2, START + 320)))
+        lane.append(markers_everywhere(2, START + 640))
+        lane.append((START + 700, model.event_word(3, START + 700)))
+        lane.append(markers_everywhere(3, START + FAR))
+    del lanes[1][2]
+    core, merge = run_lanes(lanes)
+    assert merge.discard_count == 1
+    assert merge.aligned == [True] * 4 and merge.current_epoch == 3
+    assert len(core.llr) == 2 + (FAR - 640) // 320
+
+
+def test_merge_waits_for_lagging_lane():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    lanes[0] += [(START + 30, model.event_word(1, START + 30)), (START + 100, model.event_word(2, START + 100))]
+    lanes[3] += [(START + 50, model.event_word(3, START + 50))]
+    lanes[1] += [(START + 100, model.event_word(4, START + 100))]
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 320))
+    lagging = [[(time + 200 * (lane == 3), word) for time, word in entries] for lane, entries in enumerate(lanes)]
+    core = model.Core(6, [[0] * 64] * 2, model.log_table())
+    merge = model.run_stream(core, lagging)
+    events = [(item[3], item[1]) for item in merge.issued if item[0] == "event"]
+    assert events == [(START + 30, 0), (START + 50, 3), (START + 100, 0), (START + 100, 1)], events
+    assert core.late_count == 0
+
+
+def test_event_wins_tie_with_marker():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 640))
+        lane.append(markers_everywhere(3, START + FAR))
+    lanes[1][1] = (START + 640, model.event_word(9, START + 640))
+    core, merge = run_lanes(lanes)
+    assert [item[0] for item in merge.issued[:3]] == ["marker", "event", "marker"]
+    assert len(core.segments[0][2]) == 3
+
+
+# Checking the check
+
+def test_wrong_expectation_is_reported():
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    lanes[0].append((START + 26, model.event_word(1, START + 26)))
+    lanes[2].append((START + 72, model.event_word(7, START + 72)))
+    for lane in lanes:
+        lane.append(markers_everywhere(2, START + 320))
+    core, _ = run_lanes(lanes)
+    wrong = [0x2020202020E020E1]
+    assert compare_words(wrong, core.llr) == [(0, 0x2020202020E020E1, 0x2020202020E020E0)]
+    assert compare_words(wrong + [0], core.llr)[-1] == (1, 0, None)
+
+
+def main():
+    failures = 0
+    tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
+    for name, function in tests:
+        try:
+            function()
+            print("PASS %s" % name)
+        except AssertionError as error:
+            failures += 1
+            print("FAIL %s %s" % (name, error))
+    print("%d of %d model checks passed" % (len(tests) - failures, len(tests)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
