@@ -210,8 +210,11 @@ after a reset, any marker aligns a lane.
 
 Among the aligned lanes that present a word, the oldest word is the winner.
 Ties go to an event word before a marker word, then to the lowest lane. The
-winner leaves when every aligned lane presents a word, or when it is at least
-``WINDOW`` time units older than the newest time stamp of any lane. The
+winner leaves when every other aligned lane either presents a word or has a
+newest time stamp that is not older than the winner, or when the winner is at
+least ``WINDOW`` time units older than the newest time stamp of any lane.
+Because each lane's words arrive in time order, an aligned lane whose newest
+time stamp is not older than the winner can send no older word. The
 newest time stamp of a lane is that of the last word written into its buffer
 since the lane was last flushed, whether or not the merge has read it yet,
 and whether or not the lane is aligned. A lane in reset has none.

@@ -95,7 +95,8 @@ pointer that changed under an asynchronous reset (see ``lane_buffer``).
 ``reset_sync`` (parameter ``ASYNC_ASSERT``): ``clk``, ``rst_n_in``,
 ``test_mode``, ``rst_n_out``. With ``ASYNC_ASSERT`` = 1 the two stages are
 cleared asynchronously by ``rst_n_in`` (asynchronous assertion, synchronous
-release). With 0 it is a two-stage synchronizer of ``rst_n_in`` (both edges
+release); the clear is ``rst_n_in | test_mode``, so scan controls both
+stages. With 0 it is a two-stage synchronizer of ``rst_n_in`` (both edges
 synchronous); its flip-flops have no reset. ``rst_n_out`` is
 ``stage2_q | test_mode``.
 
@@ -126,9 +127,13 @@ reference follows the synchronized value without pulsing. The write pointer
 and drop counter reach the core side through ``sync_3ff``, so a pointer that
 jumps under the asynchronous lane reset arrives no earlier than ``flush``.
 
-``head_word`` is the word at the read pointer, ``head_valid`` is
-``write pointer != read pointer``, and ``pop`` (only with ``head_valid``)
-advances the read pointer. ``newest_time`` is the time field of the word at
+``head_word`` and ``head_valid`` come from registers: the word at the next
+read pointer is loaded every cycle and marked valid once the synchronized
+write pointer has passed it, which keeps the 16-way word multiplexer off the
+merge's compare path at the cost of one cycle. ``pop`` (only with
+``head_valid``) advances the read pointer. Each word's clock-gate enable is
+qualified by the lane reset, so no stored word changes while the core side
+can read it. ``newest_time`` is the time field of the word at
 ``write pointer - 1``; ``newest_valid`` is 1 once a word has been written
 since the last flush. ``drop_pulse`` is 1 for one cycle for each step of
 the synchronized drop counter. The read pointer goes back to the lane side
@@ -148,9 +153,12 @@ Ports: ``clk``, ``rst_n``; per lane ``head_word[30:0]``, ``head_valid``,
 Behaviour as in the interface specification (Merge and alignment). A lane is
 made unaligned by ``flush``, by ``drop_pulse`` and while ``init_done`` is 0.
 An unaligned lane pops one word a cycle. The merge keeps a two-entry head per
-lane, refilled from ``head_word``; the winner's head is refilled in the same
-cycle. Wrap-aware comparisons use the 24-bit rule of the interface
-specification.
+lane with the pairwise age bits of all entries held in registers, so only a
+refill word is compared, against the eight entries. The lane to refill is
+chosen one cycle ahead: lanes with an empty first entry first, then a winner
+that leaves, then any lane with room. ``marker_pulse`` and
+``discard_pulse`` come one cycle after the word they count. Wrap-aware
+comparisons use the 24-bit rule of the interface specification.
 
 slot_decode
 -----------
@@ -162,7 +170,9 @@ Ports: ``clk``, ``rst_n``; ``ev_*`` stream in; out stream ``dv_valid``,
 
 Keeps the epoch start time of the last marker. For an event it gives the
 symbol and slot. An event whose offset is 2\ :sup:`23` or more, or that
-arrives before any marker, is dropped with ``late_pulse``. For a marker,
+arrives before any marker, is dropped with ``late_pulse``. A two-entry input
+buffer gives ``ev_ready`` from a register. For a marker, ``dv_symbol`` and
+``dv_slot`` are 0. For a marker,
 ``dv_last_valid`` is 1 when an epoch was open and the marker's offset in it
 is between 1 and 2\ :sup:`23` - 1, and ``dv_last_symbol`` is then ``(offset -
 1) div 320``.
