@@ -287,8 +287,10 @@ A positive LLR favours a data bit of 0. The LLR of bit ``k`` is
 ``llr_data[8k+7:8k]``. The LLR byte value 0x80 (-128) never occurs.
 
 The guard sum of a scored symbol is ``sat16`` of the sum of its eight guard
-metrics ``m[32]`` to ``m[39]``. ``GUARD_SUM`` holds the guard sum of the
-last symbol scored.
+metrics ``m[32]`` to ``m[39]``. ``GUARD_SUM`` is updated when a symbol's
+guard words have been read, which under a backlog can be before its LLR word
+is written. Once the scorer is idle it holds the guard sum of the last
+symbol scored.
 
 Codebook word format
 ~~~~~~~~~~~~~~~~~~~~
@@ -567,8 +569,9 @@ scorer wrote the previous symbol's LLR word, whichever is later.
 cycle to the write of the symbol's LLR word into the LLR buffer.
 ``SYMBOL_CYCLES`` holds the largest number of cycles between the LLR-buffer
 writes of two successive scored symbols, counted only when the second was
-presented to the scorer before the first was written. With a backlog it
-equals ``ceil(256 / P)``. Both ignore empty symbols.
+presented to the scorer before the first became ready for scoring. With a
+backlog it equals ``ceil(256 / P)``. Both ignore empty symbols. The write
+counts in the cycle in which the word is presented to the LLR buffer.
 
 Resets
 ------

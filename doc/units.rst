@@ -234,7 +234,7 @@ sweep and stays 1.
 slot_accumulate
 ---------------
 
-Ports: ``clk``, ``rst_n``; ``wt_*`` stream in; ``cb_select`` in; ring write
+Ports: ``clk``, ``rst_n``, ``test_mode``; ``wt_*`` stream in; ``cb_select`` in; ring write
 port to both banks: ``ring_a_enable``, ``ring_b_enable``, ``ring_addr[7:0]``,
 ``ring_wdata[31:0]`` out (drives port B of ``u_ring_bank_a`` or
 ``u_ring_bank_b``); completion queue ``cq_valid``, ``cq_ready`` in,
@@ -246,7 +246,9 @@ out (pulse and codebook of a symbol that took its first event);
 Holds the open symbol's 40 metrics (16 bits, saturating) in flip-flops and
 writes each updated word (two metrics, ``{m[2j+1], m[2j]}``) through to the
 ring. A symbol takes a ring slot at its first event; slots are taken in
-order by a running 5-bit count modulo 24. Slot ``r`` is in bank ``r mod 2``
+order by a running 5-bit count modulo 24, and the stream stalls while 24
+slots are in use or fewer than three queue entries are free. The queue has
+32 entries. Slot ``r`` is in bank ``r mod 2``
 at addresses ``(r div 2) * 20`` to ``+ 19``. Words 0 to 15 hold the pulse
 slots, words 16 to 19 the guard slots. If no slot is free the stream stalls.
 
@@ -259,7 +261,7 @@ the queue's last entry is a run not yet taken are added to it.
 symbol_scorer
 -------------
 
-Ports: ``clk``, ``rst_n``; completion queue in; ring read port on both
+Ports: ``clk``, ``rst_n``, ``test_mode``; completion queue in; ring read port on both
 banks: ``ring_a_read``, ``ring_b_read``, ``ring_addr[7:0]`` out,
 ``ring_a_rdata[31:0]``, ``ring_b_rdata[31:0]`` in (port A); ``slot_free``,
 ``tag_done``, ``tag_done_sel`` out; ``llr_shift[3:0]`` in; codebook access
@@ -271,8 +273,13 @@ stream ``lw_valid``, ``lw_ready`` in, ``lw_data[63:0]``; ``guard_sum[15:0]``,
 Reads a symbol's 16 pulse words into a 512-bit staging register (a word not
 in the mask reads as zero), moves it into the 512-bit evaluation register,
 and evaluates ``P`` codewords a cycle while the next symbol is read out. The
-four guard words are read after the transfer. The slot is freed once all 20
-words are read. A run entry writes one LLR-buffer word
+four guard words are read straight after the 16 pulse words, which on an
+idle scorer is after the transfer. The slot is freed with the 20th read, and
+the accumulator's first write into a reused slot comes at least two cycles
+later. Eight pipeline stages follow the transfer: codebook address, macro,
+gather, pair sums, winner select, running maxima, difference, and shift with
+limit. Runs go straight into a four-entry output queue in job order, so a
+run never overtakes a symbol. A run entry writes one LLR-buffer word
 ``{8'h80, 32'h0, count[23:0]}``. ``control_regs`` refuses a codebook access
 while a symbol of that codebook is outstanding, so ``cb_req`` only comes
 for a codebook that the scorer is not reading; it is served within a few
