@@ -1,0 +1,231 @@
+// Lane elastic buffer
+
+module lane_buffer (
+    input  logic        lane_clk,
+    input  logic        lane_rst_n,
+    input  logic        lane_valid,
+    input  logic [31:0] lane_data,
+
+    input  logic        core_clk,
+    input  logic        core_rst_raw_n,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        pop,
+    output logic [30:0] head_word,
+    output logic        head_valid,
+    output logic [23:0] newest_time,
+    output logic        newest_valid,
+    output logic        flush,
+    output logic        drop_pulse
+);
+
+    logic buffer_rst_raw_n;
+    logic unused_reserved;
+
+    assign buffer_rst_raw_n = lane_rst_n & core_rst_raw_n;
+    assign unused_reserved  = lane_data[30];
+
+    // Lane side reset
+    logic lane_side_rst_n;
+
+    reset_sync #(
+        .ASYNC_ASSERT (1'b1)
+    ) u_lane_reset (
+        .clk       (lane_clk),
+        .rst_n_in  (buffer_rst_raw_n),
+        .test_mode (test_mode),
+        .rst_n_out (lane_side_rst_n)
+    );
+
+    // Bring the read pointer to the lane side
+    logic [4:0] read_gray_q;
+    logic [4:0] read_gray_lane;
+
+    sync_2ff #(
+        .WIDTH (5)
+    ) u_read_sync (
+        .clk   (lane_clk),
+        .rst_n (lane_side_rst_n),
+        .d     (read_gray_q),
+        .q     (read_gray_lane)
+    );
+
+    // Write pointer and drop counter
+    logic [4:0] write_binary_q;
+    logic [4:0] write_gray_q;
+    logic [4:0] write_next;
+    logic [3:0] drop_gray_q;
+    logic [3:0] drop_binary;
+    logic [3:0] drop_next;
+    logic       full;
+    logic       write_enable;
+    logic       drop;
+
+    assign full         = write_gray_q == {~read_gray_lane[4:3], read_gray_lane[2:0]};
+    assign write_enable = lane_valid & ~full & lane_side_rst_n;
+    assign drop         = lane_valid & full;
+    assign write_next   = write_binary_q + 5'd1;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            drop_binary[i] = ^(drop_gray_q >> i);
+        end
+    end
+
+    assign drop_next = drop_binary + 4'd1;
+
+    always_ff @(posedge lane_clk or negedge lane_side_rst_n) begin
+        if (!lane_side_rst_n) begin
+            write_binary_q <= '0;
+            write_gray_q   <= '0;
+            drop_gray_q    <= '0;
+        end else begin
+            if (write_enable) begin
+                write_binary_q <= write_next;
+                write_gray_q   <= write_next ^ (write_next >> 1);
+            end
+            if (drop) begin
+                drop_gray_q <= drop_next ^ (drop_next >> 1);
+            end
+        end
+    end
+
+    // Store words behind one clock gate each
+    //
+    // Every enable is qualified by the lane reset. The write pointer clears
+    // under that same reset, so the enables are already low when the decoded
+    // pointer moves, and no stored word changes while the core can read it.
+    logic [15:0][30:0] words;
+
+    for (genvar i = 0; i < 16; i++) begin : g_word
+        logic        word_enable;
+        logic        word_clk;
+        logic [30:0] word_q;
+
+        assign word_enable = write_enable & (write_binary_q[3:0] == 4'(i));
+
+        clock_gate u_word_gate (
+            .clk       (lane_clk),
+            .enable    (word_enable),
+            .test_mode (test_mode),
+            .gclk      (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word_q <= {lane_data[31], lane_data[29:0]};
+        end
+
+        assign words[i] = word_q;
+    end
+
+    // Learn of the buffer reset on the core side
+    //
+    // The raw reset reaches this two-stage synchronizer no later than the
+    // pointer it clears reaches the three-stage pointer synchronizers, so
+    // flush is always up by the cycle in which a jumped or half-cleared
+    // pointer could appear, and head_valid and newest_valid are masked then.
+    logic lane_live;
+
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_flush_sync (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .d     (buffer_rst_raw_n),
+        .q     (lane_live)
+    );
+
+    assign flush = ~lane_live;
+
+    // Bring the write pointer and drop counter to the core side
+    logic [4:0] write_gray_core;
+    logic [3:0] drop_gray_core;
+
+    sync_3ff #(
+        .WIDTH (5)
+    ) u_write_sync (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .d     (write_gray_q),
+        .q     (write_gray_core)
+    );
+
+    sync_3ff #(
+        .WIDTH (4)
+    ) u_drop_sync (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .d     (drop_gray_q),
+        .q     (drop_gray_core)
+    );
+
+    // Read pointer, newest word and drop steps
+    logic [4:0]  read_binary_q;
+    logic [4:0]  read_next;
+    logic [4:0]  read_gray_next;
+    logic [30:0] head_q;
+    logic        head_valid_q;
+    logic [3:0]  write_binary_core;
+    logic [3:0]  newest_index_q;
+    logic        newest_valid_q;
+    logic [3:0]  drop_reference_q;
+    logic        drop_pulse_q;
+
+    assign read_next      = read_binary_q + {4'd0, pop & head_valid};
+    assign read_gray_next = read_next ^ (read_next >> 1);
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            write_binary_core[i] = ^(write_gray_core >> i);
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_binary_q    <= '0;
+            read_gray_q      <= '0;
+            head_valid_q     <= 1'b0;
+            newest_index_q   <= '0;
+            newest_valid_q   <= 1'b0;
+            drop_reference_q <= '0;
+            drop_pulse_q     <= 1'b0;
+        end else if (flush) begin
+            read_binary_q    <= '0;
+            read_gray_q      <= '0;
+            head_valid_q     <= 1'b0;
+            newest_index_q   <= '0;
+            newest_valid_q   <= 1'b0;
+            drop_reference_q <= drop_gray_core;
+            drop_pulse_q     <= 1'b0;
+        end else begin
+            read_binary_q    <= read_next;
+            read_gray_q      <= read_gray_next;
+            head_valid_q     <= write_gray_core != read_gray_next;
+            newest_index_q   <= write_binary_core - 4'd1;
+            newest_valid_q   <= newest_valid_q | (write_gray_core != '0);
+            drop_reference_q <= drop_gray_core;
+            drop_pulse_q     <= drop_gray_core != drop_reference_q;
+        end
+    end
+
+    // Register the head word
+    //
+    // The word at the next read pointer is loaded every cycle. It is only
+    // marked valid once the synchronized write pointer has passed it, so a
+    // word still being written is never used.
+    always_ff @(posedge core_clk) begin
+        head_q <= words[read_next[3:0]];
+    end
+
+    // Read the newest word
+    //
+    // The newest word cannot be rewritten while it is addressed: the lane
+    // would have to run 15 words ahead of the synchronized write pointer,
+    // which lags by at most two lane words.
+    assign head_word    = head_q;
+    assign head_valid   = head_valid_q & ~flush;
+    assign newest_time  = words[newest_index_q][23:0];
+    assign newest_valid = newest_valid_q & ~flush;
+    assign drop_pulse   = drop_pulse_q;
+
+endmodule

@@ -1,0 +1,199 @@
+// Register port handshake and crossing
+
+module reg_port (
+    input  logic        reg_clk,
+    input  logic        reg_rst_n,
+    input  logic        core_rst_raw_n,
+    input  logic        test_mode,
+    input  logic        reg_req,
+    input  logic        reg_we,
+    input  logic [7:0]  reg_addr,
+    input  logic [15:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [15:0] reg_rdata,
+
+    input  logic        core_clk,
+    input  logic        rst_n,
+    output logic        core_req,
+    output logic        core_we,
+    output logic [7:0]  core_addr,
+    output logic [15:0] core_wdata,
+    input  logic        core_ack,
+    input  logic [15:0] core_rdata,
+    output logic        reg_reset_seen
+);
+
+    localparam logic [7:0] ADDR_STATUS = 8'h01;
+    localparam int STATUS_ABORTED_BIT = 13;
+
+    typedef enum logic [2:0] {
+        PORT_RESET,
+        PORT_IDLE,
+        PORT_WAIT,
+        PORT_ACK,
+        PORT_RELEASE,
+        PORT_ABORT
+    } port_state_t;
+
+    port_state_t state_q;
+
+    logic        reg_side_rst_n;
+    logic        core_running;
+    logic        ack_seen;
+    logic        req_q;
+    logic        ack_q;
+    logic        ack_shown_q;
+    logic        aborted_q;
+    logic        held_we_q;
+    logic [7:0]  held_addr_q;
+    logic [15:0] held_wdata_q;
+    logic [15:0] rdata_q;
+    logic        status_read;
+    logic        start;
+    logic        reg_rst_seen_n;
+
+    // Synchronize the port's own reset and learn of the core reset
+    reset_sync #(
+        .ASYNC_ASSERT (1'b1)
+    ) u_reg_reset (
+        .clk       (reg_clk),
+        .rst_n_in  (reg_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (reg_side_rst_n)
+    );
+
+    reset_sync #(
+        .ASYNC_ASSERT (1'b1)
+    ) u_core_running (
+        .clk       (reg_clk),
+        .rst_n_in  (core_rst_raw_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_running)
+    );
+
+    // Bring the core acknowledge over
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_ack_sync (
+        .clk   (reg_clk),
+        .rst_n (reg_side_rst_n),
+        .d     (core_ack),
+        .q     (ack_seen)
+    );
+
+    assign status_read = ~held_we_q & (held_addr_q == ADDR_STATUS);
+    assign start = reg_req & core_running & ~ack_seen;
+
+    // Run the four-phase transfer on reg_clk
+    always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+        if (!reg_side_rst_n) begin
+            state_q <= PORT_RESET;
+            req_q <= 1'b0;
+            ack_q <= 1'b0;
+            ack_shown_q <= 1'b0;
+            aborted_q <= 1'b0;
+            rdata_q <= 16'h0;
+        end else begin
+            case (state_q)
+                PORT_RESET: begin
+                    state_q <= PORT_IDLE;
+                end
+                PORT_IDLE: begin
+                    if (start) begin
+                        req_q <= 1'b1;
+                        state_q <= PORT_WAIT;
+                    end
+                end
+                PORT_WAIT: begin
+                    if (!core_running) begin
+                        req_q <= 1'b0;
+                        state_q <= PORT_ABORT;
+                    end else if (ack_seen) begin
+                        ack_q <= 1'b1;
+                        ack_shown_q <= 1'b0;
+                        rdata_q <= core_rdata;
+                        if (status_read) begin
+                            rdata_q[STATUS_ABORTED_BIT] <= core_rdata[STATUS_ABORTED_BIT] | aborted_q;
+                            aborted_q <= 1'b0;
+                        end
+                        state_q <= PORT_ACK;
+                    end
+                end
+                PORT_ACK: begin
+                    if (!core_running) begin
+                        // A core reset before the master could sample the
+                        // acknowledge turns the transfer into an aborted one.
+                        req_q <= 1'b0;
+                        if (!ack_shown_q) begin
+                            ack_q <= 1'b0;
+                            state_q <= PORT_ABORT;
+                        end
+                    end else begin
+                        ack_shown_q <= 1'b1;
+                        if (!reg_req) begin
+                            req_q <= 1'b0;
+                            state_q <= PORT_RELEASE;
+                        end
+                    end
+                end
+                PORT_RELEASE: begin
+                    if (!ack_seen) begin
+                        ack_q <= 1'b0;
+                        state_q <= PORT_IDLE;
+                    end
+                end
+                PORT_ABORT: begin
+                    if (core_running && !ack_seen) begin
+                        ack_q <= 1'b1;
+                        ack_shown_q <= 1'b0;
+                        aborted_q <= 1'b1;
+                        rdata_q <= 16'h0;
+                        state_q <= PORT_ACK;
+                    end
+                end
+                default: begin
+                    state_q <= PORT_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Load the request fields only when a transfer starts, never in reset, so
+    // a request that a port reset cuts short keeps its address and data
+    // stable while the core may still see it.
+    always_ff @(posedge reg_clk) begin
+        if (state_q == PORT_IDLE && start) begin
+            held_we_q <= reg_we;
+            held_addr_q <= reg_addr;
+            held_wdata_q <= reg_wdata;
+        end
+    end
+
+    assign reg_ack = ack_q & core_running;
+    assign reg_rdata = rdata_q;
+
+    // Bring the request and the port reset over to the core
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_req_sync (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .d     (req_q),
+        .q     (core_req)
+    );
+
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_reg_reset_sync (
+        .clk   (core_clk),
+        .rst_n (rst_n),
+        .d     (reg_rst_n),
+        .q     (reg_rst_seen_n)
+    );
+
+    assign reg_reset_seen = ~reg_rst_seen_n;
+    assign core_we = held_we_q;
+    assign core_addr = held_addr_q;
+    assign core_wdata = held_wdata_q;
+
+endmodule
