@@ -570,7 +570,12 @@ cycle to the write of the symbol's LLR word into the LLR buffer.
 ``SYMBOL_CYCLES`` holds the largest number of cycles between the LLR-buffer
 writes of two successive scored symbols, counted only when the second was
 presented to the scorer before the first became ready for scoring. With a
-backlog it equals ``ceil(256 / P)``. Both ignore empty symbols. The write
+backlog it equals ``ceil(256 / P)``. Both ignore empty symbols, and
+neither counts the cycles in which an LLR word waits for space in a full LLR
+buffer, since those belong to the decoder. ``SYMBOL_CYCLES`` also leaves
+out the intervals from such a wait until five scored symbols later, because
+the scorer's four-word output queue stops the scorer during the wait and it
+then restarts with an empty pipeline. The write
 counts in the cycle in which the word is presented to the LLR buffer.
 
 Resets

@@ -821,12 +821,18 @@ module symbol_scorer #(
     logic [15:0]  llr_latency_q;
     logic         present;
     logic [2:0]   waiting;
+    logic         word_held;
+    logic [2:0]   interval_held_q;
 
     assign present = cq_valid && !cq_run && !head_seen_q;
+    assign word_held = lw_valid && !lw_ready;
     assign waiting = presented_q + 3'(present);
 
     // The latency count runs one ahead, because the buffer write follows the hand-over by one cycle.
     // An interval counts only when the later symbol was presented before the earlier one became ready.
+    // Cycles in which a word waits for LLR-buffer space are the decoder's, so neither count takes them,
+    // Intervals are left out from a waiting word until five words later, since the four-word output queue
+    // held up the scorer and it restarts from an empty pipeline.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_seen_q <= 1'b0;
@@ -835,6 +841,7 @@ module symbol_scorer #(
             interval_count_q <= '0;
             ready_backlog_q <= 1'b0;
             interval_backlog_q <= 1'b0;
+            interval_held_q <= '0;
             symbol_cycles_q <= '0;
             llr_latency_q <= '0;
         end else begin
@@ -847,14 +854,20 @@ module symbol_scorer #(
             end else if (present && presented_q == 3'd0) begin
                 latency_count_q <= 16'd2;
                 ready_backlog_q <= 1'b0;
-            end else if (latency_count_q != 16'hffff) begin
+            end else if (latency_count_q != 16'hffff && !word_held) begin
                 latency_count_q <= latency_count_q + 16'd1;
+            end
+
+            if (word_held) begin
+                interval_held_q <= 3'd5;
+            end else if (symbol_done && interval_held_q != 3'd0) begin
+                interval_held_q <= interval_held_q - 3'd1;
             end
 
             if (symbol_done) begin
                 interval_count_q <= 16'd1;
                 interval_backlog_q <= ready_backlog_q;
-            end else if (interval_count_q != 16'hffff) begin
+            end else if (interval_count_q != 16'hffff && !word_held) begin
                 interval_count_q <= interval_count_q + 16'd1;
             end
 
@@ -862,7 +875,7 @@ module symbol_scorer #(
                 symbol_cycles_q <= '0;
                 llr_latency_q <= '0;
             end else if (symbol_done) begin
-                if (interval_backlog_q && interval_count_q > symbol_cycles_q) begin
+                if (interval_backlog_q && interval_held_q == 3'd0 && interval_count_q > symbol_cycles_q) begin
                     symbol_cycles_q <= interval_count_q;
                 end
                 if (latency_count_q > llr_latency_q) begin
