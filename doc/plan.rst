@@ -41,7 +41,7 @@ Data flow
      - one event per core cycle
    * - Codeword scoring and LLRs
      - ``symbol_scorer``
-     - one symbol per ``ceil(256 / P)`` cycles
+     - one symbol per ``ceil(256 / P)`` cycles (64 at P = 4)
    * - LLR buffer and decoder port
      - ``llr_output``
      - one word per core cycle
@@ -56,42 +56,48 @@ Sizes and margins
 -----------------
 
 The scorer evaluates ``P = CODEWORDS_PER_CYCLE`` codewords a cycle, so a
-symbol takes ``ceil(256 / P)`` core cycles: 43 at P = 6, which is 312.7 ns
-or 3.198 Msymbol/s. The sustained symbol rate is set 1.5% below this, at
-3.150 Msymbol/s, so that a backlog drains at 1.5% of the scorer's rate. The
-symbol then lasts 317.5 ns, and the time unit (one eighth of a slot, 1/320
-of a symbol) is 0.992 ns.
+symbol takes ``ceil(256 / P)`` core cycles. The first synthesis counted the
+cells for each value of P (see the run record of the first synthesis), and P
+= 4 comes nearest the planned 32,000 cells. A symbol then takes 64 cycles,
+465.5 ns, which is 2.148 Msymbol/s. The sustained symbol rate is set 1.5%
+below this, at 2.116 Msymbol/s (16.9 Mb/s), so that a backlog drains at 1.5%
+of the scorer's rate. The symbol then lasts 472.6 ns, and the time unit (one
+eighth of a slot, 1/320 of a symbol) is 1.477 ns.
 
 At 30 M events/s per lane the merge receives 120 M events/s, 87% of one
-event per core cycle, and a symbol carries about 38 events.
+event per core cycle, and a symbol carries about 57 events.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - Value at P = 4
      - Derivation
+   * - ``WINDOW`` reset value
+     - 224 time units (331 ns)
+     - 8-word lane offset at 30 M events/s (267 ns) plus the crossing
+       latency (about seven core cycles and one lane cycle, 67 ns), rounded
+       to a multiple of 8 time units; 272 at P = 5 and 320 at P = 6 give the
+       same time
    * - Lane buffer depth
      - 16 words
-     - ``WINDOW`` (317 ns) at 30 M events/s is 9.5 words, plus the 8-word
-       lane offset that the window must cover on the leading lane, less
-       the words already in the merge's two heads
-   * - ``WINDOW`` default
-     - 320 time units
-     - 8-word lane offset at 30 M events/s (267 ns) plus the crossing
-       latency (three core cycles and one lane cycle, 38 ns), 305 ns,
-       rounded up to one symbol (317 ns)
+     - the leading lane holds the lane offset plus the crossing latency,
+       about 10 words at 30 M events/s, while a lagging lane with a recent
+       word releases the merge; with one lane dark the others hold the
+       window, about 11 words; the merge's two head entries add 2
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a
-       decoder stall of 7.6 us is absorbed before the lane buffers fill
+       decoder stall of 11 us is absorbed after the LLR buffer is full
+       before the lane buffers fill
    * - LLR buffer
      - 256 words
-     - 81 us of decoder stall at the sustained rate
+     - 121 us of decoder stall at the sustained rate
    * - Scorer overhead
-     - 28 cycles
-     - 16 read-out, 1 macro latency, 1 transfer, at most 8 pipeline and 2
-       LLR write, within the 30 cycles allowed beyond one symbol time
+     - 27 cycles
+     - 16 read-out, 1 macro latency, 1 capture, 1 transfer, 8 pipeline
+       stages; an idle scorer writes a symbol's LLRs 91 cycles after it
+       becomes ready, within the 64 + 30 allowed
    * - Longest epoch
      - 26,214 symbols
      - offsets of 2\ :sup:`23` time units and more count as late

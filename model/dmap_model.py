@@ -307,7 +307,7 @@ class Merge:
     def _window_passed(self, time):
         for lane in range(LANES):
             newest = self.newest[lane]
-            if self.aligned[lane] and newest is not None:
+            if not self.in_reset[lane] and newest is not None:
                 age = (newest - time) % TIME_MODULUS
                 if self.window <= age < TIME_HALF:
                     return True
@@ -320,7 +320,10 @@ class Merge:
         if not presenting:
             return False
         lane, marker, time = self._winner(presenting)
-        everyone = len(presenting) == len(aligned)
+        # An aligned lane with no word holds the winner only while its newest word is older
+        caught_up = [n for n in aligned if n not in presenting
+                     and self.newest[n] is not None and not is_older(self.newest[n], time)]
+        everyone = len(presenting) + len(caught_up) == len(aligned)
         if not marker:
             if not (everyone or self._window_passed(time)):
                 return False
@@ -331,7 +334,9 @@ class Merge:
             return True
         _, epoch, _ = split_word(self.buffers[lane][0])
         holders = [n for n in presenting if split_word(self.buffers[n][0])[:2] == (1, epoch)]
-        if len(holders) < len(aligned) and not self._window_passed(time):
+        # The barrier waits for every lane out of reset, aligned or not
+        barrier = [n for n in range(LANES) if not self.in_reset[n]]
+        if len(holders) < len(barrier) and not self._window_passed(time):
             return False
         for n in aligned:
             if n in holders:
@@ -349,6 +354,11 @@ class Merge:
 
 
 # Stream runner
+
+def window_reset(p):
+    # About 330 ns at the sustained symbol rate, a multiple of 8 time units
+    return {4: 224, 5: 272, 6: 320}[p]
+
 
 def run_stream(core, lanes, window=320, actions=()):
     # lanes: four lists of (arrival, word) in send order; actions: (time, name, argument)

@@ -447,7 +447,9 @@ def finish_case(case, plan, lanes, out, verbose=True):
 
 # Cases
 
-def new_case(name, p, books, table, shift=4, weight_init=model.WEIGHT_INIT_RESET, window=320):
+def new_case(name, p, books, table, shift=4, weight_init=model.WEIGHT_INIT_RESET, window=None):
+    if window is None:
+        window = model.window_reset(p)
     return {
         "name": name, "p": p, "window": window, "shift": shift, "weight_init": weight_init,
         "codebooks": [model.encode_codebook(books[0], p), model.encode_codebook(books[1], p)],

@@ -1,7 +1,7 @@
 // Control and status registers
 
 module control_regs #(
-    parameter int CODEWORDS_PER_CYCLE = 6
+    parameter int CODEWORDS_PER_CYCLE = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -55,6 +55,29 @@ module control_regs #(
     input  logic [63:0] cb_rdata
 );
 
+    // Capture the held request fields
+    // The reg_clk side holds address, direction and data from before its request rises, so these
+    // flops take them straight from the crossing, and the request is delayed by one cycle to match.
+    logic        request_q;
+    logic        write_q;
+    logic [7:0]  address_q;
+    logic [15:0] write_data_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_q <= 1'b0;
+        end else begin
+            request_q <= core_req;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_q <= core_we;
+        address_q <= core_addr;
+        write_data_q <= core_wdata;
+    end
+
+
     localparam logic [7:0] ADDR_ID = 8'h00;
     localparam logic [7:0] ADDR_STATUS = 8'h01;
     localparam logic [7:0] ADDR_STATUS_CLEAR = 8'h02;
@@ -83,6 +106,9 @@ module control_regs #(
     localparam logic [7:0] ADDR_TABLE_CMD = 8'h26;
 
     localparam logic [15:0] ID_VALUE = {8'hD0, 4'h0, 4'(CODEWORDS_PER_CYCLE)};
+
+    // Reset window of about 330 ns at the sustained symbol rate of each P
+    localparam logic [15:0] WINDOW_RESET = (CODEWORDS_PER_CYCLE == 4) ? 16'd224 : (CODEWORDS_PER_CYCLE == 5) ? 16'd272 : 16'd320;
 
     typedef enum logic [1:0] {
         ACCESS_IDLE,
@@ -142,11 +168,11 @@ module control_regs #(
     logic [5:0]  outstanding_q [2];
 
     // Decode the transfer
-    assign start = (state_q == ACCESS_IDLE) & core_req & ~core_ack_q & ~reg_reset_seen;
-    assign write_strobe = start & core_we;
-    assign table_command = write_strobe & (core_addr == ADDR_TABLE_CMD)
-                         & (core_wdata[0] | core_wdata[1]);
-    assign table_write_command = core_wdata[0];
+    assign start = (state_q == ACCESS_IDLE) & request_q & ~core_ack_q & ~reg_reset_seen;
+    assign write_strobe = start & write_q;
+    assign table_command = write_strobe & (address_q == ADDR_TABLE_CMD)
+                         & (write_data_q[0] | write_data_q[1]);
+    assign table_write_command = write_data_q[0];
 
     // Pick the table path
     assign codebook_selected = (table_select_q[2:1] == 2'b00);
@@ -203,7 +229,7 @@ module control_regs #(
                     end
                 end
                 default: begin
-                    if (!core_req || reg_reset_seen) begin
+                    if (!request_q || reg_reset_seen) begin
                         core_ack_q <= 1'b0;
                         state_q <= ACCESS_IDLE;
                     end
@@ -230,19 +256,19 @@ module control_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cb_select_q <= 1'b0;
-            window_q <= 16'd320;
+            window_q <= WINDOW_RESET;
             llr_shift_q <= 4'd4;
             update_interval_q <= 16'd0;
             weight_init_q <= 16'h0100;
             table_select_q <= 3'd0;
         end else if (write_strobe) begin
-            case (core_addr)
-                ADDR_CONTROL: cb_select_q <= core_wdata[0];
-                ADDR_WINDOW: window_q <= core_wdata;
-                ADDR_LLR_SHIFT: llr_shift_q <= core_wdata[3:0];
-                ADDR_UPDATE_INTERVAL: update_interval_q <= core_wdata;
-                ADDR_WEIGHT_INIT: weight_init_q <= core_wdata;
-                ADDR_TABLE_SELECT: table_select_q <= core_wdata[2:0];
+            case (address_q)
+                ADDR_CONTROL: cb_select_q <= write_data_q[0];
+                ADDR_WINDOW: window_q <= write_data_q;
+                ADDR_LLR_SHIFT: llr_shift_q <= write_data_q[3:0];
+                ADDR_UPDATE_INTERVAL: update_interval_q <= write_data_q;
+                ADDR_WEIGHT_INIT: weight_init_q <= write_data_q;
+                ADDR_TABLE_SELECT: table_select_q <= write_data_q[2:0];
                 default: begin
                 end
             endcase
@@ -264,12 +290,12 @@ module control_regs #(
             table_data_q[3] <= 16'h0;
         end else begin
             if (write_strobe) begin
-                case (core_addr)
-                    ADDR_TABLE_ADDR: table_addr_q <= core_wdata[7:0];
-                    ADDR_TABLE_DATA0: table_data_q[0] <= core_wdata;
-                    ADDR_TABLE_DATA1: table_data_q[1] <= core_wdata;
-                    ADDR_TABLE_DATA2: table_data_q[2] <= core_wdata;
-                    ADDR_TABLE_DATA3: table_data_q[3] <= core_wdata;
+                case (address_q)
+                    ADDR_TABLE_ADDR: table_addr_q <= write_data_q[7:0];
+                    ADDR_TABLE_DATA0: table_data_q[0] <= write_data_q;
+                    ADDR_TABLE_DATA1: table_data_q[1] <= write_data_q;
+                    ADDR_TABLE_DATA2: table_data_q[2] <= write_data_q;
+                    ADDR_TABLE_DATA3: table_data_q[3] <= write_data_q;
                     default: begin
                     end
                 endcase
@@ -306,10 +332,10 @@ module control_regs #(
             init_start_q <= 1'b0;
             perf_clear_q <= 1'b0;
         end else begin
-            sweep_start_q <= (write_strobe & (core_addr == ADDR_UPDATE_CMD) & core_wdata[0])
+            sweep_start_q <= (write_strobe & (address_q == ADDR_UPDATE_CMD) & write_data_q[0])
                            | marker_sweep;
-            init_start_q <= write_strobe & (core_addr == ADDR_UPDATE_CMD) & core_wdata[1];
-            perf_clear_q <= write_strobe & (core_addr == ADDR_PERF_CLEAR);
+            init_start_q <= write_strobe & (address_q == ADDR_UPDATE_CMD) & write_data_q[1];
+            perf_clear_q <= write_strobe & (address_q == ADDR_PERF_CLEAR);
         end
     end
 
@@ -324,7 +350,7 @@ module control_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             marker_count_q <= 16'd0;
-        end else if (write_strobe && core_addr == ADDR_UPDATE_INTERVAL) begin
+        end else if (write_strobe && address_q == ADDR_UPDATE_INTERVAL) begin
             marker_count_q <= 16'd0;
         end else if (marker_pulse) begin
             if (marker_sweep || update_interval_q == 16'd0) begin
@@ -383,10 +409,10 @@ module control_regs #(
             cb_refused_q <= 1'b0;
             late_sticky_q <= 1'b0;
         end else begin
-            if (write_strobe && core_addr == ADDR_STATUS_CLEAR) begin
-                overflow_sticky_q <= (overflow_sticky_q & ~core_wdata[11:8]) | drop_pulse;
-                cb_refused_q <= (cb_refused_q & ~core_wdata[12]) | cb_refused_set;
-                late_sticky_q <= (late_sticky_q & ~core_wdata[14])
+            if (write_strobe && address_q == ADDR_STATUS_CLEAR) begin
+                overflow_sticky_q <= (overflow_sticky_q & ~write_data_q[11:8]) | drop_pulse;
+                cb_refused_q <= (cb_refused_q & ~write_data_q[12]) | cb_refused_set;
+                late_sticky_q <= (late_sticky_q & ~write_data_q[14])
                                | decode_late_pulse | accumulate_late_pulse;
             end else begin
                 overflow_sticky_q <= overflow_sticky_q | drop_pulse;
@@ -401,7 +427,7 @@ module control_regs #(
                            aligned, 2'b00, sweep_busy, init_done};
 
     always_comb begin
-        case (core_addr)
+        case (address_q)
             ADDR_ID: read_value = ID_VALUE;
             ADDR_STATUS: read_value = status_value;
             ADDR_CONTROL: read_value = {15'h0, cb_select_q};
@@ -430,7 +456,7 @@ module control_regs #(
 
     always_ff @(posedge clk) begin
         if (start) begin
-            core_rdata_q <= core_we ? 16'h0 : read_value;
+            core_rdata_q <= write_q ? 16'h0 : read_value;
         end
     end
 

@@ -1,7 +1,7 @@
 // PPM slot demapper top level
 
 module dmap #(
-    parameter int CODEWORDS_PER_CYCLE = 6
+    parameter int CODEWORDS_PER_CYCLE = 4
 ) (
     input  logic          core_clk,
     input  logic          core_rst_n,

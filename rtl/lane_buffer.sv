@@ -217,6 +217,23 @@ module lane_buffer (
         head_q <= words[read_next[3:0]];
     end
 
+    // Register the newest time stamp
+    // The crossing ends in this register, so the merge's compares stay inside core_clk.
+    logic [23:0] newest_time_q;
+    logic        newest_seen_q;
+
+    always_ff @(posedge core_clk) begin
+        newest_time_q <= words[newest_index_q][23:0];
+    end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_seen_q <= 1'b0;
+        end else begin
+            newest_seen_q <= newest_valid_q & ~flush;
+        end
+    end
+
     // Read the newest word
     //
     // The newest word cannot be rewritten while it is addressed: the lane
@@ -224,8 +241,8 @@ module lane_buffer (
     // which lags by at most two lane words.
     assign head_word    = head_q;
     assign head_valid   = head_valid_q & ~flush;
-    assign newest_time  = words[newest_index_q][23:0];
-    assign newest_valid = newest_valid_q & ~flush;
+    assign newest_time  = newest_time_q;
+    assign newest_valid = newest_seen_q & ~flush;
     assign drop_pulse   = drop_pulse_q;
 
 endmodule

@@ -1,7 +1,7 @@
 // Codeword scorer
 
 module symbol_scorer #(
-    parameter int CODEWORDS_PER_CYCLE = 6
+    parameter int CODEWORDS_PER_CYCLE = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,

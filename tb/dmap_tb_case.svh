@@ -183,3 +183,14 @@
     if (error_count > 0)
       finish_run();
   endtask
+
+  // Reset value of WINDOW for the case's P
+  function automatic logic [15:0] window_reset_value();
+    logic [15:0] value;
+    value = 16'd320;
+    if (codewords_per_cycle == 4)
+      value = 16'd224;
+    if (codewords_per_cycle == 5)
+      value = 16'd272;
+    return value;
+  endfunction

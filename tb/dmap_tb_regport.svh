@@ -7,6 +7,7 @@
     logic [7:0] writable [11];
     logic [15:0] field [11];
     logic [15:0] reset_value [11];
+    logic [15:0] window_value;
     logic [15:0] patterns [3];
     int unlisted;
 
@@ -22,7 +23,8 @@
                  ADDR_TABLE_DATA0 + 8'd2, ADDR_TABLE_DATA0 + 8'd3};
     field = '{16'h0001, 16'hFFFF, 16'h000F, 16'hFFFF, 16'hFFFF, 16'h0007, 16'h00FF, 16'hFFFF, 16'hFFFF,
               16'hFFFF, 16'hFFFF};
-    reset_value = '{16'h0000, 16'd320, 16'h0004, 16'h0000, 16'h0100, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+    window_value = window_reset_value();
+    reset_value = '{16'h0000, window_value, 16'h0004, 16'h0000, 16'h0100, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
                     16'h0000, 16'h0000};
     foreach (writable[i])
       reg_check(writable[i], reset_value[i], 16'hFFFF, "reset value");
@@ -214,6 +216,6 @@
     note("regport: core resets during presented transfers");
     for (int kind = 0; kind < 3; kind++)
       presented_transfer_core_reset(200.0, kind, 1'b0);
-    reg_check(ADDR_WINDOW, 16'd320, 16'hFFFF, "WINDOW after the core resets");
+    reg_check(ADDR_WINDOW, window_reset_value(), 16'hFFFF, "WINDOW after the core resets");
     check_outputs_known("after the core resets of the register port run");
   endtask

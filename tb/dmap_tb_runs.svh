@@ -516,7 +516,7 @@
     if (status[STATUS_REG_ABORTED])
       fail("STATUS.reg_aborted stays set after STATUS was read");
     if (kind == 1)
-      reg_check(ADDR_WINDOW, 16'd320, 16'hFFFF, "WINDOW after a write cut by the core reset");
+      reg_check(ADDR_WINDOW, window_reset_value(), 16'hFFFF, "WINDOW after a write cut by the core reset");
     if (kind == 2)
       reg_check(ADDR_TABLE_ADDR, 16'h0000, 16'hFFFF, "TABLE_ADDR after a table command cut by the core reset");
     if (in_traffic) begin
