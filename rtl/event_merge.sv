@@ -68,7 +68,8 @@ module event_merge (
     logic [3:0][3:0]  front_beats_q;
     logic [3:0][3:0]  second_beats_q;
     logic [3:0][3:0]  back_beats_q;
-    logic [3:0]       open_q;
+    logic [3:0]       winner_q;
+    logic             covered_q;
     logic [3:0]       expired_q;
     logic [3:0]       head0_kept_q;
 
@@ -83,19 +84,14 @@ module event_merge (
     logic [23:0] last_time_q;
 
     // Window and floor pipeline
-    logic [1:0][23:0] pair_newest_q;
-    logic [1:0][23:0] pair_floor_q;
-    logic [1:0]       pair_live_q;
-    logic [1:0]       pair_counted_q;
     logic [23:0]      all_newest_q;
     logic             all_live_q;
     logic [23:0]      limit_q;
     logic             limit_ok_q;
     logic [23:0]      floor_q;
     logic             floor_ok_q;
-    logic [23:0]      threshold_q;
-    logic             threshold_open_q;
-    logic [3:0][3:0]  floor_lanes_q;
+    logic             floor_sure_q;
+    logic [1:0][3:0]  floor_lanes_q;
 
     // Output buffer
     logic        out_valid_q;
@@ -129,14 +125,16 @@ module event_merge (
     //
     // Everything here depends on registers only, so the winner just picks
     // one row of pop_if_winner. An event leaves when every aligned lane
-    // presents a word, or when each aligned lane without a word has no word
-    // waiting in its buffer and is counted in the floor that open_q was
-    // checked against, or when it has expired. expired_q holds for the head
-    // 0 of the cycle before, so it counts only while that head 0 stays.
-    // Nothing leaves while a catch-up check is in progress, to keep the last
-    // issued time still during the check.
+    // presents a word, or when each aligned lane without a word has none
+    // waiting in its buffer and is counted in the floor that covers the
+    // event, or when the event has expired. expired_q belongs to the head 0
+    // of each lane in the cycle before, and covered_q to the winner of the
+    // cycle before, so they count only while that head 0 stays. Nothing
+    // leaves while a catch-up check is in progress, to keep the last issued
+    // time still during the check.
     logic [3:0][3:0] same_epoch;
     logic [3:0]      barrier_met;
+    logic [3:0]      covered;
     logic [3:0]      expired;
     logic [3:0]      send_event;
     logic [3:0]      send_marker;
@@ -148,14 +146,16 @@ module event_merge (
 
     always_comb begin
         all_present = &(~aligned_q | presenting);
-        all_covered = &(~aligned_q | presenting | (~head_valid & floor_lanes_q[3]));
+        all_covered = &(~aligned_q | presenting | (~head_valid & floor_lanes_q[1]));
         checking    = |(aligned_q & catchup_q & head0_valid_q);
         room        = ~skid_valid_q & ~checking;
         for (int i = 0; i < 4; i++) begin
-            for (int k = 0; k < 4; k++) begin
+            same_epoch[i][i] = 1'b1;
+            for (int k = i + 1; k < 4; k++) begin
                 same_epoch[i][k] = presenting[i] & presenting[k]
                                  & head0_q[i][MARKER] & head0_q[k][MARKER]
                                  & (head0_q[i][29:24] == head0_q[k][29:24]);
+                same_epoch[k][i] = same_epoch[i][k];
             end
         end
         for (int i = 0; i < 4; i++) begin
@@ -165,8 +165,9 @@ module event_merge (
                     barrier_met[i] = barrier_met[i] & (flush[k] | same_epoch[i][k]);
                 end
             end
+            covered[i]     = covered_q & winner_q[i] & head0_kept_q[i] & all_covered;
             expired[i]     = expired_q[i] & head0_kept_q[i];
-            send_event[i]  = ~head0_q[i][MARKER] & (all_present | (all_covered & open_q[i]) | expired[i]) & room;
+            send_event[i]  = ~head0_q[i][MARKER] & (all_present | covered[i] | expired[i]) & room;
             send_marker[i] = head0_q[i][MARKER] & (barrier_met[i] | expired[i]) & room;
             for (int k = 0; k < 4; k++) begin
                 if (k == i) begin
@@ -181,7 +182,6 @@ module event_merge (
     // Release the winner
     logic [30:0] winner_word;
     logic [1:0]  winner_lane;
-    logic        marker_expiring;
     logic        issue_event;
     logic        issue_marker;
     logic        issue;
@@ -195,11 +195,9 @@ module event_merge (
                 winner_lane = winner_lane | 2'(i);
             end
         end
-        marker_expiring = |(winner & expired & {head0_q[3][MARKER], head0_q[2][MARKER],
-                                                head0_q[1][MARKER], head0_q[0][MARKER]});
-        issue_event     = |(winner & send_event);
-        issue_marker    = |(winner & send_marker);
-        issue           = issue_event | issue_marker;
+        issue_event  = |(winner & send_event);
+        issue_marker = |(winner & send_marker);
+        issue        = issue_event | issue_marker;
     end
 
     // Finish the catch-up of lanes aligned at a marker of the current epoch
@@ -232,15 +230,22 @@ module event_merge (
     // Examine the next word of every unaligned lane
     //
     // An unaligned lane looks at head 0 if it holds one, else at the buffer
-    // head. Its markers wait while a winning marker may leave by expiry,
-    // because the current epoch may change in that cycle. A winning marker
-    // cannot meet its barrier while an unaligned lane is out of flush.
+    // head. Its markers wait while an expired marker is presented, because
+    // the current epoch may change in that cycle. A marker cannot meet its
+    // barrier while an unaligned lane is out of flush, so expiry is the only
+    // way the epoch can change. Any presented marker is taken rather than
+    // the winner, to keep the winner off this path.
     logic [3:0] unaligned_pop;
     logic [3:0] unaligned_discard;
     logic [3:0] align_newer;
     logic [3:0] align_equal;
+    logic       marker_expiring;
 
     always_comb begin
+        marker_expiring = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            marker_expiring = marker_expiring | (presenting[i] & head0_q[i][MARKER] & expired[i]);
+        end
         for (int i = 0; i < 4; i++) begin
             logic [30:0] next_word;
             logic        has_word;
@@ -286,11 +291,10 @@ module event_merge (
 
     assign pop = grant | (unaligned_pop & ~head0_valid_q);
 
-    // Compare the refill word with every entry and with the threshold
+    // Compare the refill word with every entry
     logic [30:0] incoming;
     logic [3:0]  incoming_front;
     logic [3:0]  incoming_back;
-    logic        incoming_open;
 
     always_comb begin
         incoming = '0;
@@ -305,7 +309,6 @@ module event_merge (
             incoming_front[i] = beats(incoming, head0_q[i], lower);
             incoming_back[i]  = beats(incoming, head1_q[i], lower);
         end
-        incoming_open = threshold_open_q | ~negative(threshold_q, incoming[23:0]);
     end
 
     // Move the heads
@@ -410,21 +413,6 @@ module event_merge (
         end
     end
 
-    // Check the threshold for every entry that can be head 0 next cycle
-    logic [3:0] open_next;
-
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            if (front_from_incoming[i]) begin
-                open_next[i] = incoming_open;
-            end else if (front_from_second[i]) begin
-                open_next[i] = threshold_open_q | ~negative(threshold_q, head1_q[i][23:0]);
-            end else begin
-                open_next[i] = threshold_open_q | ~negative(threshold_q, head0_q[i][23:0]);
-            end
-        end
-    end
-
     // Load the head entries
     //
     // A granted lane always has head 1 empty, so head 1 takes the refill
@@ -442,8 +430,8 @@ module event_merge (
         front_beats_q    <= front_beats_next;
         second_beats_q   <= second_beats_next;
         back_beats_q     <= back_beats_next;
-        open_q           <= open_next;
         late_q           <= ~check_word[MARKER] & older(check_word[23:0], last_time_q);
+        covered_q        <= ~floor_ok_q | (floor_sure_q & ~negative(floor_q, winner_word[23:0]));
         for (int i = 0; i < 4; i++) begin
             expired_q[i] <= limit_ok_q & ~negative(limit_q, head0_q[i][23:0]);
         end
@@ -455,6 +443,7 @@ module event_merge (
             head1_valid_q <= '0;
             head0_kept_q  <= '0;
             check_lane_q  <= '0;
+            winner_q      <= '0;
             grant_q       <= '0;
         end else begin
             grant_q       <= grant_next;
@@ -462,6 +451,7 @@ module event_merge (
             head1_valid_q <= head1_valid_next;
             head0_kept_q  <= head0_valid_q & ~front_pop & ~front_from_incoming;
             check_lane_q  <= check_select;
+            winner_q      <= winner;
         end
     end
 
@@ -517,67 +507,93 @@ module event_merge (
     // Track the window limit and the floor of the aligned lanes
     //
     // The limit is the newest time stamp of the lanes out of flush, less the
-    // window, and the floor is the oldest newest time stamp of the aligned
-    // lanes. The threshold is the later of the two. They lag the buffers,
-    // which only holds a word longer, because the time stamps of a lane
-    // never move back while it stays out of flush. floor_lanes_q follows the
-    // lanes that have stayed aligned since their time stamp entered the
-    // floor, and only those can count as covered.
-    logic [3:0] live;
-    logic [3:0] counted;
+    // window, and the floor is the oldest of the newest time stamps of the
+    // aligned lanes. Both lag the buffers, which only holds a word longer, because
+    // the time stamps of a lane never move back while it stays out of flush.
+    // floor_lanes_q follows the lanes that have stayed aligned since their
+    // time stamp entered the floor, and only those can count as covered.
+    logic [3:0]      live;
+    logic [3:0]      counted;
+    logic [3:0][3:0] not_newer;
+    logic [3:0]      floor_match;
+    logic            floor_sure;
+    logic [3:0]      latest_pick;
 
     assign live    = newest_valid & ~flush;
     assign counted = live & aligned_q;
 
-    always_ff @(posedge clk) begin
+    // Pick the oldest counted and the newest live time stamp
+    //
+    // Every pair of time stamps is compared once. The floor is the counted
+    // lane that is older than every lower and not newer than every higher
+    // counted lane. Only time stamps half the wrap apart can leave no such
+    // lane or several, and the floor then covers nothing. The limit is the
+    // winner of a two-round pick, which always names a live lane. That is
+    // enough even where the order is broken, because the newest time stamp
+    // of any lane may set the limit.
+    always_comb begin
+        logic [1:0] pair_live;
+        logic [1:0] pair_upper;
+        logic       cross_not_newer;
+        logic       upper_half;
+        for (int j = 0; j < 4; j++) begin
+            for (int k = 0; k < 4; k++) begin
+                not_newer[j][k] = (k > j) & ~negative(newest_time[k], newest_time[j]);
+            end
+        end
+        for (int j = 0; j < 4; j++) begin
+            floor_match[j] = counted[j];
+            for (int k = 0; k < 4; k++) begin
+                if (k > j) begin
+                    floor_match[j] = floor_match[j] & (~counted[k] | not_newer[j][k]);
+                end else if (k < j) begin
+                    floor_match[j] = floor_match[j] & (~counted[k] | ~not_newer[k][j]);
+                end
+            end
+        end
+        floor_sure = (floor_match != '0) & ((floor_match & (floor_match - 4'd1)) == '0);
         for (int p = 0; p < 2; p++) begin
-            logic second_newer;
-            second_newer = negative(newest_time[2*p], newest_time[2*p+1]);
-            if (live[2*p] && live[2*p+1]) begin
-                pair_newest_q[p] <= second_newer ? newest_time[2*p+1] : newest_time[2*p];
-            end else begin
-                pair_newest_q[p] <= live[2*p] ? newest_time[2*p] : newest_time[2*p+1];
+            pair_live[p]  = live[2*p] | live[2*p+1];
+            pair_upper[p] = live[2*p+1] & (~live[2*p] | not_newer[2*p][2*p+1]);
+        end
+        cross_not_newer = not_newer[{1'b0, pair_upper[0]}][{1'b1, pair_upper[1]}];
+        upper_half      = pair_live[1] & (~pair_live[0] | cross_not_newer);
+        latest_pick     = 4'b0001 << {upper_half, upper_half ? pair_upper[1] : pair_upper[0]};
+    end
+
+    // Register the picked values and the limit
+    always_ff @(posedge clk) begin
+        logic [23:0] floor_time;
+        logic [23:0] latest_time;
+        floor_time  = '0;
+        latest_time = '0;
+        for (int j = 0; j < 4; j++) begin
+            if (floor_match[j]) begin
+                floor_time = floor_time | newest_time[j];
             end
-            if (counted[2*p] && counted[2*p+1]) begin
-                pair_floor_q[p] <= second_newer ? newest_time[2*p] : newest_time[2*p+1];
-            end else begin
-                pair_floor_q[p] <= counted[2*p] ? newest_time[2*p] : newest_time[2*p+1];
+            if (latest_pick[j]) begin
+                latest_time = latest_time | newest_time[j];
             end
         end
-        if (pair_live_q[0] && pair_live_q[1]) begin
-            all_newest_q <= negative(pair_newest_q[0], pair_newest_q[1]) ? pair_newest_q[1] : pair_newest_q[0];
-        end else begin
-            all_newest_q <= pair_live_q[0] ? pair_newest_q[0] : pair_newest_q[1];
-        end
-        limit_q <= all_newest_q - {8'd0, window};
-        if (pair_counted_q[0] && pair_counted_q[1]) begin
-            floor_q <= negative(pair_floor_q[0], pair_floor_q[1]) ? pair_floor_q[0] : pair_floor_q[1];
-        end else begin
-            floor_q <= pair_counted_q[0] ? pair_floor_q[0] : pair_floor_q[1];
-        end
-        threshold_q <= (limit_ok_q && negative(floor_q, limit_q)) ? limit_q : floor_q;
+        floor_q      <= floor_time;
+        all_newest_q <= latest_time;
+        limit_q      <= all_newest_q - {8'd0, window};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_live_q      <= '0;
-            pair_counted_q   <= '0;
-            all_live_q       <= 1'b0;
-            limit_ok_q       <= 1'b0;
-            floor_ok_q       <= 1'b0;
-            threshold_open_q <= 1'b0;
-            floor_lanes_q    <= '0;
+            all_live_q    <= 1'b0;
+            limit_ok_q    <= 1'b0;
+            floor_ok_q    <= 1'b0;
+            floor_sure_q  <= 1'b0;
+            floor_lanes_q <= '0;
         end else begin
-            pair_live_q      <= {live[3] | live[2], live[1] | live[0]};
-            pair_counted_q   <= {counted[3] | counted[2], counted[1] | counted[0]};
-            all_live_q       <= |pair_live_q;
+            all_live_q       <= |live;
             limit_ok_q       <= all_live_q;
-            floor_ok_q       <= |pair_counted_q;
-            threshold_open_q <= ~floor_ok_q;
+            floor_ok_q       <= |counted;
+            floor_sure_q     <= floor_sure;
             floor_lanes_q[0] <= counted;
-            for (int s = 1; s < 4; s++) begin
-                floor_lanes_q[s] <= floor_lanes_q[s-1] & aligned_q;
-            end
+            floor_lanes_q[1] <= floor_lanes_q[0] & aligned_q;
         end
     end
 
