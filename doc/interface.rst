@@ -419,9 +419,9 @@ Register map
    * - 0x04
      - ``WINDOW``
      - RW
-     - 224, 272 or 320
-     - merge window ``WINDOW`` in time units; the reset value is 224 at
-       P = 4, 272 at P = 5 and 320 at P = 6 (about 330 ns at the sustained
+     - 208, 256 or 320
+     - merge window ``WINDOW`` in time units; the reset value is 208 at
+       P = 4, 256 at P = 5 and 320 at P = 6 (307 to 317 ns at the sustained
        symbol rate)
    * - 0x05
      - ``LLR_SHIFT``

@@ -74,11 +74,13 @@ event per core cycle, and a symbol carries about 57 events.
      - Value at P = 4
      - Derivation
    * - ``WINDOW`` reset value
-     - 224 time units (331 ns)
-     - 8-word lane offset at 30 M events/s (267 ns) plus the crossing
-       latency (about seven core cycles and one lane cycle, 67 ns), rounded
-       to a multiple of 8 time units; 272 at P = 5 and 320 at P = 6 give the
-       same time
+     - 208 time units (307 ns)
+     - the 8-word lane offset at 30 M events/s (267 ns), one lane clock of
+       send quantization (16 ns) and 24 ns of margin; the crossing latency is
+       the same on every lane, so it cancels. 256 at P = 5 and 320 at P = 6
+       (the architecture's one symbol) give about the same time. A longer
+       window costs lane-buffer depth: with 224 time units (331 ns) the
+       ``dark_lane`` run overflowed lane 0 once
    * - Lane buffer depth
      - 16 words
      - the leading lane holds the lane offset plus the crossing latency,

@@ -356,8 +356,8 @@ class Merge:
 # Stream runner
 
 def window_reset(p):
-    # About 330 ns at the sustained symbol rate, a multiple of 8 time units
-    return {4: 224, 5: 272, 6: 320}[p]
+    # About 310 ns at the sustained symbol rate, a multiple of 8 time units
+    return {4: 208, 5: 256, 6: 320}[p]
 
 
 def run_stream(core, lanes, window=320, actions=()):

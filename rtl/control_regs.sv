@@ -107,8 +107,8 @@ module control_regs #(
 
     localparam logic [15:0] ID_VALUE = {8'hD0, 4'h0, 4'(CODEWORDS_PER_CYCLE)};
 
-    // Reset window of about 330 ns at the sustained symbol rate of each P
-    localparam logic [15:0] WINDOW_RESET = (CODEWORDS_PER_CYCLE == 4) ? 16'd224 : (CODEWORDS_PER_CYCLE == 5) ? 16'd272 : 16'd320;
+    // Reset window of about 310 ns at the sustained symbol rate of each P
+    localparam logic [15:0] WINDOW_RESET = (CODEWORDS_PER_CYCLE == 4) ? 16'd208 : (CODEWORDS_PER_CYCLE == 5) ? 16'd256 : 16'd320;
 
     typedef enum logic [1:0] {
         ACCESS_IDLE,

@@ -189,8 +189,8 @@
     logic [15:0] value;
     value = 16'd320;
     if (codewords_per_cycle == 4)
-      value = 16'd224;
+      value = 16'd208;
     if (codewords_per_cycle == 5)
-      value = 16'd272;
+      value = 16'd256;
     return value;
   endfunction
