@@ -106,7 +106,9 @@ module llr_output (
     logic [63:0]  load_word;
     logic         load_run;
 
-    assign take = llr_valid && llr_ready;
+    // Use the ungated valid here: the raw reset only gates the port, and a word that it hides is
+    // cleared two cycles later by the synchronized reset anyway.
+    assign take = out_valid_q && llr_ready;
     assign out_done = take && (!out_run_q || out_count_q <= 24'd1);
     assign out_free = !out_valid_q || out_done;
     assign load_out = out_free && (hold_valid_q || capture_valid_q);
