@@ -1,0 +1,81 @@
+# Ledsham-DMAP build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+BUILD_DIR ?= build/dmap
+FLOW_HOME ?= /opt/orfs/flow
+VERILOG_FILES ?= $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+export NUM_CORES FLOW_HOME VERILOG_FILES
+export BUILD_DIR := $(abspath $(BUILD_DIR))
+export TMPDIR := /tmp
+
+ORFS_WORK = $(BUILD_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/dmap/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+FLOW_TCL = flow/common.tcl flow/settings.tcl
+SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
+
+.PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
+        check-floorplan check-placement check-floorplan-selftest clean-flow
+
+synth: $(BUILD_DIR)/1_synth.odb
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+grid: $(BUILD_DIR)/4_grid.odb
+global_place: $(BUILD_DIR)/5_global_place.odb
+detail_place: $(BUILD_DIR)/6_detail_place.odb
+timing: $(BUILD_DIR)/reports/timing_place.rpt
+place: detail_place timing check-placement
+
+# Synthesis in ORFS
+$(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/synth
+	rm -rf $(ORFS_RESULTS)/1_*
+	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth/1_2_yosys.v
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/dmap/base/synth_stat.txt $(BUILD_DIR)/reports/
+
+# Own stages, each from the database of the one before
+define stage
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(2).odb flow/$(3).tcl $(FLOW_TCL) $(SDC)
+	mkdir -p $(BUILD_DIR)/logs
+	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log
+endef
+$(eval $(call stage,2_floorplan,1_synth,floorplan))
+$(eval $(call stage,3_scan,2_floorplan,scan))
+$(eval $(call stage,4_grid,3_scan,grid))
+$(eval $(call stage,5_global_place,4_grid,global_place))
+$(eval $(call stage,6_detail_place,5_global_place,detail_place))
+
+$(BUILD_DIR)/reports/timing_place.rpt: $(BUILD_DIR)/6_detail_place.odb flow/timing_report.tcl $(FLOW_TCL) $(SDC)
+	$(OPENROAD) flow/timing_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_timing_report.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/5_global_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+
+check-placement: $(BUILD_DIR)/6_detail_place.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_placement.log
+
+check-floorplan-selftest: $(BUILD_DIR)/5_global_place.odb
+	$(OPENROAD) scripts/check_floorplan_selftest.tcl
+	if CHECK_ODB=$(BUILD_DIR)/check_floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a spoiled placement"; exit 1; fi
+	grep "^FAIL" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  macro codebook1   R0" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  pin sides.*llr_ready on north" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	grep -q "^FAIL  scan flops" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	echo "The floorplan check fails the spoiled placement on all three faults"
+
+# Continuous integration: synthesis to global placement and the floorplan check
+ci-flow: global_place check-floorplan check-floorplan-selftest
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

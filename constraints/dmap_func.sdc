@@ -1,0 +1,129 @@
+# Ledsham-DMAP functional mode
+
+set lanes {0 1 2 3}
+
+# Core clock
+create_clock -name core_clk -period 7.272 [get_ports core_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Lane clocks, at the fast end of +/-300 ppm
+foreach lane $lanes {
+    create_clock -name lane_clk$lane -period 15.995 [get_ports lane_clk$lane]
+    set_clock_uncertainty -setup 0.48 [get_clocks lane_clk$lane]
+    set_clock_uncertainty -hold 0.05 [get_clocks lane_clk$lane]
+}
+
+# Housekeeping clock
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# Propagate the built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls in functional mode
+# Case analysis: scan shift is off, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# Case analysis: test_mode is 0, so clock gates follow their enables and resets act.
+set_case_analysis 0 [get_ports test_mode]
+
+# Apply 5% on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Set drive and load at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Lane inputs, timed at the pins
+foreach lane $lanes {
+    set lane_inputs [get_ports [list lane_valid$lane lane_data$lane\[*\]]]
+    set_input_delay -clock lane_clk$lane -min 0.8 $lane_inputs
+    set_input_delay -clock lane_clk$lane -max 7.2 $lane_inputs
+}
+
+# Register port
+set reg_side [at_mean_arrival reg_clk]
+set_input_delay {*}$reg_side -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_side -max 16.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_side -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_side -max 16.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Decoder interface
+set core_side [at_mean_arrival core_clk]
+set_input_delay {*}$core_side -min 0.0 [get_ports llr_ready]
+set_input_delay {*}$core_side -max 3.3 [get_ports llr_ready]
+set_output_delay {*}$core_side -min 0.0 [get_ports {llr_valid llr_data[*]}]
+set_output_delay {*}$core_side -max 2.9 [get_ports {llr_valid llr_data[*]}]
+
+# Monitor pass-through
+set_input_delay {*}$core_side -min 0.0 [get_ports {mon_in[*]}]
+set_input_delay {*}$core_side -max 3.6 [get_ports {mon_in[*]}]
+set_output_delay {*}$core_side -min 0.0 [get_ports {mon_out[*]}]
+set_output_delay {*}$core_side -max 4.0 [get_ports {mon_out[*]}]
+
+# Scan data, a quarter of the chain clock's period
+# Chains 0 to 3 are on the lane clocks, chain 4 on reg_clk, chains 5 to 15 on core_clk.
+set chain_clocks [list lane_clk0 lane_clk1 lane_clk2 lane_clk3 reg_clk]
+for {set chain 5} {$chain < 16} {incr chain} {
+    lappend chain_clocks core_clk
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set chain_clock [lindex $chain_clocks $chain]
+    set quarter [expr {0.25 * [get_property [get_clocks $chain_clock] period]}]
+    set chain_side [at_mean_arrival $chain_clock]
+    set_input_delay {*}$chain_side -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_side -max $quarter [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_side -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_side -max $quarter [get_ports "scan_out\[$chain\]"]
+}
+
+# Asynchronous resets
+# The reset pins are asynchronous to every clock. Their paths end on reset synchronizers, on the
+# flush synchronizers of the lane buffers and on the llr_valid gate, so bound them and drop hold.
+foreach reset [concat core_rst_n reg_rst_n [lmap lane $lanes {set reset lane_rst_n$lane}]] {
+    set_max_delay 5.0 -ignore_clock_latency -from [get_ports $reset]
+    set_false_path -hold -from [get_ports $reset]
+}
+
+# Lane buffers
+foreach lane $lanes {
+    set first_stages [get_pins u_lane_buffer$lane.*stage1_q*/D]
+    set lane_words [get_cells u_lane_buffer$lane.g_word*word_q*]
+
+    # The Gray write pointer and drop counter reach core_clk, and the Gray read pointer reaches
+    # lane_clkN, at the first stage of their synchronizers. Bound the delay so that every bit
+    # lands within one sampling cycle of the others, and drop hold between unrelated clocks.
+    set_max_delay 5.0 -ignore_clock_latency -to $first_stages
+    set_false_path -hold -to $first_stages
+
+    # The core reads a lane word only after the synchronized write pointer has passed it, at
+    # least two core cycles after the write. Bound the delay and drop hold.
+    set_max_delay 5.0 -ignore_clock_latency -from $lane_words -to [get_clocks core_clk]
+    set_false_path -hold -from $lane_words -to [get_clocks core_clk]
+}
+
+# Register port
+set handshake_stages [get_pins u_reg_port.*stage1_q*/D]
+
+# The request and acknowledge levels reach the other clock at the first stage of their
+# synchronizers. Bound them like the Gray pointers and drop hold.
+set_max_delay 5.0 -ignore_clock_latency -to $handshake_stages
+set_false_path -hold -to $handshake_stages
+
+# Besides the request, reg_clk reaches core_clk only through the write enable, address and write
+# data, which are held from before the request until after the acknowledge. Bound and drop hold.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# Besides the acknowledge, core_clk reaches reg_clk only through the read data, which the core
+# holds while the acknowledge is high. Bound and drop hold.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

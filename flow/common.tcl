@@ -1,0 +1,153 @@
+# Ledsham-DMAP flow helpers
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [file normalize $::env(BUILD_DIR)]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(NUM_CORES)
+
+# Read the slow-corner Liberty of the cells and macros
+proc read_slow_libraries {} {
+    global slow_cell_lib sram_dir sram_slow_suffix macro_roles
+    read_liberty $slow_cell_lib
+    foreach master [lsort -unique [lmap role $macro_roles {lindex $role 0}]] {
+        read_liberty $sram_dir/lib/$master$sram_slow_suffix
+    }
+}
+
+# Read an SDC, failing on any object query that finds nothing
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    set ::empty_queries {}
+    foreach query $queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::strict_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::empty_queries "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} {
+        error "reading $sdc failed: $message"
+    }
+    foreach query $::empty_queries {
+        puts "ERROR: in $sdc, $query matches nothing"
+    }
+    if {[llength $::empty_queries]} {
+        error "[llength $::empty_queries] constraints in $sdc match nothing"
+    }
+    puts "Read $sdc: every query matches"
+}
+
+# Fail on unclocked registers and on endpoints that no check or bound covers
+proc check_constraints {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+    set text [sta::redirect_string_end]
+    set problems {}
+    set unstitched 0
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        set pattern [string map {[ \\[ ] \\]} $name]
+        # Scan inputs stay unconnected until the chains are stitched.
+        if {[regexp {/(SCD|SCE)$} $name] && [get_nets -quiet -of_objects [get_pins -quiet $pattern]] in {{} NULL}} {
+            incr unstitched
+            continue
+        }
+        # An endpoint that a set_max_delay from an asynchronous input reaches
+        # counts as unconstrained in check_setup but has a finite slack.
+        if {[string match "unconstrained endpoint*" $section]} {
+            set pins [get_pins -quiet $pattern]
+            if {[llength $pins] == 0} {
+                set pins [get_ports -quiet $pattern]
+            }
+            if {[llength $pins] == 1} {
+                set slack [get_property $pins slack_max]
+                if {$slack ne "INF" && abs($slack) < 1e6} {
+                    puts "Bounded by set_max_delay only: $name"
+                    continue
+                }
+            }
+        }
+        lappend problems "$section: $name"
+    }
+    if {$unstitched} {
+        puts "Scan inputs not yet stitched: $unstitched"
+    }
+    foreach problem $problems {
+        puts "ERROR: $problem"
+    }
+    if {[llength $problems]} {
+        error "[llength $problems] timing checks are missing"
+    }
+    puts "Constraints: every endpoint is timed and every register clocked"
+}
+
+# Find the macros by master and instance name
+proc find_macros {} {
+    global macro_roles
+    set found {}
+    set block [ord::get_db_block]
+    foreach role $macro_roles {
+        lassign $role master word name
+        set matches {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            if {$word eq "" || [string first $word [$inst getName]] >= 0} {
+                lappend matches $inst
+            }
+        }
+        if {[llength $matches] != 1} {
+            error "macro $name: [llength $matches] instances of $master match '$word'"
+        }
+        dict set found $name [lindex $matches 0]
+    }
+    return $found
+}
+
+# Count the supply pins that no net reaches
+proc count_floating_supplies {} {
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            if {[$iterm getNet] eq "NULL"} {
+                if {$floating < 20} {
+                    puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                }
+                incr floating
+            }
+        }
+    }
+    return $floating
+}
+
+# Convert database units to microns
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}

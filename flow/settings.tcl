@@ -1,0 +1,68 @@
+# Ledsham-DMAP flow settings
+
+# Views
+set design_name dmap
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_slow_suffix _slow_1p08V_125C.lib
+
+# Macro roles: master, a word of the instance name (empty for a master used once), role
+set macro_roles {
+    {RM_IHPSG13_1P_256x48_c2_bm_bist {}          flux_table}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist hit_count   hit_count}
+    {RM_IHPSG13_1P_256x16_c2_bm_bist {}          log_table}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist ring_bank_a ring_bank_a}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist ring_bank_b ring_bank_b}
+    {RM_IHPSG13_1P_64x64_c2_bm_bist  codebook0   codebook0}
+    {RM_IHPSG13_1P_64x64_c2_bm_bist  codebook1   codebook1}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist {}          llr_buffer}
+}
+
+# Floorplan
+set target_utilization 0.50
+set aspect_ratio 1.5
+set core_margin 10.08
+set site_width 0.48
+set row_height 3.78
+set west_strip_width 250.0
+set monitor_slice_width 90.0
+set monitor_stage_depth 200.0
+set weighting_band_height 193.0
+set slot_band_height 203.0
+set macro_channel 30.0
+set macro_halo 10.0
+set max_region_density 0.60
+set pin_corner_keepout 20.0
+set llr_pin_span 400.0
+set test_pin_span 150.0
+set register_pin_span 200.0
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# Scan
+set scan_chains 16
+set scan_max_length 600
+
+# Power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.6
+set strap_pitch 20.16
+set strap_offset 6.0
+set supply_pin_layer TopMetal1
+set supply_pin_width 2.8
+set supply_pin_pitch 50.4
+
+# Placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set max_wire_length 400
+set repair_tns_percent 100
+
+# Timing report
+set report_path_count 20

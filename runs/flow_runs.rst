@@ -1,0 +1,94 @@
+Flow runs
+=========
+
+Each row is one run of the project's flow that decided something. Timing is
+at slow_1p08V_125C with the functional constraints and estimated parasitics.
+Hold, clock tree, detailed routing and DRC have not been run yet. The
+records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Metal5 straps across the core
+     - development netlist
+     - power grid, stopped after 10 min
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 589,852
+     - Power grid: Metal5 straps over the SRAMs
+   * - Metal5 over the SRAMs, 40.32 um pitch
+     - P = 6
+     - power grid, failed (PSM-0069)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,025,497
+     - Power grid: Metal5 straps over the SRAMs
+   * - first placement
+     - P = 6
+     - detailed placement
+     - -6.581
+     - -4975.8
+     - not run
+     - congestion 1.13 (global placement estimate)
+     - not run
+     - 1,062,614
+     - Placement: timing at the slow corner
+   * - with ``repair_timing``
+     - P = 6
+     - detailed placement
+     - -2.533
+     - -77.7
+     - not run
+     - congestion 1.13 (estimate)
+     - not run
+     - 1,072,621
+     - Placement: timing at the slow corner
+   * - blockages over the macro halos
+     - P = 4
+     - global placement, failed (GPL-0305, GPL-0307)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 975,628
+     - Global placement: monitor fences and macro halos
+   * - current
+     - P = 4
+     - detailed placement, and a trial global route
+     - -0.044
+     - -0.096
+     - not run
+     - global route: 33 (Metal3 8, Metal4 3, Metal5 22)
+     - not run
+     - 1,077,819
+     - Placement: timing at the slow corner
+
+The trial global route of the current placement used Metal2 to Metal5 with
+30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          436120        195572           44.84%             0 /  0 /  0
+    Metal3          552533        312013           56.47%             1 /  0 /  8
+    Metal4          439445         52988           12.06%             1 /  1 /  3
+    Metal5          538681         95345           17.70%             1 /  0 / 22
+    Total          1966779        655918           33.35%             3 /  1 / 33
+
+Two global placements of the current grid database with 4 threads gave the
+same database byte for byte, and the same as the flow's own run.

@@ -1,0 +1,398 @@
+# Floorplan and scan check
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/settings.tcl
+set build_dir [file normalize $::env(BUILD_DIR)]
+if {[info exists ::env(CHECK_ODB)]} {
+    set odb $::env(CHECK_ODB)
+} else {
+    set odb $build_dir/5_global_place.odb
+}
+set misses 0
+proc verdict {ok text} {
+    global misses
+    if {$ok} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr misses
+    }
+}
+
+# Read the placed design
+puts "Checking $odb"
+read_db $odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {double($value) / $::units}]
+}
+set core [$block getCoreArea]
+set core_west [um [$core xMin]]
+set core_south [um [$core yMin]]
+set core_east [um [$core xMax]]
+set core_north [um [$core yMax]]
+set die [$block getDieArea]
+
+# Find the macros by master and instance name
+set macros [dict create]
+foreach role $macro_roles {
+    lassign $role master word name
+    set matches {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && ($word eq "" || [string first $word [$inst getName]] >= 0)} {
+            lappend matches $inst
+        }
+    }
+    verdict [expr {[llength $matches] == 1}] "macro $name: [llength $matches] instance of $master"
+    if {[llength $matches] == 1} {
+        dict set macros $name [lindex $matches 0]
+    }
+}
+
+# Check utilization against the target
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set clock_gates 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isSequential] && ![string match "sg13g2_*lgcp*" [$master getName]]} {
+        incr flops
+        if {[string match "sg13g2_sdf*" [$master getName]]} {
+            incr scan_flops
+        }
+    }
+    if {[string match "sg13g2_*lgcp*" [$master getName]]} {
+        incr clock_gates
+    }
+}
+set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set recorded [odb::dbDoubleProperty_find $block starting_utilization]
+set starting [expr {$recorded eq "NULL" ? -1.0 : [$recorded getValue]}]
+verdict [expr {abs($starting - $target_utilization) <= 0.01}] [format "starting utilization %.1f%% with scan flops, target %.0f%% +/- 1" \
+    [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+puts [format "INFO  utilization now %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area]
+set aspect [expr {($core_east - $core_west) / ($core_north - $core_south)}]
+verdict [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "core %.2f x %.2f um, aspect %.3f, target %.2f" \
+    [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $aspect $aspect_ratio]
+
+# Check the scan flops
+verdict [expr {$flops > 0 && $scan_flops == $flops}] "scan flops $scan_flops of $flops flops"
+verdict [expr {$clock_gates > 0}] "clock gates $clock_gates"
+
+# Check macro orientation and the edge that carries the pins
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set south 0
+    set north 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+            incr south
+        } else {
+            incr north
+        }
+    }
+    if {$north == 0} {
+        return south
+    }
+    if {$south == 0} {
+        return north
+    }
+    return mixed
+}
+set expected {
+    flux_table  R0 south
+    hit_count   R0 south
+    log_table   R0 south
+    ring_bank_a MX north
+    ring_bank_b MX north
+    llr_buffer  MX north
+    codebook0   R0 south
+    codebook1   MX north
+}
+foreach {name orient edge} $expected {
+    if {![dict exists $macros $name]} {
+        continue
+    }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    verdict [expr {[$inst getOrient] eq $orient && [pin_edge $inst] eq $edge}] [format "macro %-11s %s, pins %s, at (%.2f, %.2f), wanted %s with pins %s" \
+        $name [$inst getOrient] [pin_edge $inst] [um [$box xMin]] [um [$box yMin]] $orient $edge]
+}
+if {[dict size $macros] == [llength $macro_roles]} {
+    set box0 [[dict get $macros codebook0] getBBox]
+    set box1 [[dict get $macros codebook1] getBBox]
+    verdict [expr {[$box0 yMin] > [$box1 yMax]}] "codebooks face each other, codebook0 above codebook1"
+    foreach name {flux_table hit_count log_table} {
+        set box [[dict get $macros $name] getBBox]
+        verdict [expr {abs([um [$box yMax]] - $core_north) < 0.5}] "$name on the north edge"
+    }
+    foreach name {ring_bank_a ring_bank_b} {
+        set box [[dict get $macros $name] getBBox]
+        verdict [expr {abs([um [$box yMin]] - $core_south) < 0.5}] "$name on the south edge"
+    }
+}
+
+# Check that macros lie in the core, apart by their halo, with no row or legal cell in the halo
+# Global placement overlaps cells freely, so cells in a halo count only once they are legalized.
+set on_rows 0
+set placed_cells 0
+foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+        continue
+    }
+    incr placed_cells
+    set offset [expr {([[$cell getBBox] yMin] - [$core yMin]) % int(round($row_height * $units))}]
+    if {$offset == 0} {
+        incr on_rows
+    }
+}
+set legal [expr {$placed_cells > 0 && $on_rows == $placed_cells}]
+puts [format "INFO  %d of %d cells on the row grid, placement %s" $on_rows $placed_cells [expr {$legal ? "legalized" : "global"}]]
+set halo [expr {int(round($macro_halo * $units))}]
+foreach name [dict keys $macros] {
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set apart 1
+    foreach other [dict keys $macros] {
+        if {$other eq $name} {
+            continue
+        }
+        set other_box [[dict get $macros $other] getBBox]
+        if {[$box xMin] < [$other_box xMax] + $halo && [$other_box xMin] < [$box xMax] + $halo &&
+            [$box yMin] < [$other_box yMax] + $halo && [$other_box yMin] < [$box yMax] + $halo} {
+            set apart 0
+        }
+    }
+    set rows 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+            [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+            incr rows
+        }
+    }
+    set intruders 0
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+            continue
+        }
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$cell_box xMax] &&
+            [$cell_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$cell_box yMax]} {
+            incr intruders
+        }
+    }
+    set clear [expr {$rows == 0 && (!$legal || $intruders == 0)}]
+    verdict [expr {$inside && $apart && $clear && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+        [format "macro %-11s inside the core %s, %.0f um halo clear of macros %s, rows in halo %d, cells in halo %d%s, status %s" \
+        $name [expr {$inside ? "yes" : "no"}] $macro_halo [expr {$apart ? "yes" : "no"}] $rows $intruders \
+        [expr {$legal ? "" : " (not judged before legalizing)"}] [$inst getPlacementStatus]]
+}
+
+# Check cell density in the fences and the plan's regions
+proc region_density {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set cells 0.0
+    set blocked 0.0
+    set halo [expr {$::macro_halo * $::units}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set left [expr {max($x1 * $::units, [$box xMin] - $halo)}]
+            set right [expr {min($x2 * $::units, [$box xMax] + $halo)}]
+            set bottom [expr {max($y1 * $::units, [$box yMin] - $halo)}]
+            set top [expr {min($y2 * $::units, [$box yMax] + $halo)}]
+            if {$right > $left && $top > $bottom} {
+                set blocked [expr {$blocked + ($right - $left) * ($top - $bottom) / $::units / $::units}]
+            }
+            continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set free [expr {($x2 - $x1) * ($y2 - $y1) - $blocked}]
+    return [expr {$free > 0 ? $cells / $free : 1.0}]
+}
+# A fence holds its own group, and other cells leave it when they are legalized.
+foreach region [$block getRegions] {
+    set members 0.0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set members [expr {$members + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    foreach box [$region getBoundaries] {
+        set fence_area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+        set density [region_density [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        verdict [expr {$members / $fence_area <= $max_region_density && (!$legal || $density <= $max_region_density)}] \
+            [format "fence %-14s %s, its group %.1f%%, all cells %.1f%%, limit %.0f%%" [$region getName] [$region getRegionType] \
+            [expr {100 * $members / $fence_area}] [expr {100 * $density}] [expr {100 * $max_region_density}]]
+    }
+}
+verdict [expr {[llength [$block getRegions]] == 2}] "monitor fences [llength [$block getRegions]], expected 2"
+if {[dict size $macros] == [llength $macro_roles]} {
+    set slice_west [expr {$core_west + $west_strip_width}]
+    set slice_east [expr {$slice_west + $monitor_slice_width}]
+    set north_bottom [um [[[dict get $macros hit_count] getBBox] yMin]]
+    set ring_top [um [[[dict get $macros ring_bank_a] getBBox] yMax]]
+    set ring_east [um [[[dict get $macros ring_bank_b] getBBox] xMax]]
+    set llr_top [um [[[dict get $macros llr_buffer] getBBox] yMax]]
+    set codebook0_bottom [um [[[dict get $macros codebook0] getBBox] yMin]]
+    set plan_regions [list \
+        west_strip $core_west $core_south $slice_west $core_north \
+        weighting_band $slice_east [expr {$north_bottom - $weighting_band_height}] $core_east $north_bottom \
+        scorer $slice_east $llr_top $core_east [expr {$north_bottom - $weighting_band_height}] \
+        slot_band $slice_east $ring_top $ring_east [expr {$ring_top + $slot_band_height}] \
+        south_east $ring_east $core_south $core_east $llr_top]
+    foreach {name x1 y1 x2 y2} $plan_regions {
+        set density [region_density $x1 $y1 $x2 $y2]
+        verdict [expr {$density <= $max_region_density}] [format "region %-14s (%.0f, %.0f) to (%.0f, %.0f), density %.1f%%, limit %.0f%%" \
+            $name $x1 $y1 $x2 $y2 [expr {100 * $density}] [expr {100 * $max_region_density}]]
+    }
+}
+
+# Check the pin sides
+proc pin_side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set layer [[$box getTechLayer] getName]
+            if {$x - [$die xMin] < 1000} {
+                return [list west $x $y $layer]
+            }
+            if {[$die xMax] - $x < 1000} {
+                return [list east $x $y $layer]
+            }
+            if {$y - [$die yMin] < 1000} {
+                return [list south $x $y $layer]
+            }
+            if {[$die yMax] - $y < 1000} {
+                return [list north $x $y $layer]
+            }
+            return [list inside $x $y $layer]
+        }
+    }
+    return [list none 0 0 none]
+}
+set sides {
+    lane_* west
+    reg_*  west
+    test_mode west
+    scan_* west
+    llr_*  east
+    mon_in* north
+    mon_out* south
+    core_clk south
+    core_rst_n south
+}
+set wrong {}
+set counted [dict create]
+set layers [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [pin_side $bterm] side x y layer
+    dict incr layers $layer
+    set wanted ""
+    foreach {pattern edge} $sides {
+        if {[string match $pattern $name]} {
+            set wanted $edge
+            break
+        }
+    }
+    dict incr counted "$side"
+    if {$side ne $wanted} {
+        lappend wrong "$name on $side, wanted $wanted"
+    }
+    if {[string match "mon_*" $name] && ([um $x] < $core_west + $west_strip_width || [um $x] > $core_west + $west_strip_width + $monitor_slice_width)} {
+        lappend wrong "$name outside the monitor slice"
+    }
+}
+verdict [expr {[llength $wrong] == 0}] "pin sides [dict get $counted] with [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# Check the layers: signals up to the top routing layer, supplies on the pin layer, nothing on TopMetal2
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set high_pins 0
+dict for {layer count} $layers {
+    if {$layer eq "none" || [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
+        incr high_pins $count
+    }
+}
+verdict [expr {[lindex [split $signal_layers -] 1] eq $top_signal_layer && $top_signal_layer eq "Metal5"}] \
+    "signal routing layers $signal_layers, top $top_signal_layer"
+verdict [expr {$high_pins == 0}] "signal pins on layers [dict keys $layers], above $top_signal_layer: $high_pins"
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+        }
+    }
+}
+verdict [expr {$high_wires == 0}] "signal wires above $top_signal_layer: $high_wires"
+set supply_layers [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} {
+                dict incr supply_layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+}
+verdict [expr {![dict exists $supply_layers TopMetal2] && [dict exists $supply_layers $supply_pin_layer]}] \
+    "supply layers [dict keys $supply_layers], TopMetal2 empty"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend supply_pins [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+verdict [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq $supply_pin_layer}] \
+    "supply pins [llength $supply_pins] on [lsort -unique $supply_pins]"
+
+# Report the verdict
+if {$misses} {
+    puts "FLOORPLAN CHECK FAILED: $misses misses"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
