@@ -79,3 +79,24 @@ ci-flow: global_place check-floorplan check-floorplan-selftest
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Reference model, generated cases and the test suite of the README
+.PHONY: test cases model-check bench
+
+model-check:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py --p $(CODEWORDS_PER_CYCLE) --out tests/cases
+
+bench:
+	signoff run signoff/dmap.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+test:
+	bash scripts/run_tests.sh
+
+# Layout picture of the placed design (doc/images/placed.png is committed, made by this target)
+.PHONY: picture
+picture: $(BUILD_DIR)/6_detail_place.odb
+	DATABASE=$< OUTLINES=$(BUILD_DIR)/outlines.txt $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(BUILD_DIR)/outlines.txt doc/images/placed.png
