@@ -130,7 +130,9 @@ jumps under the asynchronous lane reset arrives no earlier than ``flush``.
 ``head_word`` and ``head_valid`` come from registers: the word at the next
 read pointer is loaded every cycle and marked valid once the synchronized
 write pointer has passed it, which keeps the 16-way word multiplexer off the
-merge's compare path at the cost of one cycle. ``pop`` (only with
+merge's compare path at the cost of one cycle. ``head_word`` already holds a
+new word, stable, in the cycle before ``head_valid`` rises, and the merge
+relies on this. ``pop`` (only with
 ``head_valid``) advances the read pointer. Each word's clock-gate enable is
 qualified by the lane reset, so no stored word changes while the core side
 can read it. ``newest_time`` is the time field of the word at
@@ -156,7 +158,12 @@ An unaligned lane pops one word a cycle. The merge keeps a two-entry head per
 lane with the pairwise age bits of all entries held in registers, so only a
 refill word is compared, against the eight entries. The lane to refill is
 chosen one cycle ahead: lanes with an empty first entry first, then a winner
-that leaves, then any lane with room. ``marker_pulse`` and
+that leaves, then any lane with room, and with nothing else to do an aligned
+lane without a word, so that its next word is loaded in the cycle it
+arrives. For each pair of lanes the merge also keeps whether the head 0 of
+one beats the buffer head word of the other, compared a cycle ahead, so an
+aligned lane with empty head entries does not hold the winner back when a
+presented head 0 beats its buffer head. ``marker_pulse`` and
 ``discard_pulse`` come one cycle after the word they count. Wrap-aware
 comparisons use the 24-bit rule of the interface specification.
 

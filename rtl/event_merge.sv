@@ -61,6 +61,8 @@ module event_merge (
     // second_beats_q[i][j] (i != j): head 1 of lane i beats head 0 of lane j.
     // back_beats_q[i][j] (i < j): head 1 of lane i beats head 1 of lane j.
     // The bits travel with the entries, so that selection needs no compare.
+    // buffer_beaten_q[i][k] (i != k): head 0 of lane i beats the buffer head
+    // of lane k.
     logic [3:0][30:0] head0_q;
     logic [3:0][30:0] head1_q;
     logic [3:0]       head0_valid_q;
@@ -70,6 +72,8 @@ module event_merge (
     logic [3:0][3:0]  back_beats_q;
     logic [3:0]       winner_q;
     logic             covered_q;
+    logic [3:0][3:0]  buffer_beaten_q;
+    logic [3:0]       buffer_held_q;
     logic [3:0]       expired_q;
     logic [3:0]       head0_kept_q;
 
@@ -124,31 +128,40 @@ module event_merge (
     // Work out what each lane would release as the winner
     //
     // Everything here depends on registers only, so the winner just picks
-    // one row of pop_if_winner. An event leaves when every aligned lane
-    // presents a word, or when each aligned lane without a word has none
-    // waiting in its buffer and is counted in the floor that covers the
-    // event, or when the event has expired. expired_q belongs to the head 0
-    // of each lane in the cycle before, and covered_q to the winner of the
-    // cycle before, so they count only while that head 0 stays. Nothing
-    // leaves while a catch-up check is in progress, to keep the last issued
-    // time still during the check.
+    // one row of pop_if_winner. An event leaves when every other aligned
+    // lane presents a word or cannot send an older one, or when the event
+    // has expired. A lane with empty head entries cannot send an older word
+    // when a presented head 0 beats its buffer head, because the winner then
+    // beats it too, or when its buffer is empty and the lane is counted in
+    // the floor that covers the event. expired_q belongs to the head 0 of
+    // each lane in the cycle before, covered_q to the winner of the cycle
+    // before and buffer_beaten_q to both words of the cycle before, so they
+    // count only while those words stay. Nothing leaves while a catch-up
+    // check is in progress, to keep the last issued time still during the
+    // check.
     logic [3:0][3:0] same_epoch;
     logic [3:0]      barrier_met;
-    logic [3:0]      covered;
+    logic [3:0]      holding;
+    logic [3:0]      buffer_later;
+    logic [3:0]      released;
     logic [3:0]      expired;
     logic [3:0]      send_event;
     logic [3:0]      send_marker;
     logic [3:0][3:0] pop_if_winner;
-    logic            all_present;
-    logic            all_covered;
     logic            checking;
     logic            room;
 
     always_comb begin
-        all_present = &(~aligned_q | presenting);
-        all_covered = &(~aligned_q | presenting | (~head_valid & floor_lanes_q[1]));
-        checking    = |(aligned_q & catchup_q & head0_valid_q);
-        room        = ~skid_valid_q & ~checking;
+        holding  = aligned_q & ~presenting;
+        checking = |(aligned_q & catchup_q & head0_valid_q);
+        room     = ~skid_valid_q & ~checking;
+        for (int k = 0; k < 4; k++) begin
+            buffer_later[k] = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                buffer_later[k] = buffer_later[k] | (presenting[i] & head0_kept_q[i] & buffer_beaten_q[i][k]);
+            end
+            buffer_later[k] = buffer_later[k] & buffer_held_q[k] & head_valid[k] & ~head0_valid_q[k];
+        end
         for (int i = 0; i < 4; i++) begin
             same_epoch[i][i] = 1'b1;
             for (int k = i + 1; k < 4; k++) begin
@@ -160,14 +173,19 @@ module event_merge (
         end
         for (int i = 0; i < 4; i++) begin
             barrier_met[i] = 1'b1;
+            released[i]    = 1'b1;
             for (int k = 0; k < 4; k++) begin
                 if (k != i) begin
                     barrier_met[i] = barrier_met[i] & (flush[k] | same_epoch[i][k]);
+                    released[i]    = released[i]
+                                   & (~holding[k]
+                                      | buffer_later[k]
+                                      | (~head0_valid_q[k] & ~head_valid[k] & floor_lanes_q[1][k]
+                                         & covered_q & winner_q[i] & head0_kept_q[i]));
                 end
             end
-            covered[i]     = covered_q & winner_q[i] & head0_kept_q[i] & all_covered;
             expired[i]     = expired_q[i] & head0_kept_q[i];
-            send_event[i]  = ~head0_q[i][MARKER] & (all_present | covered[i] | expired[i]) & room;
+            send_event[i]  = ~head0_q[i][MARKER] & (released[i] | expired[i]) & room;
             send_marker[i] = head0_q[i][MARKER] & (barrier_met[i] | expired[i]) & room;
             for (int k = 0; k < 4; k++) begin
                 if (k == i) begin
@@ -311,6 +329,29 @@ module event_merge (
         end
     end
 
+    // Compare every head 0 with the buffer head of every other lane
+    //
+    // The compare is loaded every cycle, also while head_valid is still 0.
+    // The buffer's head register already holds a new word, stable, in the
+    // cycle before head_valid rises, because head_valid is registered
+    // behind the pointer synchronizer. A result is only used when the lane
+    // has neither popped nor flushed since it was taken.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            for (int k = 0; k < 4; k++) begin
+                buffer_beaten_q[i][k] <= (k != i) & beats(head0_q[i], head_word[k], i < k);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_held_q <= '0;
+        end else begin
+            buffer_held_q <= ~pop & ~flush;
+        end
+    end
+
     // Move the heads
     logic [3:0] aligned_next;
     logic [3:0] catchup_next;
@@ -337,8 +378,10 @@ module event_merge (
     //
     // A lane whose head 0 is empty goes first, because it holds every other
     // lane back. Next comes a winner that leaves this cycle, as the likely
-    // winner of the next cycle, and then any lane with room in head 1. Only
-    // the issue decision itself is late here, the rest is ready early.
+    // winner of the next cycle, and then any lane with room in head 1. A
+    // spare grant goes to an aligned lane that is out of words, so that its
+    // next word is loaded in the cycle it arrives. Only the issue decision
+    // itself is late here, the rest is ready early.
     logic [3:0] grant_next;
 
     always_comb begin
@@ -347,13 +390,17 @@ module event_merge (
         logic [3:0] empty_back;
         logic [3:0] empty_pick;
         logic [3:0] back_pick;
+        logic [3:0] starved;
+        logic [3:0] starved_pick;
         for (int i = 0; i < 4; i++) begin
             able[i]        = aligned_q[i] & head_valid[i] & ~flush[i] & ~drop_pulse[i];
             empty_front[i] = able[i] & ~head0_valid_q[i] & ~grant[i];
             empty_back[i]  = able[i] & ~head1_valid_q[i] & ~(grant[i] & head0_valid_q[i]);
+            starved[i]     = aligned_q[i] & ~head_valid[i] & ~head0_valid_q[i] & ~flush[i] & ~drop_pulse[i];
         end
-        empty_pick = '0;
-        back_pick  = '0;
+        empty_pick   = '0;
+        back_pick    = '0;
+        starved_pick = '0;
         for (int k = 3; k >= 0; k--) begin
             if (empty_front[k]) begin
                 empty_pick = 4'b0001 << k;
@@ -361,13 +408,18 @@ module event_merge (
             if (empty_back[k]) begin
                 back_pick = 4'b0001 << k;
             end
+            if (starved[k]) begin
+                starved_pick = 4'b0001 << k;
+            end
         end
         if (|empty_front) begin
             grant_next = empty_pick;
         end else if (issue && |(winner & able)) begin
             grant_next = winner;
-        end else begin
+        end else if (|empty_back) begin
             grant_next = back_pick;
+        end else begin
+            grant_next = starved_pick;
         end
     end
 

@@ -79,6 +79,16 @@ records beside this table give the cause and the fix.
      - not run
      - 1,077,819
      - Placement: timing at the slow corner
+   * - clean build
+     - P = 4
+     - detailed placement
+     - -0.062
+     - -0.088
+     - not run
+     - congestion 1.15 (estimate)
+     - not run
+     - 1,075,217
+     - Placement: timing at the slow corner
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

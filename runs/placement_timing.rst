@@ -117,7 +117,27 @@ own next-state logic as well as at the port.
      - -0.044
      - -0.096
      - 1,077,819
+   * - clean build
+     - 4
+     - timing-driven
+     - and ``repair_timing -skip_buffering``
+     - -0.062
+     - -0.088
+     - 1,075,217
 
-Global placement reported a weighted routing congestion of 1.14 in every
+A later run from a clean build directory, with ``u_llr_output`` no longer
+using the raw reset in its next-state logic, gave::
+
+    cells 64367 (scan flops 9199, clock gates 155), cell area 1075217 um2, macro area 581936 um2
+    core 2155.68 x 1440.18 um, utilization 53.4%
+    WNS -0.062 ns, TNS -0.088 ns
+
+Its only misses are the head registers of the lane buffers
+(``u_lane_buffer1.head_word[27]`` at -0.06 ns, ``u_lane_buffer3.head_word[6]``
+at -0.02 ns), at the end of the read pointer and the 16-word read mux. The
+reset paths to ``llr_valid`` and the output counter no longer miss.
+
+Global placement reported a weighted routing congestion of 1.14 to 1.16 in every
 timing-driven run and could not reach its routability target (GPL-0089).
-Hold, the clock tree, global routing and DRC were not part of these runs.
+Hold, the clock tree, detailed routing and DRC were not part of these runs.
+One trial global route is recorded in the table of flow runs.
