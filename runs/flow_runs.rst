@@ -89,6 +89,16 @@ records beside this table give the cause and the fix.
      - not run
      - 1,075,217
      - Placement: timing at the slow corner
+   * - merge with buffered-word cover (commit 45e7449)
+     - P = 4
+     - detailed placement
+     - -0.057
+     - -0.057
+     - not run
+     - not run
+     - not run
+     - 1,095,393
+     - Placement: timing at the slow corner
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

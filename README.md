@@ -32,8 +32,8 @@ come.
 | Core cycles per symbol | at most 64 | 64 | `signoff run --only bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 27 (91 cycles) | same run, `bench_llr_latency_cycles` |
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset) | no overflow, LLRs equal the model | no overflow, 3,202 symbols equal the model | testbench run `workload` |
-| Placed setup slack, slow corner, 5% OCV, 220 ps | -0.36 ns or better | see [runs/placement_timing.rst](runs/placement_timing.rst) | `make place` |
-| Starting utilization | 50% | core sized at 50% before scan; see the placement record | `make place` |
+| Placed setup slack, slow corner, 5% OCV, 220 ps | -0.36 ns or better | -0.057 ns (TNS -0.057 ns), worst path a lane buffer's read mux | `make ci-flow place` at commit 45e7449, [runs/placement_timing.rst](runs/placement_timing.rst) |
+| Starting utilization | 50% | 49.9% at the floorplan (scan flops counted), 53.4% after placement repair; core 2169.6 x 1447.7 um | same run |
 | Insertion delay, skew, Gray-bus skew, IR drop | 2.7 ns; 0.6 / 0.5 ns; 1.0 ns; 3% | not yet measured (needs clock trees and routing) | none |
 
 ## Required tools
