@@ -183,3 +183,22 @@ their script.
      - moderate
      - A lane buffer is cleared when either of its domains is reset.
      - ``reset_core``
+   * - F6
+     - With P = 4 a window of one symbol (320 time units) is 472 ns. With one
+       lane dark, the others hold a window's worth of words, and the
+       ``dark_lane`` run overflowed lane 0 once even at 331 ns.
+     - serious
+     - The window's reset value follows P (208, 256, 320 time units, about
+       310 ns): it covers the 8-word offset and one lane clock, since the
+       crossing latency is the same on every lane and cancels.
+     - ``dark_lane``
+   * - F7
+     - The merge rule lets a winner leave only when an empty lane's newest
+       word is known; a lagging lane whose next word waits in its buffer
+       still held the winner for two cycles per word, leaving the merge idle
+       10% of the time at 87% load, and lane 0 overflowed in
+       ``codebook_switch``.
+     - serious
+     - A lane whose buffered word is beaten by a presented head no longer
+       holds the winner, and spare refills go to lanes without a word.
+     - ``codebook_switch`` (seeds 11 to 20)
