@@ -203,23 +203,28 @@ class Core:
         self.has_event = False
 
     def event(self, lane, pixel, time):
-        # A late event changes only the late count, not the hit counts
+        # An event before its epoch's start changes only the late count; one of
+        # a completed symbol has passed the weighting and counts in the hits too
         offset = (time - self.epoch_start) % TIME_MODULUS
         if offset >= TIME_HALF:
             self.late_count = sat16(self.late_count + 1)
             return
         symbol, rest = divmod(offset, SYMBOL_UNITS)
+        slot = rest // SLOT_UNITS
+        global_pixel = lane << 6 | pixel
         if symbol < self.open_symbol:
             self.late_count = sat16(self.late_count + 1)
+            self._count_hit(global_pixel, slot)
             return
         if symbol > self.open_symbol:
             self._advance_to(symbol)
-        slot = rest // SLOT_UNITS
-        global_pixel = lane << 6 | pixel
         if not self.has_event:
             self.tag = self.select
             self.has_event = True
         self.metrics[slot] = sat16(self.metrics[slot] + self.flux[global_pixel][2])
+        self._count_hit(global_pixel, slot)
+
+    def _count_hit(self, global_pixel, slot):
         pulse, guard = self.hits[global_pixel]
         if slot < PULSE_SLOTS:
             pulse = sat16(pulse + 1)

@@ -15,6 +15,7 @@
   logic [15:0] log_table [256];
   logic [31:0] hits_after [256];
   logic [47:0] flux_after [256];
+  logic [31:0] hits_end [256];
 
   int lane_count [4] = '{default: 0};
   int expect_count = 0;
@@ -30,6 +31,7 @@
   bit has_reload [2] = '{default: 0};
   bit has_hits_after = 0;
   bit has_flux_after = 0;
+  bit has_hits_end = 0;
 
   function automatic bit file_exists(string path);
     int descriptor;
@@ -136,6 +138,9 @@
       $readmemh({case_dir, "/hits_after.hex"}, hits_after);
     if (has_flux_after)
       $readmemh({case_dir, "/flux_after.hex"}, flux_after);
+    has_hits_end = file_exists({case_dir, "/hits_end.hex"});
+    if (has_hits_end)
+      $readmemh({case_dir, "/hits_end.hex"}, hits_end);
 
     // Count schedule actions
     action_count = 0;

@@ -577,10 +577,56 @@
     note($sformatf("codebook %0d reloaded", table_index));
   endtask
 
+  // Table access against the hold sweep
+  task automatic hold_sweep_access(input int step, inout int mismatches);
+    logic [63:0] value;
+    int entry;
+    int pixel;
+    entry = log_sample_address(step);
+    pixel = (step * 53 + 11) % 256;
+    case (step % 4)
+      0: begin
+        table_point(TABLE_LOG, entry);
+        table_read_entry(1, value);
+        if (value[15:0] !== log_table[entry]) begin
+          mismatches++;
+          fail($sformatf("log-table entry %0d reads 0x%04h during the sweep, written 0x%04h", entry, value[15:0],
+                         log_table[entry]));
+        end
+      end
+
+      // Rewrite an entry with its own value, so that the sweep must give the same flux words.
+      1: begin
+        table_point(TABLE_LOG, entry);
+        table_write_entry({48'h0, log_table[entry]}, 1);
+      end
+      2: begin
+        table_point(TABLE_FLUX, pixel);
+        table_read_entry(3, value);
+        if (value[47:0] !== {32'h0, meta[8][15:0]} && value[47:0] !== flux_after[pixel]) begin
+          mismatches++;
+          fail($sformatf("flux word of pixel %0d reads 0x%012h during the sweep, expected 0x%012h or 0x%012h", pixel,
+                         value[47:0], {32'h0, meta[8][15:0]}, flux_after[pixel]));
+        end
+      end
+      default: begin
+        table_point(TABLE_HITS, pixel);
+        table_read_entry(2, value);
+        if (value[31:0] !== hits_after[pixel] && value[31:0] !== 32'h0) begin
+          mismatches++;
+          fail($sformatf("hit counts of pixel %0d read 0x%08h during the sweep, expected 0x%08h or 0", pixel,
+                         value[31:0], hits_after[pixel]));
+        end
+      end
+    endcase
+  endtask
+
   // Hold for a sweep
   task automatic hold_action();
     real start_ns;
     real sweep_start_ns;
+    real busy_seen_ns;
+    int step;
     logic [63:0] value;
     logic [15:0] status;
     int mismatches;
@@ -598,16 +644,24 @@
     end
     reg_write(ADDR_UPDATE_CMD, 16'h0001);
     sweep_start_ns = $realtime;
-    do
+    busy_seen_ns = sweep_start_ns;
+    step = 0;
+    forever begin
       reg_read(ADDR_STATUS, status);
-    while (status[STATUS_SWEEP_BUSY] && $realtime - start_ns < 2.0e6);
+      if (!status[STATUS_SWEEP_BUSY] || $realtime - start_ns >= 2.0e6)
+        break;
+      busy_seen_ns = $realtime;
+      hold_sweep_access(step, mismatches);
+      step++;
+    end
     if (status[STATUS_SWEEP_BUSY])
       fail("the sweep does not end");
 
-    // Allow two transfers beyond 40 cycles a pixel, because polling sees the end late.
-    if ($realtime - sweep_start_ns > 256 * 40 * core_period_ns + 2 * plain_transfer_cycles * REG_PERIOD_NS)
-      fail($sformatf("the sweep with traffic stopped took %0.0f ns, more than 40 core_clk cycles a pixel",
-                     $realtime - sweep_start_ns));
+    // Allow one transfer beyond 40 cycles a pixel, because the last poll that saw the sweep busy ended after it.
+    if (busy_seen_ns - sweep_start_ns > 256 * 40 * core_period_ns + plain_transfer_cycles * REG_PERIOD_NS)
+      fail($sformatf("the sweep with traffic stopped was still busy after %0.0f ns, more than 40 core_clk cycles a pixel",
+                     busy_seen_ns - sweep_start_ns));
+    note($sformatf("hold: %0d table accesses during the sweep", step));
     note($sformatf("hold: sweep ended within %0.0f ns, reading the flux table", $realtime - sweep_start_ns));
     table_point(TABLE_FLUX, 0);
     for (int i = 0; i < 256; i++) begin
@@ -630,6 +684,72 @@
     note($sformatf("hold: %0d table mismatches, %0.0f ns held", mismatches, $realtime - start_ns));
     hold_total_ns += $realtime - start_ns;
     hold_at_ns = 0.0;
+  endtask
+
+  // Rewrite log-table entries with their own values
+  task automatic rewrite_log_entries(input int first, input int count);
+    table_point(TABLE_LOG, first);
+    for (int i = 0; i < count; i++)
+      table_write_entry({48'h0, log_table[(first + i) % 256]}, 1);
+    note($sformatf("log-table entries %0d to %0d rewritten", first, first + count - 1));
+  endtask
+
+  // Split of the hit counts by a sweep during traffic
+  task automatic check_sweep_split(input int first, input int count);
+    logic [63:0] value;
+    logic [15:0] status;
+    logic [47:0] flux [256];
+    logic [31:0] hits [256];
+    int pulse_before;
+    int guard_before;
+    int pulse_total;
+    int guard_total;
+    int ratio;
+    int failures;
+    real start_ns;
+    start_ns = $realtime;
+    do
+      reg_read(ADDR_STATUS, status);
+    while (status[STATUS_SWEEP_BUSY] && $realtime - start_ns < 200000.0);
+    if (status[STATUS_SWEEP_BUSY])
+      fail("the sweep started during traffic does not end");
+    table_point(TABLE_FLUX, first);
+    for (int i = 0; i < count; i++) begin
+      table_read_entry(3, value);
+      flux[i] = value[47:0];
+    end
+    table_point(TABLE_HITS, first);
+    for (int i = 0; i < count; i++) begin
+      table_read_entry(2, value);
+      hits[i] = value[31:0];
+    end
+
+    // Check each pixel's counts before and after its clear
+    failures = 0;
+    for (int i = 0; i < count; i++) begin
+      int pixel;
+      bit good;
+      pixel = (first + i) % 256;
+      pulse_total = int'(hits_end[pixel][31:16]);
+      guard_total = int'(hits_end[pixel][15:0]);
+      ratio = (16 * int'(flux[i][47:32])) / (int'(flux[i][31:16]) + 1);
+      if (ratio > 255)
+        ratio = 255;
+      guard_before = int'(flux[i][31:16]) / 4;
+      pulse_before = int'(flux[i][47:32]) + int'(flux[i][31:16]);
+      good = flux[i][15:0] == log_table[ratio] && flux[i][17:16] == 2'b00 && guard_before <= guard_total
+             && int'(hits[i][15:0]) == guard_total - guard_before && int'(hits[i][31:16]) <= pulse_total;
+      if (flux[i][47:32] != 16'h0)
+        good &= pulse_before <= pulse_total && int'(hits[i][31:16]) == pulse_total - pulse_before;
+      else
+        good &= pulse_total - int'(hits[i][31:16]) <= int'(flux[i][31:16]);
+      if (!good) begin
+        failures++;
+        fail($sformatf("pixel %0d after the sweep during traffic: flux word 0x%012h, hit counts 0x%08h, 0x%08h in all",
+                       pixel, flux[i], hits[i], hits_end[pixel]));
+      end
+    end
+    note($sformatf("sweep during traffic: %0d of %0d pixels split their hit counts correctly", count - failures, count));
   endtask
 
   // Count resets of every domain
@@ -691,6 +811,11 @@
         4: reg_check(argument0[7:0], argument1[15:0], 16'hFFFF, $sformatf("action %0d", i));
         5: reload_codebook(int'(argument0), argument1[0]);
         6: hold_action();
+        7: rewrite_log_entries(int'(argument0), int'(argument1));
+        8: begin
+          hold_total_ns -= real'(argument0);
+          note($sformatf("time base moves %0d ns ahead", argument0));
+        end
         default: fail($sformatf("schedule action %0d has the unknown code %0d", i, code));
       endcase
       i++;
@@ -839,6 +964,8 @@
     wait (!regport_traffic_busy);
     drain();
     check_counters();
+    if (has_hits_end)
+      check_sweep_split(0, 32);
     if (test_name == "workload")
       report_figures();
     if (test_name == "regport")
