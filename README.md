@@ -34,6 +34,7 @@ come.
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset) | no overflow, LLRs equal the model | no overflow, 3,202 symbols equal the model | testbench run `workload` |
 | Placed setup slack, slow corner, 5% OCV, 220 ps | -0.36 ns or better | -0.057 ns (TNS -0.057 ns), worst path a lane buffer's read mux | `make ci-flow place` at commit 45e7449, [runs/placement_timing.rst](runs/placement_timing.rst) |
 | Starting utilization | 50% | 49.9% at the floorplan (scan flops counted), 53.4% after placement repair; core 2169.6 x 1447.7 um | same run |
+| Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff run --only mutants` at commit 2feb991 |
 | Insertion delay, skew, Gray-bus skew, IR drop | 2.7 ns; 0.6 / 0.5 ns; 1.0 ns; 3% | not yet measured (needs clock trees and routing) | none |
 
 ## Required tools
@@ -83,8 +84,9 @@ committed; every result is rebuilt from committed files.
 ## Status
 
 Closed: specification, reference model, RTL of every unit at full size,
-testbench with all twelve runs passing at P = 4, constraints of both modes,
-flow through detailed placement on the designed floorplan.
+testbench with all twelve runs passing at P = 4 and its mutant score met,
+constraints of both modes, flow through detailed placement on the designed
+floorplan with placed slack inside the target.
 
 Open: see `signoff/pending`. Clock trees, routing, GDS, the full sign-off
 run in both modes, the own scripts for insertion delay, skew, Gray-bus skew,
