@@ -21,6 +21,7 @@ FLOW_TCL = flow/common.tcl flow/settings.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
+        cts global_route detail_route final gds route \
         check-floorplan check-placement check-floorplan-selftest clean-flow
 
 synth: $(BUILD_DIR)/1_synth.odb
@@ -31,6 +32,12 @@ global_place: $(BUILD_DIR)/5_global_place.odb
 detail_place: $(BUILD_DIR)/6_detail_place.odb
 timing: $(BUILD_DIR)/reports/timing_place.rpt
 place: detail_place timing check-placement
+cts: $(BUILD_DIR)/7_cts.odb
+global_route: $(BUILD_DIR)/8_global_route.odb
+detail_route: $(BUILD_DIR)/9_detail_route.odb
+final: $(BUILD_DIR)/final/6_final.odb
+gds: $(BUILD_DIR)/final/6_final.gds
+route: final gds
 
 # Synthesis in ORFS
 $(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk
@@ -52,6 +59,31 @@ $(eval $(call stage,3_scan,2_floorplan,scan))
 $(eval $(call stage,4_grid,3_scan,grid))
 $(eval $(call stage,5_global_place,4_grid,global_place))
 $(eval $(call stage,6_detail_place,5_global_place,detail_place))
+$(eval $(call stage,7_cts,6_detail_place,cts))
+$(eval $(call stage,8_global_route,7_cts,global_route))
+$(eval $(call stage,9_detail_route,8_global_route,detail_route))
+
+# Final database, netlist and parasitics
+$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_detail_route.odb flow/final.tcl $(FLOW_TCL) $(SDC)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log
+
+# Stream the layout with the platform's KLayout technology
+# The technology's LEF paths count from the DEF's folder, so it is written beside the DEF.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = $(shell sed -n 's/^ *{\(RM_IHPSG13_[^ ]*\) .*/\1/p' flow/settings.tcl | sort -u)
+$(BUILD_DIR)/final/6_final.gds: $(BUILD_DIR)/final/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD_DIR)/final/klayout.lyt --reference-dir $(BUILD_DIR)/final \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=dmap -rd in_def=$(BUILD_DIR)/final/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/10_gds.log
 
 $(BUILD_DIR)/reports/timing_place.rpt: $(BUILD_DIR)/6_detail_place.odb flow/timing_report.tcl $(FLOW_TCL) $(SDC)
 	$(OPENROAD) flow/timing_report.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_timing_report.log

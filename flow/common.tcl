@@ -17,6 +17,18 @@ proc read_slow_libraries {} {
     }
 }
 
+# Read the slow and fast Liberty of the cells and macros as two corners
+proc read_corner_libraries {} {
+    global slow_cell_lib fast_cell_lib sram_dir sram_slow_suffix sram_fast_suffix macro_roles
+    define_corners slow fast
+    read_liberty -corner slow $slow_cell_lib
+    read_liberty -corner fast $fast_cell_lib
+    foreach master [lsort -unique [lmap role $macro_roles {lindex $role 0}]] {
+        read_liberty -corner slow $sram_dir/lib/$master$sram_slow_suffix
+        read_liberty -corner fast $sram_dir/lib/$master$sram_fast_suffix
+    }
+}
+
 # Read an SDC, failing on any object query that finds nothing
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -150,4 +162,101 @@ proc microns {value} {
 
 proc dbu {value} {
     return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# Take new cells that lie inside a fence into its group
+# Tree and repair buffers join no group, and legalizing would push them out of the fence.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary [$region getBoundaries] {
+                if {$x > [$boundary xMin] && $x < [$boundary xMax] && $y > [$boundary yMin] && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "Fence [$region getName]: $joined new cells joined"
+    }
+}
+
+# Report setup and hold slack at both corners
+proc report_corner_slacks {stage} {
+    global report_dir report_path_count
+    set summary [format "%-6s %-6s %9s %11s" corner check "WNS (ns)" "TNS (ns)"]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check min_max} {setup max hold min} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+            append summary [format "\n%-6s %-6s %9.3f %11.3f" $corner $check $wns $tns]
+        }
+    }
+    puts "Timing after $stage\n$summary"
+    set report $report_dir/timing_$stage.rpt
+    set out [open $report w]
+    puts $out "Timing after $stage, 5% derates\n$summary"
+    close $out
+    sta::redirect_file_append_begin $report
+    foreach corner {slow fast} {
+        puts "\nWorst setup endpoints, $corner"
+        report_checks -path_delay max -scenes $corner -group_path_count $report_path_count -format end
+        puts "\nWorst hold endpoints, $corner"
+        report_checks -path_delay min -scenes $corner -group_path_count $report_path_count -format end
+    }
+    puts "\nWorst setup path, slow"
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+    puts "\nWorst hold path, fast"
+    report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3
+    sta::redirect_file_end
+    puts "Wrote $report"
+}
+
+# Report insertion delay and skew of every clock, the macros' clock pins apart
+proc report_clock_trees {stage} {
+    global report_dir
+    set summary [format "%-10s %6s %8s %8s %8s %8s %7s %10s %10s" clock sinks min mean max skew macros "macro min" "macro max"]
+    foreach clock [all_clocks] {
+        set flops {}
+        set macros {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string match "RM_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend macros $arrival
+            } else {
+                lappend flops $arrival
+            }
+        }
+        set flops [lsort -real $flops]
+        set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        set line [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %7d" [get_name $clock] [llength $flops] \
+            [lindex $flops 0] $mean [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}] [llength $macros]]
+        if {[llength $macros]} {
+            set macros [lsort -real $macros]
+            append line [format " %10.3f %10.3f" [lindex $macros 0] [lindex $macros end]]
+        }
+        append summary "\n$line"
+    }
+    puts "Clock arrivals after $stage, slow corner, late rise (ns)\n$summary"
+    set report $report_dir/clocks_$stage.rpt
+    set out [open $report w]
+    puts $out "Clock arrivals after $stage, slow corner, late rise (ns)\n$summary"
+    close $out
+    sta::redirect_file_append_begin $report
+    foreach corner {slow fast} {
+        puts "\nLatency and skew, $corner corner"
+        report_clock_latency -scenes $corner -digits 3
+    }
+    sta::redirect_file_end
+    puts "Wrote $report"
 }

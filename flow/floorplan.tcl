@@ -119,10 +119,14 @@ lassign [macro_size $inst] llr_width llr_height
 set llr_y [expr {$south + $ring_height + $slot_band_height}]
 place_macro_at llr_buffer [expr {$west + $macro_channel}] $llr_y MX
 
-# Place the codebooks at the east edge, facing each other across the scorer
+# Place the codebooks at the east end, facing each other across the scorer
+# Each codebook spans most of the scorer's width and blocks Metal2 and Metal4, so a routing
+# channel is left between it and the east edge. Flush with the halo, the nets between the
+# scorer and the bands above and below it had no vertical path within 780 um and global
+# routing overflowed over codebook0.
 set inst [dict get $macros codebook1]
 lassign [macro_size $inst] codebook_width codebook_height
-set codebook_x [expr {$east - $macro_halo - $codebook_width}]
+set codebook_x [expr {$east - $macro_channel - $codebook_width}]
 place_macro_at codebook1 $codebook_x [expr {$llr_y + $llr_height + $macro_channel}] MX
 set codebook0_y [expr {$north - $north_row_height - $weighting_band_height - $codebook_height}]
 place_macro_at codebook0 $codebook_x $codebook0_y R0

@@ -9,6 +9,9 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_corner slow_1p08V_125C
 set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_slow_suffix _slow_1p08V_125C.lib
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_fast_suffix _fast_1p32V_m55C.lib
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Macro roles: master, a word of the instance name (empty for a master used once), role
 set macro_roles {
@@ -63,6 +66,22 @@ set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set max_wire_length 400
 set repair_tns_percent 100
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set hold_margin 0.08
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+
+# Detailed routing and fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing report
 set report_path_count 20

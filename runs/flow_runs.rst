@@ -3,8 +3,10 @@ Flow runs
 
 Each row is one run of the project's flow that decided something. Timing is
 at slow_1p08V_125C with the functional constraints and estimated parasitics.
-Hold, clock tree, detailed routing and DRC have not been run yet. The
-records beside this table give the cause and the fix.
+Rows from the clock tree on give setup and hold after the tree stage at the
+slow and fast corners, from placement parasitics with the tree propagated.
+Detailed routing and DRC have not been run yet. The records beside this table
+give the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +101,37 @@ records beside this table give the cause and the fix.
      - not run
      - 1,095,393
      - Placement: timing at the slow corner
+
+   * - clock tree, codebooks at the halo
+     - P = 4
+     - global route, failed (GRT-0116)
+     - -0.088 slow, 1.513 fast (tree)
+     - -0.096
+     - 0.096 slow, 0.065 fast (tree)
+     - 293 (Metal3 16, Metal4 228, Metal5 49)
+     - not run
+     - 1,272,760
+     - Clock tree and global routing
+   * - 30 um channel east of each codebook, tree buffers every 200 um
+     - P = 4
+     - global route, failed (GRT-0116)
+     - 0.015 slow, 1.494 fast (tree)
+     - 0.000
+     - 0.089 slow, 0.069 fast (tree)
+     - 2 (Metal3)
+     - not run
+     - 1,243,907
+     - Clock tree and global routing
+   * - the same, placer reading the router's layer adjustments
+     - P = 4
+     - global route, failed (GRT-0116)
+     - 0.055 slow, 1.518 fast (tree)
+     - 0.000
+     - 0.099 slow, 0.061 fast (tree)
+     - 200 (Metal2 9, Metal3 12, Metal4 144, Metal5 35)
+     - not run
+     - 1,241,304
+     - Clock tree and global routing
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -1,0 +1,38 @@
+# Ledsham-DMAP final database and views
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the routed design
+read_corner_libraries
+read_db $build_dir/9_detail_route.odb
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/dmap_func.sdc
+set block [ord::get_db_block]
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# Check placement and supplies
+global_connect
+check_placement -verbose
+set floating [count_floating_supplies]
+if {$floating} {
+    error "$floating floating supply pins"
+}
+
+# Write the database and its views
+# They are written ahead of extraction, which drops the router's patches from the database.
+write_db $final_dir/6_final.odb
+write_def $final_dir/6_final.def
+write_verilog $final_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $final_dir/6_final_pg.v
+puts "Wrote $final_dir/6_final.odb"
+
+# Extract parasitics and read them at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/6_final.spef
+read_spef -corner slow $final_dir/6_final.spef
+read_spef -corner fast $final_dir/6_final.spef
+
+# Report the extracted timing and clocks
+report_clock_trees final
+report_corner_slacks final

@@ -21,8 +21,11 @@ pipeline grey).
 
 This repository is not signed off. It holds the RTL, the testbench, the
 reference model, constraints for both modes and the flow through detailed
-placement; clock trees, routing, GDS and a full sign-off run are still to
-come.
+placement. Clock-tree and routing stages exist (`make cts global_route`):
+the trees meet setup and hold at both corners with placement parasitics,
+but global routing still leaves 2 overflowing Metal3 edges next to
+codebook 0, so detailed routing, GDS and a full sign-off run have not been
+run (see runs/clock_tree_global_route.rst).
 
 ## Targets and results
 
@@ -32,10 +35,11 @@ come.
 | Core cycles per symbol | at most 64 | 64 | `signoff run --only bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 27 (91 cycles) | same run, `bench_llr_latency_cycles` |
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset) | no overflow, LLRs equal the model | no overflow, 3,202 symbols equal the model | testbench run `workload` |
-| Placed setup slack, slow corner, 5% OCV, 220 ps | -0.36 ns or better | -0.057 ns (TNS -0.057 ns), worst path a lane buffer's read mux | `make ci-flow place` at commit 45e7449, [runs/placement_timing.rst](runs/placement_timing.rst) |
-| Starting utilization | 50% | 49.9% at the floorplan (scan flops counted), 53.4% after placement repair; core 2169.6 x 1447.7 um | same run |
+| Placed setup slack, slow corner, 5% OCV, 220 ps | -0.36 ns or better | -0.045 ns (TNS -0.045 ns), worst path a lane buffer's read mux | `make ci-flow place` with the codebook channel (this commit's flow), [runs/placement_timing.rst](runs/placement_timing.rst) |
+| Starting utilization | 50% | 49.9% at the floorplan (scan flops counted), 53.3% after placement repair; core 2169.6 x 1447.7 um | same run |
 | Mutants caught by the testbench | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff run --only mutants` at commit 2feb991 |
-| Insertion delay, skew, Gray-bus skew, IR drop | 2.7 ns; 0.6 / 0.5 ns; 1.0 ns; 3% | not yet measured (needs clock trees and routing) | none |
+| Insertion delay and skew after the tree (placement parasitics) | 2.7 ns; core 0.6 ns, lanes 0.5 ns | core 2.728 ns (missed), skew 0.528 ns; lanes at most 1.317 ns, skew 0.109 ns | `make cts` in build/route, runs/clock_tree_global_route.rst |
+| Gray-bus skew, IR drop | 1.0 ns; 3% | not measured (needs routing) | none |
 
 ## Required tools
 
@@ -88,7 +92,7 @@ testbench with all twelve runs passing at P = 4 and its mutant score met,
 constraints of both modes, flow through detailed placement on the designed
 floorplan with placed slack inside the target.
 
-Open: see `signoff/pending`. Clock trees, routing, GDS, the full sign-off
-run in both modes, the own scripts for insertion delay, skew, Gray-bus skew,
-scan shift and four-state simulation, coverage and RTL freeze have not been
-started.
+Open: see `signoff/pending`. Global routing without overflow, detailed
+routing, GDS, the full sign-off run in both modes, scan chain stitching, the
+own scripts for Gray-bus skew, scan shift and four-state simulation,
+coverage and RTL freeze.
