@@ -193,7 +193,13 @@ The core is sized from the synthesized standard-cell area with scan flip-
 flops and the macro area, at 50% utilization and 1.5:1 with the long side
 east-west. Every macro has its pins on its bottom edge and faces the logic
 that uses it. The floorplan script places each macro by query from the
-core's edges and the macro's own size.
+core's edges and the macro's own size. With the RTL at P = 4, 987,000 um2
+of standard cells with scan flip-flops (853,283 um2 before scan replacement)
+and 581,936 um2 of macros give a core
+of 2,169.6 x 1,447.7 um (the flow run recorded in the run table). A 30 um
+channel is kept between each codebook and the east edge, because a codebook
+blocks Metal2 and Metal4 over its 784 um width and global routing overflowed
+across it without one.
 
 .. list-table::
    :header-rows: 1
