@@ -17,7 +17,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/dmap/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
-FLOW_TCL = flow/common.tcl flow/settings.tcl
+FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
@@ -43,7 +43,8 @@ route: final gds
 $(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/synth
 	rm -rf $(ORFS_RESULTS)/1_*
-	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
+	start=$$(date +%s); $(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth/1_2_yosys.v
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/dmap/base/synth_stat.txt $(BUILD_DIR)/reports/
@@ -52,7 +53,8 @@ $(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk
 define stage
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(2).odb flow/$(3).tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs
-	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log
+	start=$$$$(date +%s); $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
 endef
 $(eval $(call stage,2_floorplan,1_synth,floorplan))
 $(eval $(call stage,3_scan,2_floorplan,scan))
@@ -66,7 +68,8 @@ $(eval $(call stage,9_detail_route,8_global_route,detail_route))
 # Final database, netlist and parasitics
 $(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_detail_route.odb flow/final.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log
+	start=$$(date +%s); $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log; \
+	echo "10_final $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
 
 # Stream the layout with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so it is written beside the DEF.
@@ -104,7 +107,8 @@ check-floorplan-selftest: $(BUILD_DIR)/5_global_place.odb
 	grep -q "^FAIL  macro codebook1   R0" $(BUILD_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  pin sides.*llr_ready on north" $(BUILD_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  scan flops" $(BUILD_DIR)/logs/check_floorplan_bad.log
-	echo "The floorplan check fails the spoiled placement on all three faults"
+	grep -q "^FAIL  scan chain  5" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	echo "The floorplan check fails the spoiled placement on all four faults"
 
 # Continuous integration: synthesis to global placement and the floorplan check
 ci-flow: global_place check-floorplan check-floorplan-selftest

@@ -61,12 +61,12 @@ set_output_delay {*}$core_side -min 0.0 [get_ports {mon_out[*]}]
 set_output_delay {*}$core_side -max 4.0 [get_ports {mon_out[*]}]
 
 # Scan data, a quarter of the chain clock's period
-# Chains 0 to 3 are on the lane clocks, chain 4 on reg_clk, chains 5 to 15 on core_clk.
+# Chains 0 to 3 are on the lane clocks, chain 4 on reg_clk, chains 5 to 16 on core_clk.
 set chain_clocks [list lane_clk0 lane_clk1 lane_clk2 lane_clk3 reg_clk]
-for {set chain 5} {$chain < 16} {incr chain} {
+for {set chain 5} {$chain < 17} {incr chain} {
     lappend chain_clocks core_clk
 }
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 17} {incr chain} {
     set chain_clock [lindex $chain_clocks $chain]
     set quarter [expr {0.25 * [get_property [get_clocks $chain_clock] period]}]
     set chain_side [at_mean_arrival $chain_clock]

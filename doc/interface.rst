@@ -128,12 +128,12 @@ Ports
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 16
+     - 17
      - chain clock
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 17
      - chain clock
      - Scan chain outputs
 
@@ -638,6 +638,21 @@ Scan test
 ---------
 
 With ``test_mode`` = 1 every clock gate is open and every reset input is held
-inactive inside the block. Every flip-flop is a scan flip-flop; each chain
-lies inside one clock domain. The chains and their lengths are listed in the
-integration notes once they are stitched.
+inactive inside the block. Every flip-flop is a scan flip-flop, and each chain
+lies inside one clock domain. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]`` and shifts on the rising edge of its clock while ``scan_en``
+is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 3
+     - ``lane_clk0`` to ``lane_clk3``
+   * - 4
+     - ``reg_clk``
+   * - 5 to 16
+     - ``core_clk``
+
+The lengths of the chains are listed in the integration notes.

@@ -245,3 +245,33 @@ Every flip-flop is a scan flip-flop. Each chain lies inside one clock
 domain, ends on no synchronizer's first stage, and holds at most about 600
 flip-flops. ``test_mode`` opens every clock gate (``sg13g2_slgcp_1``,
 ``SCE``) and holds every reset inactive.
+
+The number of chains follows from the flip-flops of each clock in the
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Scan flip-flops
+     - Chains
+     - Flip-flops per chain
+   * - ``core_clk``
+     - 7,074
+     - 12
+     - 589 or 590
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 521 each
+     - 1 each
+     - 521
+   * - ``reg_clk``
+     - 57
+     - 1
+     - 57
+
+Eleven ``core_clk`` chains would hold 643 flip-flops each, so the block has
+17 chains and 17 pairs of scan ports. The flow stitches them after global
+placement (``flow/stitch.tcl``). It orders each clock's flip-flops along
+horizontal strips 30 um high, west to east and back, and cuts that order
+into equal chains. Where a chain would end on a synchronizer's first stage,
+the nearest flip-flop before it that is not one moves to the end.

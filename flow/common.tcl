@@ -60,6 +60,14 @@ proc read_constraints {sdc} {
     puts "Read $sdc: every query matches"
 }
 
+# Free the test controls for repair
+# The functional SDC holds scan_en and test_mode at 0. With them free, the flow also repairs hold
+# on the scan paths, which sign-off times in the shift mode.
+proc free_test_controls {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    puts "Test controls free for repair: scan_en, test_mode"
+}
+
 # Fail on unclocked registers and on endpoints that no check or bound covers
 proc check_constraints {} {
     sta::redirect_string_begin

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_corner_libraries
 read_db $build_dir/6_detail_place.odb
 read_constraints $project_dir/constraints/dmap_func.sdc
+free_test_controls
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -36,6 +37,7 @@ check_placement -verbose
 # The port delays count from the mean clock arrival, so the SDC is read again once the tree is built.
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
+free_test_controls
 estimate_parasitics -placement
 report_clock_trees cts_built
 

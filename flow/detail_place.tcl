@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_slow_libraries
 read_db $build_dir/5_global_place.odb
 read_constraints $project_dir/constraints/dmap_func.sdc
+free_test_controls
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers

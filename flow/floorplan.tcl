@@ -166,6 +166,33 @@ if {$illegal} {
 # by a TopMetal1 strap of each supply.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $supply_pin_pitch
 
+# Keep cells out of the corner east of the log table
+# Global placement filled it with scorer flops, which reach codebook0's pins only through the channel at
+# the east edge or round the codebook's west end, and their nets overflowed global routing there. The
+# rows are cut back, because a placement blockage there held the fenced monitor stages still in global
+# placement until it diverged (GPL-0305).
+set pocket_west [expr {[[[dict get $macros log_table] getBBox] xMax] + [dbu $macro_halo]}]
+set pocket_south [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $pocket_south || [$box xMax] <= $pocket_west} {
+        continue
+    }
+    set site [$row getSite]
+    set sites [expr {($pocket_west - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites * $site_width >= $supply_pin_pitch} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+    }
+    incr trimmed
+}
+puts [format "Rows cut back east of x = %.2f um and north of y = %.2f um: %d" [microns $pocket_west] \
+    [microns $pocket_south] $trimmed]
+
 # Place the pins by interface
 set slice_west [expr {$core_west + $west_strip_width}]
 set slice_east [expr {$slice_west + $monitor_slice_width}]

@@ -16,6 +16,10 @@ set_global_routing_layer_adjustment $signal_layers 0.3
 # Place the cells, the monitor stages inside their fences
 global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
+# Stitch the scan chains by location
+source $project_dir/flow/stitch.tcl
+stitch_scan_chains
+
 # Check that every endpoint is timed
 estimate_parasitics -placement
 check_constraints

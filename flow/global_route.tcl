@@ -7,6 +7,7 @@ read_corner_libraries
 read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
+free_test_controls
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells

@@ -47,8 +47,10 @@ set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 
 # Scan
-set scan_chains 16
+set scan_chains 17
 set scan_max_length 600
+set scan_chain_domains {lane_clk0 1 lane_clk1 1 lane_clk2 1 lane_clk3 1 reg_clk 1 core_clk 12}
+set scan_strip_height 30.0
 
 # Power grid
 set rail_width 0.44
@@ -59,6 +61,7 @@ set strap_offset 6.0
 set supply_pin_layer TopMetal1
 set supply_pin_width 2.8
 set supply_pin_pitch 50.4
+set chip_strap_pitch 100.8
 
 # Placement
 set place_density 0.60

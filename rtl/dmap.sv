@@ -42,9 +42,9 @@ module dmap #(
     input  logic          test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic          scan_en,
-    input  logic [15:0]   scan_in,
+    input  logic [16:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [15:0]   scan_out
+    output logic [16:0]   scan_out
 );
 
     logic          rst_n;
@@ -527,6 +527,6 @@ module dmap #(
     );
 
     // Tie off the scan outputs until the chains are stitched
-    assign scan_out = 16'h0;
+    assign scan_out = 17'h0;
 
 endmodule

@@ -390,6 +390,128 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq $supply_pin_layer}] \
     "supply pins [llength $supply_pins] on [lsort -unique $supply_pins]"
 
+# Check the scan chains
+# A chain is followed from its input port through buffers and delay cells to each scan input, and
+# each flop's clock back through the tree and clock gates to its clock port.
+proc is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+}
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+    }
+    return $found
+}
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm CLK]
+        }
+    }
+    return ""
+}
+set chain_clocks {}
+foreach {clock count} $scan_chain_domains {
+    lappend chain_clocks {*}[lrepeat $count $clock]
+}
+set in_chain 0
+set chain_ok 0
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        verdict 0 "scan chain $chain: no net on scan_in\[$chain\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set clocks {}
+    set end ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set end "[llength $loads] scan loads"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match "scan_out*" $load]} {
+            set end $load
+            break
+        }
+        if {[llength $flops] > 2 * $scan_max_length} {
+            set end "no end"
+            break
+        }
+        lappend flops $load
+        dict incr clocks [clock_port $load]
+        set net [[$load findITerm Q] getNet]
+    }
+    incr in_chain [llength $flops]
+    set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "none"}]
+    set ok [expr {$end eq "scan_out\[$chain\]" && [dict keys $clocks] eq [lindex $chain_clocks $chain] &&
+        [llength $flops] > 0 && [llength $flops] <= $scan_max_length && ![string match "*stage1_q*" $last]}]
+    incr chain_ok $ok
+    verdict $ok [format "scan chain %2d: %3d flops on %s, ends at %s, last flop %s" $chain [llength $flops] \
+        [join [dict keys $clocks] ,] $end $last]
+}
+verdict [expr {$in_chain == $scan_flops}] "scan flops on a chain: $in_chain of $scan_flops"
+set enabled 0
+foreach inst [$block getInsts] {
+    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SCE] getNet]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set driver "NULL"
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [is_repeater [$other getInst]]} {
+                    set driver [[$other getInst] findITerm A]
+                }
+            }
+            set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+        }
+        if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_en"} {
+            incr enabled
+        }
+    }
+}
+verdict [expr {$enabled == $scan_flops}] "scan enables driven by scan_en: $enabled of $scan_flops"
+
 # Report the verdict
 if {$misses} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"

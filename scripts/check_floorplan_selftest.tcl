@@ -35,6 +35,22 @@ set plain [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] 
 $plain setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
 $plain setPlacementStatus PLACED
 
+# Feed the second flop of scan chain 5 from the chain's input port
+puts "Breaking scan chain 5"
+set chain_input [[$block findBTerm "scan_in\[5\]"] getNet]
+foreach iterm [$chain_input getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set first_flop [$iterm getInst]
+    }
+}
+foreach iterm [[[$first_flop findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $chain_input
+        break
+    }
+}
+
 # Save the spoiled copy
 write_db $::env(BUILD_DIR)/check_floorplan_bad.odb
 puts "Wrote $::env(BUILD_DIR)/check_floorplan_bad.odb"

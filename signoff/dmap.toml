@@ -1,5 +1,5 @@
 # Ledsham-DMAP sign-off configuration
-include = "signoff/dmap.limits.toml"
+include = ["signoff/dmap.limits.toml", "signoff/dmap_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -30,3 +30,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, and the RTL ties scan_out low"

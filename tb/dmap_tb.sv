@@ -84,8 +84,8 @@ module dmap_tb;
   wire [143:0] mon_out;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire [15:0] scan_out;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
 
   dmap dut (
     .core_clk    (core_clk),
@@ -219,6 +219,7 @@ module dmap_tb;
   `include "dmap_tb_lanes.svh"
   `include "dmap_tb_llr.svh"
   `include "dmap_tb_regport.svh"
+  `include "dmap_tb_limits.svh"
   `include "dmap_tb_runs.svh"
 
 endmodule

@@ -50,6 +50,10 @@
       fail($sformatf("LLR word 0x%016h arrived before traffic started", word));
       return;
     end
+    if (limit_phase) begin
+      accept_limit_llr(word);
+      return;
+    end
     if (expect_pointer >= expect_count) begin
       fail($sformatf("LLR word 0x%016h arrived after the last expected word (%0d)", word, expect_count));
       return;
@@ -136,7 +140,7 @@
     #(CORE_DRIVE_NS);
     llr_ready = next_ready();
     mon_in = {$urandom, $urandom, $urandom, $urandom, 16'($urandom)};
-    scan_in = 16'($urandom);
+    scan_in = 17'($urandom);
   end
 
   // Check llr_valid gating
