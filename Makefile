@@ -131,6 +131,70 @@ bench:
 test:
 	bash scripts/run_tests.sh
 
+# Congestion map of the global routing (runs/images/congestion_grt.png is committed, made by this target)
+.PHONY: congestion-map
+congestion-map: $(BUILD_DIR)/8_global_route.odb
+	mkdir -p runs/images
+	DATABASE=$< CONGESTION=$(BUILD_DIR)/reports/congestion_map.txt $(OPENROAD) scripts/congestion_map.tcl
+	python3 scripts/layout_picture.py $(BUILD_DIR)/reports/congestion_map.txt runs/images/congestion_grt.png
+
+# Hand-off views, one session a corner
+.PHONY: views
+views: $(BUILD_DIR)/views/dmap.gds
+$(BUILD_DIR)/views/dmap.gds: $(BUILD_DIR)/final/6_final.gds flow/views.tcl $(FLOW_TCL)
+	mkdir -p $(BUILD_DIR)/views
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/11_views_$$corner.log; \
+	done
+	cp $< $@
+
+# Own checks on the final layout, each with a self-test on a spoiled input
+PYTHON_EXE ?= python3
+FINAL_DIR = $(BUILD_DIR)/final
+LAYOUT_INPUTS = LAYOUT_ODB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(FINAL_DIR)/6_final.spef \
+                LAYOUT_CHECK_LOGS=$(BUILD_DIR)/layout_checks
+.PHONY: own-checks own-checks-selftest scan-sim scan-sim-selftest gray-bus-report clock-tree-report \
+        utilization-check no-topmetal2 layout-checks-selftest four-state four-state-selftest
+
+scan-sim: $(FINAL_DIR)/6_final.odb
+	bash scripts/scan_shift_sim.sh $(FINAL_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.rpt 2>&1 | tee $(BUILD_DIR)/logs/scan_shift_sim.log
+
+scan-sim-selftest: $(FINAL_DIR)/6_final.odb
+	bash scripts/scan_shift_selftest.sh $(FINAL_DIR)/6_final.v 7 $(BUILD_DIR)/reports/scan_chains.rpt 2>&1 | tee $(BUILD_DIR)/logs/scan_shift_selftest.log
+
+gray-bus-report: $(FINAL_DIR)/6_final.odb
+	$(LAYOUT_INPUTS) bash scripts/layout_corners.sh gray_bus_report
+
+clock-tree-report: $(FINAL_DIR)/6_final.odb
+	$(LAYOUT_INPUTS) bash scripts/layout_corners.sh clock_tree_report
+
+utilization-check: $(BUILD_DIR)/6_detail_place.odb $(FINAL_DIR)/6_final.odb
+	LAYOUT_ODB=$(BUILD_DIR)/6_detail_place.odb $(OPENROAD) scripts/utilization_check.tcl
+	LAYOUT_ODB=$(FINAL_DIR)/6_final.odb $(OPENROAD) scripts/utilization_check.tcl
+
+no-topmetal2: $(FINAL_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/no_topmetal2.py $<
+
+layout-checks-selftest: $(FINAL_DIR)/6_final.odb
+	SELFTEST_ODB=$< $(LAYOUT_INPUTS) PYTHON_EXE=$(PYTHON_EXE) bash scripts/layout_checks_selftest.sh
+
+four-state:
+	bash scripts/four_state_sim.sh
+
+four-state-selftest:
+	bash scripts/four_state_selftest.sh
+
+own-checks:
+	bash scripts/own_checks.sh own-checks
+
+own-checks-selftest:
+	bash scripts/own_checks.sh own-checks-selftest
+
+# Full sign-off: the layout from a clean build, the signoff command and the own checks
+.PHONY: signoff
+signoff: gds views
+	bash scripts/own_checks.sh signoff
+
 # Layout picture of the placed design (doc/images/placed.png is committed, made by this target)
 .PHONY: picture
 picture: $(BUILD_DIR)/6_detail_place.odb

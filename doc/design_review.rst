@@ -202,3 +202,14 @@ their script.
      - A lane whose buffered word is beaten by a presented head no longer
        holds the winner, and spare refills go to lanes without a word.
      - ``codebook_switch`` (seeds 11 to 20)
+   * - F8
+     - A core reset that arrived after the master had sampled ``reg_ack``
+       left the acknowledge set inside the port, so ``reg_ack`` rose again
+       once the reset ended, and the master's next read took it as its own
+       (a STATUS read returned the WINDOW value).
+     - serious
+     - The reset clears the acknowledge in every case. A request that the
+       master has already withdrawn during the reset ends the transfer, so
+       a new request made while the core is still in reset is not taken for
+       the old one.
+     - ``regport`` (a core reset in each cycle of a read)

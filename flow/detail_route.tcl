@@ -18,9 +18,7 @@ check_placement -verbose
 global_connect
 
 # Route on the signal layers, Metal1 for pin access only
-set bottom_layer [lindex [split $signal_layers -] 0]
-set route_args [list -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_signal_layer -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas that the detailed wires left, and route the diodes

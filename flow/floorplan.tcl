@@ -113,13 +113,7 @@ set clock_gap_west [expr {$west + $ring_width}]
 set clock_gap_east [expr {$clock_gap_west + $macro_channel}]
 place_macro_at ring_bank_b $clock_gap_east $south MX
 
-# Place the LLR buffer above the slot band, pins north onto the scorer
-set inst [dict get $macros llr_buffer]
-lassign [macro_size $inst] llr_width llr_height
-set llr_y [expr {$south + $ring_height + $slot_band_height}]
-place_macro_at llr_buffer [expr {$west + $macro_channel}] $llr_y MX
-
-# Place the codebooks at the east end, facing each other across the scorer
+# Place the codebooks and the LLR buffer at the east end
 # Each codebook spans most of the scorer's width and blocks Metal2 and Metal4, so a routing
 # channel is left between it and the east edge. Flush with the halo, the nets between the
 # scorer and the bands above and below it had no vertical path within 780 um and global
@@ -127,9 +121,21 @@ place_macro_at llr_buffer [expr {$west + $macro_channel}] $llr_y MX
 set inst [dict get $macros codebook1]
 lassign [macro_size $inst] codebook_width codebook_height
 set codebook_x [expr {$east - $macro_channel - $codebook_width}]
-place_macro_at codebook1 $codebook_x [expr {$llr_y + $llr_height + $macro_channel}] MX
 set codebook0_y [expr {$north - $north_row_height - $weighting_band_height - $codebook_height}]
 place_macro_at codebook0 $codebook_x $codebook0_y R0
+
+# Stack the LLR buffer under codebook1, pins south onto the output stage
+# West of the codebooks, the LLR buffer split the accumulator into cells above and below it, and
+# their nets went round its ends: 0.28 pF on one gate and 5 ns of setup lost at global route.
+# Under codebook1 it adds no wall of its own, and its pins face the output stage and the llr pins.
+set inst [dict get $macros llr_buffer]
+lassign [macro_size $inst] llr_width llr_height
+set llr_y [expr {$south + $ring_height + $slot_band_height}]
+# The nets between the scorer above the stack and the output stage below it cross in a channel at
+# the east edge: with 30 um, they went round the stack's west end instead, up to 2 mm long.
+set stack_x [expr {$east - $stack_channel - $llr_width}]
+place_macro_at llr_buffer $stack_x $llr_y R0
+place_macro_at codebook1 $stack_x [expr {$llr_y + $llr_height + 2 * $macro_halo}] MX
 
 # Check that every macro is legal
 set illegal 0
@@ -166,32 +172,42 @@ if {$illegal} {
 # by a TopMetal1 strap of each supply.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $supply_pin_pitch
 
+# Cut back the rows east of a line between two heights
+proc trim_rows {west south north} {
+    global site_width supply_pin_pitch
+    set trimmed 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $south || [$box yMin] >= $north || [$box xMax] <= $west} {
+            continue
+        }
+        set site [$row getSite]
+        set sites [expr {($west - [$box xMin]) / [$site getWidth]}]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites * $site_width >= $supply_pin_pitch} {
+            odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+        }
+        incr trimmed
+    }
+    puts [format "Rows cut back east of x = %.2f um between y = %.2f and %.2f um: %d" [microns $west] \
+        [microns $south] [microns $north] $trimmed]
+}
+
 # Keep cells out of the corner east of the log table
 # Global placement filled it with scorer flops, which reach codebook0's pins only through the channel at
 # the east edge or round the codebook's west end, and their nets overflowed global routing there. The
 # rows are cut back, because a placement blockage there held the fenced monitor stages still in global
 # placement until it diverged (GPL-0305).
-set pocket_west [expr {[[[dict get $macros log_table] getBBox] xMax] + [dbu $macro_halo]}]
-set pocket_south [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}]
-set trimmed 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $pocket_south || [$box xMax] <= $pocket_west} {
-        continue
-    }
-    set site [$row getSite]
-    set sites [expr {($pocket_west - [$box xMin]) / [$site getWidth]}]
-    lassign [$row getOrigin] x y
-    set name [$row getName]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites * $site_width >= $supply_pin_pitch} {
-        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
-    }
-    incr trimmed
-}
-puts [format "Rows cut back east of x = %.2f um and north of y = %.2f um: %d" [microns $pocket_west] \
-    [microns $pocket_south] $trimmed]
+trim_rows [expr {[[[dict get $macros log_table] getBBox] xMax] + [dbu $macro_halo]}] \
+    [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}] [$core yMax]
+
+# Keep the channel east of the codebook1 and LLR buffer stack free for routing
+trim_rows [expr {[[[dict get $macros llr_buffer] getBBox] xMax] + [dbu $macro_halo]}] \
+    [expr {[[[dict get $macros llr_buffer] getBBox] yMin] - [dbu $macro_halo]}] \
+    [expr {[[[dict get $macros codebook1] getBBox] yMax] + [dbu $macro_halo]}]
 
 # Place the pins by interface
 set slice_west [expr {$core_west + $west_strip_width}]

@@ -13,7 +13,11 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # Route signals on Metal2 to Metal5, with Metal2 and Metal3 held back for pin access
+# With 0.65 on Metal2 and 0.5 on Metal3, 27 edges overflowed by one track at the corners of the
+# macro row of the LLR buffer and codebook1, through which every net between the scorer and the
+# slot band passes.
 set_routing_layers -signal $signal_layers -clock $signal_layers
+set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

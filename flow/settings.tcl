@@ -37,6 +37,7 @@ set monitor_stage_depth 200.0
 set weighting_band_height 193.0
 set slot_band_height 203.0
 set macro_channel 30.0
+set stack_channel 80.0
 set macro_halo 10.0
 set max_region_density 0.60
 set pin_corner_keepout 20.0
@@ -79,7 +80,6 @@ set clock_buffer_distance 200
 set hold_margin 0.08
 
 # Global routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 

@@ -123,10 +123,15 @@ module reg_port (
                     if (!core_running) begin
                         // A core reset before the master could sample the
                         // acknowledge turns the transfer into an aborted one.
+                        // After that, the transfer is complete: the reset ends
+                        // the acknowledge for good, and the master may start
+                        // its next request while the core is still in reset.
                         req_q <= 1'b0;
+                        ack_q <= 1'b0;
                         if (!ack_shown_q) begin
-                            ack_q <= 1'b0;
                             state_q <= PORT_ABORT;
+                        end else if (!reg_req) begin
+                            state_q <= PORT_RELEASE;
                         end
                     end else begin
                         ack_shown_q <= 1'b1;

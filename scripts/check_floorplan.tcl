@@ -120,7 +120,7 @@ set expected {
     log_table   R0 south
     ring_bank_a MX north
     ring_bank_b MX north
-    llr_buffer  MX north
+    llr_buffer  R0 south
     codebook0   R0 south
     codebook1   MX north
 }

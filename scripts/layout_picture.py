@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Layout picture from instance outlines
+# Layout picture from instance outlines or global-route congestion
 # Usage: layout_picture.py OUTLINES PNG
 import struct
 import sys
@@ -25,6 +25,7 @@ OTHER = (180, 180, 180)
 # Read the outlines
 cells = []
 macros = []
+gcells = []
 with open(sys.argv[1]) as handle:
     for line in handle:
         fields = line.split()
@@ -32,6 +33,8 @@ with open(sys.argv[1]) as handle:
             x0, y0, x1, y1 = map(float, fields[1:5])
         elif fields[0] == "macro":
             macros.append(tuple(map(float, fields[1:5])))
+        elif fields[0] == "gcell":
+            gcells.append((tuple(map(float, fields[1:5])), float(fields[5])))
         else:
             cells.append((tuple(map(float, fields[1:5])), fields[5]))
 
@@ -66,6 +69,25 @@ for row in range(height):
             mean = [colour_sum[row // BIN][column // BIN][k] / cell_area for k in range(3)]
             image[row][column] = tuple(int(255 - density * (255 - mean[k])) for k in range(3))
 
+# Shade each gcell by its usage over capacity, red where a layer overflows
+def congestion_colour(ratio):
+    if ratio > 1.0:
+        return (200, 0, 0)
+    if ratio > 0.9:
+        return (245, 120, 30)
+    if ratio > 0.6:
+        return (250, 200, 60)
+    shade = int(255 - ratio / 0.6 * 90)
+    return (shade, shade, 255)
+for (a, b, c, d), ratio in gcells:
+    left = max(0, int((a - x0) * scale))
+    right = min(WIDTH - 1, int((c - x0) * scale))
+    top = max(0, int((y1 - d) * scale))
+    bottom = min(height - 1, int((y1 - b) * scale))
+    for row in range(top, bottom + 1):
+        for column in range(left, right + 1):
+            image[row][column] = congestion_colour(ratio)
+
 # Draw the macros as grey blocks with a dark outline
 for a, b, c, d in macros:
     left = int((a - x0) * scale)
@@ -86,4 +108,4 @@ png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, heigh
 png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
 with open(sys.argv[2], "wb") as handle:
     handle.write(png)
-print(f"wrote {sys.argv[2]}: {WIDTH} x {height} pixels, {len(cells)} cells, {len(macros)} macros")
+print(f"wrote {sys.argv[2]}: {WIDTH} x {height} pixels, {len(cells)} cells, {len(gcells)} gcells, {len(macros)} macros")

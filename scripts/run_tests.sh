@@ -39,7 +39,9 @@ signoff_step() {
 
 step model python3 model/test_model.py
 step cases bash -c "python3 model/gen_cases.py --p 4 --out $build/tests/cases > /dev/null && diff -r -q tests/cases $build/tests/cases --exclude README.rst"
-step function signoff_step "$build/tests/function" signoff/dmap.toml --only lock,design,bench,mutants -j "${NUM_CORES:-8}" --out "$build/signoff/ci_function"
+step function signoff_step "$build/tests/function" signoff/dmap.toml --only lock,design,bench,coverage,mutants -j "${NUM_CORES:-8}" --out "$build/signoff/ci_function"
+step four_state bash scripts/four_state_sim.sh --out "$build/tests/four_state"
+step four_state_selftest bash scripts/four_state_selftest.sh
 step flow make ci-flow
 step early signoff_step "$build/tests/early" signoff/dmap.toml --early "$build/dmap/5_global_place.odb" -j "${NUM_CORES:-8}" --out "$build/signoff/ci_early"
 

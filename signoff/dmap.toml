@@ -37,3 +37,62 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# Reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["lane_data0[30]", "lane_data1[30]", "lane_data2[30]", "lane_data3[30]"]
+reason = "bit 30 of an event word is reserved and ignored by the block, as the interface specification states"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer*.write_gray_q", "u_lane_buffer*.drop_gray_q", "u_lane_buffer*.read_gray_q", "u_lane_buffer*.read_binary_q"]
+reason = "Gray write pointer and drop counter of each lane buffer into core_clk, Gray read pointer into the lane clock; the top read pointer bit is one flop for the binary and the Gray count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_q", "u_control_regs.core_ack"]
+reason = "request and acknowledge levels of the register port handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_buffer*.g_word[*].word_q"]
+to = ["u_lane_buffer*.head_word", "u_lane_buffer*.newest_time"]
+reason = "a lane word is read on core_clk only below the synchronized write pointer, at least two core cycles after it was written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_we", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
+to = ["u_control_regs.write_q", "u_control_regs.address_q", "u_control_regs.write_data_q"]
+reason = "write enable, address and write data are held from before the request until after the acknowledge, and core_clk takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the core holds the read data while the acknowledge is high, and reg_clk takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_q", "u_lane_buffer*.u_flush_sync.stage*_q", "u_lane_buffer*.u_lane_reset.stage*_q", "u_reg_port.u_core_running.stage*_q"]
+reason = "core reset: synchronized on assertion and release in core_clk, and taken into each lane's reset and flush synchronizers and the register port's core-running synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+to = ["u_lane_buffer*.u_lane_reset.stage*_q", "u_lane_buffer*.u_flush_sync.stage*_q"]
+reason = "lane reset: synchronized in its lane clock, and seen by core_clk through the lane buffer's flush synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_reset.stage*_q", "u_reg_port.u_reg_reset_sync.stage*_q"]
+reason = "register port reset: synchronized in reg_clk, and into core_clk for the register port's core side"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "reg_port"
+text = ["default: begin"]
+reason = "state_q is a three-bit enum of six states, and its reset and every case arm assign only those six, so codes 6 and 7 never occur in the RTL and the default arm is reached from no port"

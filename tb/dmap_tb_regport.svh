@@ -217,5 +217,50 @@
     for (int kind = 0; kind < 3; kind++)
       presented_transfer_core_reset(200.0, kind, 1'b0);
     reg_check(ADDR_WINDOW, window_reset_value(), 16'hFFFF, "WINDOW after the core resets");
+    transfer_cycle_core_resets();
     check_outputs_known("after the core resets of the register port run");
+  endtask
+
+  // Core reset in each cycle of a read
+  // A reset that lands while reg_ack is high may come before or after the
+  // master samples it, so the read returns either the register or an aborted
+  // 0 with STATUS.reg_aborted set, and exactly one acknowledge in both cases.
+  task automatic transfer_cycle_core_resets();
+    logic [15:0] status;
+    logic [15:0] expected;
+    int rises;
+    int aborted;
+    aborted = 0;
+    expected = window_reset_value();
+    for (int position = 0; position < transfer_cycles() + 1; position++) begin
+      rises = reg_ack_rises;
+      start_side_transfer(1'b0, ADDR_WINDOW, 16'h0000, $realtime);
+      wait (reg_req);
+      repeat (position) @(posedge reg_clk);
+      #($urandom_range(1, 38));
+      reset_length_ns[0] = 200.0;
+      pulse_resets(1);
+      wait (!side_busy);
+      if (!side_completed)
+        fail($sformatf("a read of WINDOW with a core reset in cycle %0d was not acknowledged", position));
+      if (reg_ack_rises != rises + 1)
+        fail($sformatf("a read of WINDOW with a core reset in cycle %0d was acknowledged %0d times", position,
+                       reg_ack_rises - rises));
+      reg_read(ADDR_STATUS, status);
+      if (side_read_data === 16'h0000) begin
+        aborted++;
+        if (!status[STATUS_REG_ABORTED])
+          fail($sformatf("a read of WINDOW returned 0 after a core reset in cycle %0d, STATUS.reg_aborted is 0",
+                         position));
+      end else if (side_read_data !== expected) begin
+        fail($sformatf("a read of WINDOW with a core reset in cycle %0d returned 0x%04h, expected 0x%04h or 0",
+                       position, side_read_data, expected));
+      end
+      for (int i = 0; i < 4; i++) begin
+        table_data_shadow[i] = 16'h0000;
+        table_data_known[i] = 1'b1;
+      end
+      wait_init_done(core_release_ns, $sformatf("core reset in cycle %0d of a read", position));
+    end
+    note($sformatf("regport: core resets in %0d cycles of a read, %0d reads aborted", transfer_cycles() + 1, aborted));
   endtask

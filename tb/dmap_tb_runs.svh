@@ -333,6 +333,43 @@
     check_outputs_known("after the register reset");
   endtask
 
+  // Register reset in a table command
+  // The delays step through the request's crossing into the core and the
+  // table access there. The command rewrites a log-table entry with its own
+  // value, so the entry must read the same whether or not the write was done.
+  task automatic table_command_register_resets();
+    logic [15:0] address;
+    logic [63:0] value;
+    int entry;
+    int completed;
+    completed = 0;
+    note("register resets in log-table writes");
+    for (int k = 0; k < 16; k++) begin
+      entry = log_sample_address(k);
+      table_point(TABLE_LOG, entry);
+      table_data_write(0, log_table[entry]);
+      wait (!reg_lock);
+      start_side_transfer(1'b1, ADDR_TABLE_CMD, 16'h0001, $realtime);
+      wait (reg_req);
+      #(30.0 + 5.0 * k);
+      reset_length_ns[5] = 200.0;
+      pulse_resets(6'h20);
+      wait (!side_busy);
+      if (side_completed)
+        completed++;
+      reg_read(ADDR_TABLE_ADDR, address);
+      if (address[7:0] != 8'(entry) && address[7:0] != 8'(entry + 1))
+        fail($sformatf("TABLE_ADDR reads %0d after a register reset %0.0f ns into a write of log-table entry %0d",
+                       address[7:0], 30.0 + 5.0 * k, entry));
+      table_point(TABLE_LOG, entry);
+      table_read_entry(1, value);
+      if (value[15:0] !== log_table[entry])
+        fail($sformatf("log-table entry %0d reads 0x%04h after a register reset in its write, written 0x%04h", entry,
+                       value[15:0], log_table[entry]));
+    end
+    note($sformatf("register resets in 16 log-table writes, %0d of them completed", completed));
+  endtask
+
   // The reset lands in one cycle of a register write and a number of core cycles after a lane word.
   int all_reset_total = 0;
   int all_reset_index = 0;
@@ -687,10 +724,24 @@
   endtask
 
   // Rewrite log-table entries with their own values
+  // The first rewrites alternate with flux-table reads, which then meet events and the running sweep.
   task automatic rewrite_log_entries(input int first, input int count);
+    logic [63:0] value;
+    logic [15:0] weight_init;
+    int pixel;
+    reg_read(ADDR_WEIGHT_INIT, weight_init);
     table_point(TABLE_LOG, first);
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) begin
       table_write_entry({48'h0, log_table[(first + i) % 256]}, 1);
+      if (i < 8) begin
+        pixel = $urandom_range(0, 255);
+        table_point(TABLE_FLUX, pixel);
+        table_read_entry(3, value);
+        if (!flux_word_possible(value[47:0], weight_init))
+          fail($sformatf("flux word of pixel %0d reads 0x%012h during the sweep", pixel, value[47:0]));
+        table_point(TABLE_LOG, (first + i + 1) % 256);
+      end
+    end
     note($sformatf("log-table entries %0d to %0d rewritten", first, first + count - 1));
   endtask
 
@@ -750,6 +801,68 @@
       end
     end
     note($sformatf("sweep during traffic: %0d of %0d pixels split their hit counts correctly", count - failures, count));
+  endtask
+
+  // Flux word that a sweep or an initialization can have written
+  function automatic bit flux_word_possible(input logic [47:0] word, input logic [15:0] weight_init);
+    int signal;
+    int background;
+    int ratio;
+    if (word == {32'h0, weight_init})
+      return 1'b1;
+    signal = int'(word[47:32]);
+    background = int'(word[31:16]);
+    if (background % 4 != 0 && background != 65535)
+      return 1'b0;
+    ratio = (16 * signal) / (background + 1);
+    if (ratio > 255)
+      ratio = 255;
+    return word[15:0] == log_table[ratio];
+  endfunction
+
+  // Initialization sweep during traffic
+  // The case runs no update sweep, so the sweep rewrites every weight with
+  // the value it already has and the LLRs must stay exact. Flux-table reads
+  // during the sweep must give the initialization word.
+  task automatic init_during_traffic(input real at_ns);
+    logic [63:0] value;
+    logic [15:0] status;
+    logic [15:0] weight_init;
+    int pixel;
+    int reads;
+    real start_ns;
+    wait_until(at_ns);
+    reg_read(ADDR_WEIGHT_INIT, weight_init);
+    note("initialization sweep during traffic");
+    reg_write(ADDR_UPDATE_CMD, 16'h0002);
+    start_ns = $realtime;
+    reads = 0;
+    do begin
+      pixel = $urandom_range(0, 255);
+      table_point(TABLE_FLUX, pixel);
+      table_read_entry(3, value);
+      reads++;
+      if (value[47:0] !== {32'h0, weight_init})
+        fail($sformatf("flux word of pixel %0d reads 0x%012h during the initialization sweep", pixel, value[47:0]));
+      reg_read(ADDR_STATUS, status);
+    end while (status[STATUS_SWEEP_BUSY] && $realtime - start_ns < 200000.0);
+    if (status[STATUS_SWEEP_BUSY])
+      fail("the initialization sweep during traffic does not end");
+    if ($realtime - start_ns > 256 * 40 * core_period_ns + 2 * plain_transfer_cycles * REG_PERIOD_NS)
+      fail($sformatf("the initialization sweep during traffic took %0.0f ns", $realtime - start_ns));
+    note($sformatf("initialization sweep during traffic ended, %0d flux-table reads", reads));
+  endtask
+
+  bit init_traffic_busy = 0;
+
+  task automatic start_init_during_traffic();
+    init_traffic_busy = 1'b1;
+    fork
+      begin
+        init_during_traffic(traffic_start_ns + 20000.0);
+        init_traffic_busy = 1'b0;
+      end
+    join_none
   endtask
 
   // Count resets of every domain
@@ -960,12 +1073,18 @@
     note($sformatf("traffic starts at %0.1f ns", traffic_start_ns));
     if (test_name == "regport")
       start_regport_during_traffic();
+    if (test_name == "dark_lane")
+      start_init_during_traffic();
     run_schedule();
-    wait (!regport_traffic_busy);
+    wait (!regport_traffic_busy && !init_traffic_busy);
     drain();
     check_counters();
     if (has_hits_end)
       check_sweep_split(0, 32);
+    if (test_name == "update_engine")
+      limit_phase_run();
+    if (test_name == "reset_reg")
+      table_command_register_resets();
     if (test_name == "workload")
       report_figures();
     if (test_name == "regport")
