@@ -15,9 +15,9 @@ Outline
    * - Item
      - Value
    * - Die
-     - 2,189.76 x 1,470.42 um
+     - 2,189.28 x 1,470.42 um
    * - Core
-     - 2,169.60 x 1,447.74 um, origin at (10.08, 11.34) um
+     - 2,169.12 x 1,447.74 um, origin at (10.08, 11.34) um
    * - Signal routing
      - Metal1 to Metal5
    * - Supply pins

@@ -193,13 +193,24 @@ The core is sized from the synthesized standard-cell area with scan flip-
 flops and the macro area, at 50% utilization and 1.5:1 with the long side
 east-west. Every macro has its pins on its bottom edge and faces the logic
 that uses it. The floorplan script places each macro by query from the
-core's edges and the macro's own size. With the RTL at P = 4, 987,000 um2
-of standard cells with scan flip-flops (853,283 um2 before scan replacement)
-and 581,936 um2 of macros give a core
-of 2,169.6 x 1,447.7 um (the flow run recorded in the run table). A 30 um
-channel is kept between each codebook and the east edge, because a codebook
-blocks Metal2 and Metal4 over its 784 um width and global routing overflowed
-across it without one.
+core's edges and the macro's own size. With the frozen RTL at P = 4,
+985,969 um2 of standard cells with scan flip-flops (852,211 um2 before scan
+replacement, 133,758 um2 added by scan on 9,215 flip-flops) and 581,936 um2
+of macros give 3,135,810 um2 at 50%, so a core of 2,169.12 x 1,447.74 um and
+a die of 2,189.28 x 1,470.42 um with a 10 um margin (the final flow run in
+the run table).
+
+A codebook or the LLR buffer blocks Metal1 to Metal4 over its 784 um width,
+and Metal5 runs east-west, so no net crosses one north to south. The
+macros are arranged so that as few nets as possible have to. Codebook 0
+keeps a 30 um channel to the east edge, and the corner between it, the log
+table and the east edge has no rows, since only scorer cells went there and
+their nets overflowed global routing. The LLR buffer lies directly under
+codebook 1, so that the two form one obstacle, with an 80 um channel
+without rows at the east edge. The nets between the scorer above the stack
+and the output stage below it cross there. With the LLR buffer west of the
+codebooks, the accumulator was split above and below it, and its nets went
+round the macro's ends.
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +231,11 @@ across it without one.
        engine under the hit counts' east end and the log table
    * - Centre west
      - the core side of the register port beside the monitor slice
-   * - LLR buffer (MX, pins north)
-     - under the scorer's west part
    * - Scorer
      - centre east; codebook 0 (R0, pins south) at the top, codebook 1 (MX,
        pins north) at the bottom of the scorer's east end
+   * - LLR buffer (R0, pins south)
+     - under codebook 1, facing the output stage
    * - South row (MX, pins north)
      - ring bank A, then ring bank B; ``core_clk`` and ``core_rst_n`` enter
        in the gap between them
