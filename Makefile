@@ -17,11 +17,11 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/dmap/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
-FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl
+FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl flow/extract.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
-        cts global_route detail_route final gds route \
+        cts global_route detail_route eco eco3 final gds route \
         check-floorplan check-placement check-floorplan-selftest clean-flow
 
 synth: $(BUILD_DIR)/1_synth.odb
@@ -35,6 +35,8 @@ place: detail_place timing check-placement
 cts: $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
+eco: $(BUILD_DIR)/9_2_eco.odb
+eco3: $(BUILD_DIR)/9_3_eco.odb
 final: $(BUILD_DIR)/final/6_final.odb
 gds: $(BUILD_DIR)/final/6_final.gds
 route: final gds
@@ -64,9 +66,19 @@ $(eval $(call stage,6_detail_place,5_global_place,detail_place))
 $(eval $(call stage,7_cts,6_detail_place,cts))
 $(eval $(call stage,8_global_route,7_cts,global_route))
 $(eval $(call stage,9_detail_route,8_global_route,detail_route))
+$(eval $(call stage,9_1_eco,9_detail_route,eco))
+
+# Second and third rounds of the timing ECO, each from the round before
+# The flow's final database is the second round's; the third, which also buffers every port,
+# is built only on request (make eco3).
+$(BUILD_DIR)/9_2_eco.odb $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl $(FLOW_TCL) $(SDC)
+	start=$$(date +%s); ECO_ROUND=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/9_$*_eco.log; \
+	echo "9_$*_eco $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
+$(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb
+$(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_2_eco.odb
 
 # Final database, netlist and parasitics
-$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_detail_route.odb flow/final.tcl $(FLOW_TCL) $(SDC)
+$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_2_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
 	start=$$(date +%s); $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log; \
 	echo "10_final $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
@@ -195,8 +207,8 @@ own-checks-selftest:
 signoff: gds views
 	bash scripts/own_checks.sh signoff
 
-# Layout picture of the placed design (doc/images/placed.png is committed, made by this target)
+# Layout picture of the routed design (doc/images/layout.png is committed, made by this target)
 .PHONY: picture
-picture: $(BUILD_DIR)/6_detail_place.odb
+picture: $(BUILD_DIR)/final/6_final.odb
 	DATABASE=$< OUTLINES=$(BUILD_DIR)/outlines.txt $(OPENROAD) scripts/layout_picture.tcl
-	python3 scripts/layout_picture.py $(BUILD_DIR)/outlines.txt doc/images/placed.png
+	python3 scripts/layout_picture.py $(BUILD_DIR)/outlines.txt doc/images/layout.png

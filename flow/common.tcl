@@ -198,6 +198,18 @@ proc join_fences {} {
     }
 }
 
+# Read extracted parasitics at both corners
+# The kit's extraction rules are nominal, and sign-off takes the maximum and minimum RC corners as
+# the nominal capacitance times 1.12 and 0.88, so the flow reads the same scaled copies.
+proc read_corner_parasitics {spef} {
+    global project_dir
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled [file rootname $spef]_$corner.spef
+        exec python3 $project_dir/scripts/scale_spef.py $spef $scaled $factor
+        read_spef -corner $corner $scaled
+    }
+}
+
 # Report setup and hold slack at both corners
 proc report_corner_slacks {stage} {
     global report_dir report_path_count

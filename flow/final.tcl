@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read the routed design
+# Read the routed design after the timing ECO
 read_corner_libraries
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/9_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
 set block [ord::get_db_block]
@@ -30,8 +30,7 @@ puts "Wrote $final_dir/6_final.odb"
 # Extract parasitics and read them at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/6_final.spef
-read_spef -corner slow $final_dir/6_final.spef
-read_spef -corner fast $final_dir/6_final.spef
+read_corner_parasitics $final_dir/6_final.spef
 
 # Report the extracted timing and clocks
 report_clock_trees final

@@ -10,6 +10,9 @@ puts $out [format "die %.2f %.2f %.2f %.2f" \
     [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
     set box [$inst getBBox]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
     puts $out [format "%s %.2f %.2f %.2f %.2f %s" $kind \

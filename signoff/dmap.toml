@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement, and the RTL ties scan_out low"
 
+# Registers that synthesis merged
+[[retimed]]
+registers = ["u_symbol_scorer.maximum_q", "u_symbol_scorer.difference_q", "u_symbol_scorer.e_index_q", "u_slot_accumulate.open_next_q", "u_slot_accumulate.update_slot_q", "u_lane_buffer*.write_binary_q", "u_lane_buffer*.read_gray_q", "u_flux_update.background_q", "tag_open_sel"]
+reason = "Yosys merges registers that always hold equal values: copies in the scorer's compare tree and the accumulator's pipeline, and the top bit of each lane buffer's binary and Gray pointers, so these RTL registers have no partner of their own in the netlist"
+
 # Reserved input bits
 [[allow]]
 what = "unread_input"
@@ -62,10 +67,10 @@ to = ["u_lane_buffer*.head_word", "u_lane_buffer*.newest_time"]
 reason = "a lane word is read on core_clk only below the synchronized write pointer, at least two core cycles after it was written"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_reg_port.core_we", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
 to = ["u_control_regs.write_q", "u_control_regs.address_q", "u_control_regs.write_data_q"]
-reason = "write enable, address and write data are held from before the request until after the acknowledge, and core_clk takes them on the synchronized request"
+reason = "write enable, address and write data are loaded on reg_clk in the cycle the request rises and held until after the acknowledge; core_clk samples them every cycle but uses them only from the cycle after the request has passed its two-stage synchronizer, so a sample taken while they change is never used"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,221 @@
+# Ledsham-DMAP timing ECO on the routed design
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the routing with extracted parasitics at both corners
+# The second round starts from the first one's result. The first round's new buffers were sized
+# on estimated wires, and one sg13g2_buf_1 then drove 0.28 pF of routed wire.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_in [expr {$round == 1 ? "9_detail_route" : "9_[expr {$round - 1}]_eco"}]
+set eco_out 9_${round}_eco
+read_corner_libraries
+read_db $build_dir/$eco_in.odb
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/dmap_func.sdc
+free_test_controls
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use $dont_use_cells
+set ::env(EXTRACT_ODB) $build_dir/$eco_in.odb
+set ::env(EXTRACT_SPEF) $report_dir/eco${round}_start.spef
+exec >@stdout 2>@stderr openroad -no_init -threads $::env(NUM_CORES) -exit $project_dir/flow/extract.tcl
+read_corner_parasitics $report_dir/eco${round}_start.spef
+report_corner_slacks eco${round}_start
+
+# Note each cell's master, place and status
+set before {}
+set status {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Split clock nets over the fanout limit
+# The tree builder left the root of the small reg_clk tree driving 16 buffers, against the
+# Liberty's fanout limit of 8. Each group of eight loads, in order along x, gets a buffer of its own,
+# made in the database, since insert_buffer crashed on this design (makeNewInstName).
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $clock_cluster_size} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $clock_cluster_size - 1) / $clock_cluster_size}]
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $clock_cluster_size}] [expr {($group + 1) * $clock_cluster_size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+        set buffer [odb::dbInst_create $block $master "[$net getName]_splitbuf$group"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "[$net getName]_split$group"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach load $members {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    puts "ECO: clock net [$net getName] with [llength $loads] loads split over $groups buffers"
+}
+
+# Buffer every signal port, from the third round on
+# Each port must meet a buffer of its own before any logic. A port whose net already has a lone
+# buffer on its side is left as it is, so a later round adds nothing twice.
+proc lone_buffer {net} {
+    set iterms [$net getITerms]
+    return [expr {[llength $iterms] == 1 && [string match "sg13g2_buf_*" [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+}
+set port_buffer sg13g2_buf_4
+set port_buffers 0
+if {$round >= 3} {
+    set port_master [[ord::get_db] findMaster $port_buffer]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        set direction [string tolower [$bterm getIoType]]
+        if {[lone_buffer $net]} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [dbu 5])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [dbu 5])}]
+        set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+        if {$direction eq "input"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $inner
+        }
+        incr port_buffers
+    }
+}
+puts "ECO: $port_buffers port buffers added"
+
+# Strengthen clock buffers that drive antenna diodes
+# Diodes add load but no fanout, and leaf nets with several of them had clock slews of about
+# 0.32 ns at the typical corner, against the 0.15 ns that sign-off allows at the clock pins.
+set strengthened 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver "NULL"
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+            incr diodes
+        }
+    }
+    if {$diodes && $driver ne "NULL" && [[$driver getMaster] getName] in $clock_buffers &&
+        [[$driver getMaster] getName] ne $clock_root_buffer} {
+        $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+        incr strengthened
+    }
+}
+puts "ECO: $strengthened clock buffers with diodes on their nets set to $clock_root_buffer"
+
+# Repair slew and capacitance, then setup, then hold
+# The fill comes out first, so that new and resized cells find room beside their nets.
+set eco_hold_margin 0.05
+remove_fillers
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+if {$round == 1} {
+    repair_timing -setup -repair_tns $repair_tns_percent
+} else {
+    repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
+}
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
+join_fences
+
+# Legalize with every cell that the repair left alone locked in place
+# Antenna diodes stay free: the detailed routing stage placed some beside gates in a fence without
+# taking them into its group, and legalizing moves them out.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [[$inst getMaster] getName] ne $antenna_cell} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco$round.rpt
+
+# Route the touched nets and fill the rows again
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/eco${round}_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/antennas_eco$round.rpt] && $antenna_rounds < 2} {
+    remove_fillers
+    repair_antennas $antenna_cell
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/eco${round}_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+
+# Check supplies and save
+set floating [count_floating_supplies]
+if {$floating} {
+    error "$floating floating supply pins"
+}
+write_db $build_dir/$eco_out.odb
+puts "Wrote $build_dir/$eco_out.odb"
