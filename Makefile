@@ -69,8 +69,8 @@ $(eval $(call stage,9_detail_route,8_global_route,detail_route))
 $(eval $(call stage,9_1_eco,9_detail_route,eco))
 
 # Second and third rounds of the timing ECO, each from the round before
-# The flow's final database is the second round's; the third, which also buffers every port,
-# is built only on request (make eco3).
+# The flow's final database is the second round's. The third, which also buffers every port, is
+# built only on request (make eco3); on this layout it stops in incremental routing (GRT-0232).
 $(BUILD_DIR)/9_2_eco.odb $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl $(FLOW_TCL) $(SDC)
 	start=$$(date +%s); ECO_ROUND=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/9_$*_eco.log; \
 	echo "9_$*_eco $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt

@@ -88,6 +88,12 @@ Clocks and resets
      - 40 ns
      - west edge, with the register port
 
+At the slow corner on the final layout, ``core_clk`` reaches its flops
+between 1.85 and 2.82 ns after the pin (mean 2.28 ns), the lane clocks
+between 1.20 and 1.35 ns, and ``reg_clk`` between 0.50 and 0.51 ns
+(``make clock-tree-report``). The SRAM clock pins arrive before the latest
+flop of their clock.
+
 The clocks are asynchronous to each other. In scan shift every clock pin
 must carry the same 25 MHz test clock. The resets are asynchronous inputs,
 active low, with the minimum lengths of the interface specification.

@@ -4,8 +4,8 @@ Flow runs
 Each row is one run of the project's flow that decided something. Timing is
 at slow_1p08V_125C with the functional constraints and estimated parasitics.
 Rows from the clock tree on give setup and hold after the tree stage at the
-slow and fast corners, from placement parasitics with the tree propagated.
-Detailed routing and DRC have not been run yet. The records beside this table
+slow and fast corners, from placement parasitics with the tree propagated,
+unless the row names routed wires or sign-off. The records beside this table
 give the cause and the fix.
 
 .. list-table::
@@ -132,6 +132,46 @@ give the cause and the fix.
      - not run
      - 1,241,304
      - Clock tree and global routing
+   * - 17 stitched chains, LLR buffer west, 0.65 / 0.5 on Metal2 / Metal3
+     - P = 4
+     - global route, failed (GRT-0116)
+     - -0.028 slow, 1.494 fast (tree)
+     - -0.028
+     - 0.073 fast (tree)
+     - 27 (Metal2 10, Metal3 4, Metal4 9, Metal5 4)
+     - not run
+     - not read
+     - Macro walls and global routing
+   * - the same, 0.55 / 0.4
+     - P = 4
+     - global route repair, failed (GRT-0232)
+     - -4.981 (routed wires, before repair)
+     - -255.0
+     - -0.844 fast (routed wires)
+     - 0
+     - not run
+     - not read
+     - Macro walls and global routing
+   * - LLR buffer under codebook1, 30 um channel
+     - P = 4
+     - GDS, sign-off without the function group (earlier RTL, no ECO)
+     - -0.429 slow (sign-off)
+     - -26.1
+     - -0.030 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,267,500
+     - Macro walls and global routing
+   * - LLR buffer under codebook1, 80 um channel, frozen RTL
+     - P = 4 (frozen)
+     - GDS, full sign-off run
+     - -0.214 slow (sign-off)
+     - -1.0
+     - 0.050 fast (flow), none negative (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,277,080
+     - First full pass
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
