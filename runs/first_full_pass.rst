@@ -52,8 +52,9 @@ Stages
      - 123 s and about 1 min
      -
    * - Sign-off run
-     - about 40 min on 10 jobs, 36 min of it DRC
-     - 26 checks passed, slack, clocks and electrical failed
+     - about 40 min on 8 to 10 jobs, 36 min of it DRC
+     - ``SIGNOFF OPEN``: 27 checks passed, slack, clocks and electrical
+       open
 
 Timing through the flow
 -----------------------
@@ -107,7 +108,10 @@ no marker; the command does not check density), lvs and goals. The SRAMs are
 black boxes in DRC and LVS. Figures: 103.5 mW at the typical corner on the
 workload run, static drop 0.069% (0.82 mV) at the 1,247 feed points,
 1,277,080 um2 of cells, 4.79 m of signal wire, 95,985 cells in the
-synthesized netlist. The run wrote ``runs/signoff.csv`` (``--record``).
+synthesized netlist. A first run wrote ``runs/signoff.csv`` (``--record``)
+and failed on the three checks, since the pending list was not yet written;
+the second run on the same layout ended ``SIGNOFF OPEN``, with ``record``
+passing against that file.
 
 Failed, each in ``signoff/pending``:
 

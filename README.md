@@ -18,10 +18,10 @@ unit (lane buffers red, merge orange, decode pale orange, weighting light
 blue, update engine blue, accumulator green, scorer purple, LLR output
 lilac, register port brown, control registers tan, monitor pipeline grey).
 
-The design is not signed off. The full sign-off run on the routed GDS
-passes 26 checks and fails three, slack, clocks and electrical, whose items
-are listed in `signoff/pending` by class with their figures, together with
-the misses of the project's own checks. The run record
+The design is not signed off. The full sign-off run on the routed GDS ends
+`SIGNOFF OPEN`: 27 checks pass, and the items of the three open ones (slack,
+clocks and electrical) are listed in `signoff/pending` by class with their
+figures, together with the misses of the project's own checks. The run record
 `runs/first_full_pass.rst` gives the results.
 
 ## RTL freeze
