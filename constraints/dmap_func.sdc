@@ -118,12 +118,18 @@ set handshake_stages [get_pins u_reg_port.*stage1_q*/D]
 set_max_delay 5.0 -ignore_clock_latency -to $handshake_stages
 set_false_path -hold -to $handshake_stages
 
-# Besides the request, reg_clk reaches core_clk only through the write enable, address and write
-# data, which are held from before the request until after the acknowledge. Bound and drop hold.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Besides the request, reg_clk reaches core_clk only through the held write enable, address and
+# write data. They are held from before the request until after the acknowledge, and their capture
+# flops beside the request synchronizer load only while the synchronized request is high. Bound
+# the delay so that every bit lands within one core cycle of the others, and drop hold.
+set held_fields [get_pins {u_reg_port.held_we_q*/CLK u_reg_port.held_addr_q*/CLK u_reg_port.held_wdata_q*/CLK}]
+set held_captures [get_pins {u_reg_port.core_we*/D u_reg_port.core_addr*/D u_reg_port.core_wdata*/D}]
+set_max_delay 5.0 -ignore_clock_latency -from $held_fields -to $held_captures
+set_false_path -hold -from $held_fields -to $held_captures
 
 # Besides the acknowledge, core_clk reaches reg_clk only through the read data, which the core
 # holds while the acknowledge is high. Bound and drop hold.
-set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set core_read_data [get_pins u_control_regs.core_rdata*/CLK]
+set port_read_data [get_pins u_reg_port.reg_rdata*/D]
+set_max_delay 5.0 -ignore_clock_latency -from $core_read_data -to $port_read_data
+set_false_path -hold -from $core_read_data -to $port_read_data

@@ -4,7 +4,8 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with
 its fix and the test or run that shows it gone. Rows R1 to R12 come from the
 first review of the architecture plan, rows S1 to S6 from a second review of
-the plan, and rows F1 to F5 from writing the specification. Test names are
+the plan, rows F1 to F8 from writing the specification, and rows T1 and T2
+from timing closure on the first routed sign-off run. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -213,3 +214,31 @@ their script.
        a new request made while the core is still in reset is not taken for
        the old one.
      - ``regport`` (a core reset in each cycle of a read)
+   * - T1
+     - The routed design missed setup at the slow corner by 0.214 ns on
+       ``u_symbol_scorer.a_valid_q`` to ``codebook_enable_q[1]`` and
+       ``codebook_write_q[1]``. The path ran through the group issue, the
+       scorer read and the register-port access arbitration to both
+       codebooks, which sit far apart, through about 25 repeaters.
+     - serious
+     - The scorer registers its codebook read request in one added stage,
+       and each codebook's enable, write and address registers are loaded
+       only from that request and the access registers, so they can be
+       placed beside their macro. The scorer's pipeline has nine stages, and
+       an idle scorer writes a symbol's LLRs one cycle later (92 cycles
+       with P = 4, within 64 + 30). Register-port accesses still yield to
+       scorer reads.
+     - ``workload`` (``LLR_LATENCY``), ``codebook_switch``, ``regport``;
+       setup at the slow corner in the next routed sign-off run
+   * - T2
+     - The held register address and write data were sampled every core
+       cycle by capture flops spread over the core, with 1.955 ns and
+       1.321 ns of bit-to-bit skew against 1.0 ns, and sign-off could only
+       list the crossing as not verified.
+     - moderate
+     - The held fields are captured in ``reg_port`` beside the request
+       synchronizer, loaded only while the synchronized request is high,
+       and the constraints bound exactly these paths. Sign-off verifies the
+       crossing as qualified.
+     - ``regport``; sign-off crossings check on the synthesized netlist;
+       Gray bus report on the next routed layout

@@ -283,14 +283,24 @@ and evaluates ``P`` codewords a cycle while the next symbol is read out. The
 four guard words are read straight after the 16 pulse words, which on an
 idle scorer is after the transfer. The slot is freed with the 20th read, and
 the accumulator's first write into a reused slot comes at least two cycles
-later. Eight pipeline stages follow the transfer: codebook address, macro,
-gather, pair sums, winner select, running maxima, difference, and shift with
-limit. Runs go straight into a four-entry output queue in job order, so a
-run never overtakes a symbol. A run entry writes one LLR-buffer word
-``{8'h80, 32'h0, count[23:0]}``. ``control_regs`` refuses a codebook access
-while a symbol of that codebook is outstanding, so ``cb_req`` only comes
-for a codebook that the scorer is not reading; it is served within a few
-cycles.
+later. Nine pipeline stages follow the transfer: read request, codebook
+address, macro, gather, pair sums, winner select, running maxima,
+difference, and shift with limit. Runs go straight into a four-entry output
+queue in job order, so a run never overtakes a symbol. A run entry writes
+one LLR-buffer word ``{8'h80, 32'h0, count[23:0]}``.
+
+The issue logic registers each group's read request (``read_request_q``,
+one bit per codebook) together with its group address (``a_group_q``)
+before either reaches the codebooks. Each codebook has its own enable, write
+and address registers, which are placed beside the macro and are loaded only
+from that request and the access registers. The long route from the issue
+logic to the macros then runs between two flip-flops with little logic.
+
+``control_regs`` refuses a codebook access while a symbol of that codebook
+is outstanding, so ``cb_req`` only comes for a codebook that the scorer is
+not reading. The access takes the first cycle in which the registered read
+request leaves its codebook free, so it still yields to a scorer read, and
+``cb_ack`` follows three cycles later.
 
 llr_output
 ----------
@@ -318,6 +328,15 @@ waits for the acknowledge level back through ``sync_2ff``. It holds the
 read data and aborts a transfer on a core reset as the interface
 specification says.
 
+The held direction, address and write data cross into ``core_clk`` capture
+registers (``capture_we_q``, ``capture_addr_q``, ``capture_wdata_q``, which
+drive ``core_we``, ``core_addr`` and ``core_wdata``) beside the request
+synchronizer ``u_req_sync``. They load only while the synchronized request
+is high, when the held fields have been stable for at least one core cycle,
+and they are the only core flip-flops that the held fields reach. The
+constraints bound this crossing by a maximum delay of 5.0 ns, and sign-off
+verifies it as a qualified crossing.
+
 control_regs
 ------------
 
@@ -328,6 +347,10 @@ counter inputs, and the table-access requests to ``flux_update`` and
 ``symbol_scorer``. Counts outstanding symbols per codebook from
 ``tag_open`` and ``tag_done`` to refuse codebook accesses. Counts markers
 for ``UPDATE_INTERVAL``.
+
+The request is delayed by one cycle, so a transfer starts in the cycle
+after the captured fields from ``reg_port`` are valid. ``control_regs``
+uses those fields directly and holds no copy of them.
 
 monitor_pipe
 ------------

@@ -55,9 +55,9 @@ module control_regs #(
     input  logic [63:0] cb_rdata
 );
 
-    // Capture the held request fields
-    // The reg_clk side holds address, direction and data from before its request rises, so these
-    // flops take them straight from the crossing, and the request is delayed by one cycle to match.
+    // Delay the request to match the held fields
+    // reg_port loads core_we, core_addr and core_wdata on the synchronized request, so they are
+    // valid from the cycle after it, and the request is delayed by one cycle to match.
     logic        request_q;
     logic        write_q;
     logic [7:0]  address_q;
@@ -71,12 +71,9 @@ module control_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        write_q <= core_we;
-        address_q <= core_addr;
-        write_data_q <= core_wdata;
-    end
-
+    assign write_q = core_we;
+    assign address_q = core_addr;
+    assign write_data_q = core_wdata;
 
     localparam logic [7:0] ADDR_ID = 8'h00;
     localparam logic [7:0] ADDR_STATUS = 8'h01;

@@ -47,6 +47,9 @@ module reg_port (
     logic        held_we_q;
     logic [7:0]  held_addr_q;
     logic [15:0] held_wdata_q;
+    logic        capture_we_q;
+    logic [7:0]  capture_addr_q;
+    logic [15:0] capture_wdata_q;
     logic [15:0] rdata_q;
     logic        status_read;
     logic        start;
@@ -197,8 +200,21 @@ module reg_port (
     );
 
     assign reg_reset_seen = ~reg_rst_seen_n;
-    assign core_we = held_we_q;
-    assign core_addr = held_addr_q;
-    assign core_wdata = held_wdata_q;
+
+    // Capture the held fields on the synchronized request
+    // The fields are loaded on reg_clk before the request rises and hold until well after it has
+    // fallen on this side, so they are stable whenever the synchronized request is high. Keeping
+    // every capture flop here, beside u_req_sync, bounds their skew in one place.
+    always_ff @(posedge core_clk) begin
+        if (core_req) begin
+            capture_we_q <= held_we_q;
+            capture_addr_q <= held_addr_q;
+            capture_wdata_q <= held_wdata_q;
+        end
+    end
+
+    assign core_we = capture_we_q;
+    assign core_addr = capture_addr_q;
+    assign core_wdata = capture_wdata_q;
 
 endmodule

@@ -342,6 +342,21 @@ module symbol_scorer #(
         end
     end
 
+    // Register the codebook read request
+    // The codebook enable, write and address registers sit beside their macros, far from the issue
+    // logic, so they are loaded only from this request, the registered group (a_group_q) and the
+    // access registers. A separate group register would equal a_group_q and be merged with it.
+    logic [1:0]   read_request_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_request_q <= '0;
+        end else begin
+            read_request_q[0] <= issue_valid && !issue_tag;
+            read_request_q[1] <= issue_valid && issue_tag;
+        end
+    end
+
     // Serve register-port codebook access
     logic         access_busy_q;
     logic         access_pending_q;
@@ -352,13 +367,10 @@ module symbol_scorer #(
     logic         cb_ack_q;
     logic [63:0]  codebook_wdata_q;
     logic         access_accept;
-    logic [1:0]   scorer_read;
     logic         access_fire;
 
     assign access_accept = cb_req && !access_busy_q && !cb_ack_q;
-    assign scorer_read[0] = issue_valid && !issue_tag;
-    assign scorer_read[1] = issue_valid && issue_tag;
-    assign access_fire = access_pending_q && !scorer_read[access_select_q];
+    assign access_fire = access_pending_q && !read_request_q[access_select_q];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -404,7 +416,7 @@ module symbol_scorer #(
     for (genvar n = 0; n < 2; n++) begin : g_codebook
         logic access_here;
 
-        assign access_here = access_fire && (access_select_q == 1'(n));
+        assign access_here = access_pending_q && (access_select_q == 1'(n)) && !read_request_q[n];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -412,9 +424,9 @@ module symbol_scorer #(
                 codebook_write_q[n] <= 1'b0;
                 codebook_addr_q[n] <= '0;
             end else begin
-                codebook_enable_q[n] <= scorer_read[n] || access_here;
+                codebook_enable_q[n] <= read_request_q[n] || access_here;
                 codebook_write_q[n] <= access_here && access_write_q;
-                codebook_addr_q[n] <= scorer_read[n] ? issue_group : access_addr_q;
+                codebook_addr_q[n] <= read_request_q[n] ? a_group_q : access_addr_q;
             end
         end
 
@@ -445,6 +457,32 @@ module symbol_scorer #(
     assign cb_ack = cb_ack_q;
     assign cb_rdata = codeword_q[access_select_q];
 
+    // Hold the group beside the codebook address
+    logic         addressed_valid_q;
+    logic         addressed_first_q;
+    logic         addressed_last_q;
+    logic         addressed_tag_q;
+    logic [5:0]   addressed_group_q;
+    logic [1:0]   addressed_entry_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addressed_valid_q <= 1'b0;
+            addressed_first_q <= 1'b0;
+            addressed_last_q <= 1'b0;
+            addressed_tag_q <= 1'b0;
+            addressed_group_q <= '0;
+            addressed_entry_q <= '0;
+        end else begin
+            addressed_valid_q <= a_valid_q;
+            addressed_first_q <= a_first_q;
+            addressed_last_q <= a_last_q;
+            addressed_tag_q <= a_tag_q;
+            addressed_group_q <= a_group_q;
+            addressed_entry_q <= a_entry_q;
+        end
+    end
+
     // Wait for the codebook word
     logic         b_valid_q;
     logic         b_first_q;
@@ -462,12 +500,12 @@ module symbol_scorer #(
             b_group_q <= '0;
             b_entry_q <= '0;
         end else begin
-            b_valid_q <= a_valid_q;
-            b_first_q <= a_first_q;
-            b_last_q <= a_last_q;
-            b_tag_q <= a_tag_q;
-            b_group_q <= a_group_q;
-            b_entry_q <= a_entry_q;
+            b_valid_q <= addressed_valid_q;
+            b_first_q <= addressed_first_q;
+            b_last_q <= addressed_last_q;
+            b_tag_q <= addressed_tag_q;
+            b_group_q <= addressed_group_q;
+            b_entry_q <= addressed_entry_q;
         end
     end
 

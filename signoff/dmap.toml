@@ -67,10 +67,10 @@ to = ["u_lane_buffer*.head_word", "u_lane_buffer*.newest_time"]
 reason = "a lane word is read on core_clk only below the synchronized write pointer, at least two core cycles after it was written"
 
 [[crossing]]
-scheme = "other"
-from = ["u_reg_port.core_we", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
-to = ["u_control_regs.write_q", "u_control_regs.address_q", "u_control_regs.write_data_q"]
-reason = "write enable, address and write data are loaded on reg_clk in the cycle the request rises and held until after the acknowledge; core_clk samples them every cycle but uses them only from the cycle after the request has passed its two-stage synchronizer, so a sample taken while they change is never used"
+scheme = "qualified"
+from = ["u_reg_port.held_we_q", "u_reg_port.held_addr_q", "u_reg_port.held_wdata_q"]
+to = ["u_reg_port.core_we", "u_reg_port.core_addr", "u_reg_port.core_wdata"]
+reason = "write enable, address and write data are loaded on reg_clk in the cycle the request rises and held until after the acknowledge; the core_clk capture flops beside the request synchronizer load them only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
