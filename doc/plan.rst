@@ -9,7 +9,7 @@ symbol against a codebook of 256 two-of-32 pulse patterns. For every symbol
 it gives the code decoder one 64-bit word of eight max-log bit LLRs.
 
 The block is one flat level in IHP SG13G2 with eight SRAM macros, about
-32,000 cells, a 137.5 MHz core clock, four lane clocks and a register port
+47,000 logic cells, a 137.5 MHz core clock, four lane clocks and a register port
 clock. What is visible at the ports is specified in the interface
 specification; the units and their ports are described in the unit
 description. This plan gives the structure, the sizes and margins, the
@@ -58,10 +58,48 @@ Sizes and margins
 The scorer evaluates ``P = CODEWORDS_PER_CYCLE`` codewords a cycle, so a
 symbol takes ``ceil(256 / P)`` core cycles. The first synthesis counted the
 cells for each value of P (see the run record of the first synthesis), and P
-= 4 comes nearest the planned 32,000 cells. A symbol then takes 64 cycles,
-465.5 ns, which is 2.148 Msymbol/s. The sustained symbol rate is set 1.5%
-below this, at 2.116 Msymbol/s (16.9 Mb/s), so that a backlog drains at 1.5%
-of the scorer's rate. The symbol then lasts 472.6 ns, and the time unit (one
+= 4 came nearest the 32,000 cells of the first estimate. The planned size is
+the design at P = 4: 47,054 cells without the buffers that ABC inserts and
+the floorplan removes, of which 9,215 are flip-flops (49,963 cells with the
+2,909 ABC buffers, in the run record on ABC buffers). The synthesized
+netlist must stay within 1.5 times the locked 64,000 cells. The flip-flops
+are counted by instance name in the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+   * - ``symbol_scorer``
+     - 2,599
+   * - ``lane_buffer`` x4
+     - 2,504
+   * - ``slot_accumulate``
+     - 1,700
+   * - ``event_merge``
+     - 517
+   * - ``pixel_weight``
+     - 500
+   * - ``llr_output``
+     - 321
+   * - ``control_regs``
+     - 311
+   * - ``monitor_pipe``
+     - 288
+   * - ``slot_decode``
+     - 225
+   * - ``flux_update``
+     - 187
+   * - ``reg_port``
+     - 61
+   * - core reset synchronizer
+     - 2
+   * - Total
+     - 9,215
+
+At P = 4 a symbol takes 64 cycles, 465.5 ns, which is 2.148 Msymbol/s. The
+sustained symbol rate is set 1.5% below this, at 2.116 Msymbol/s (16.9
+Mb/s), so that a backlog drains at 1.5% of the scorer's rate. The symbol then lasts 472.6 ns, and the time unit (one
 eighth of a slot, 1/320 of a symbol) is 1.477 ns.
 
 At 30 M events/s per lane the merge receives 120 M events/s, 87% of one
@@ -96,9 +134,10 @@ event per core cycle, and a symbol carries about 57 events.
      - 256 words
      - 121 us of decoder stall at the sustained rate
    * - Scorer overhead
-     - 27 cycles
-     - 16 read-out, 1 macro latency, 1 capture, 1 transfer, 8 pipeline
-       stages; an idle scorer writes a symbol's LLRs 91 cycles after it
+     - 28 cycles
+     - 16 read-out, 1 read request, 1 macro latency, 1 capture, 1
+       transfer, 8 pipeline stages; an idle scorer writes a symbol's LLRs
+       92 cycles after it
        becomes ready, within the 64 + 30 allowed
    * - Longest epoch
      - 26,214 symbols

@@ -29,8 +29,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_f
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
 # Synthesis
-# ABC maps for the core period with area recovery; the buffers that it
-# leaves are removed when the floorplan stage reads the netlist.
+# ABC maps with area recovery and buffers against pin loads only (flow/abc_area.script,
+# run by flow/synth.tcl); the buffers that it leaves are removed when the floorplan stage
+# reads the netlist.
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7272
 export SYNTH_HIERARCHICAL = 0

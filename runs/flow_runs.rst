@@ -172,6 +172,16 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,277,080
      - First full pass
+   * - ABC without the wire-load model, 2,909 ABC buffers instead of 48,933
+     - P = 4 (commit 76ee875)
+     - detailed placement
+     - -0.002 slow (-0.067 with the stock script)
+     - -0.002 (-0.121)
+     - not run
+     - not run
+     - not run
+     - 1,092,868 (1,098,895)
+     - Synthesis: ABC buffers and the wire-load model
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

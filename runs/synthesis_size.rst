@@ -52,3 +52,8 @@ The locked ceiling of the limits (``cells = 64000``, of which synthesis may
 hold 1.5 times) is not at risk. Reducing the count further would mean
 smaller queues or a narrower staging path, which the plan fixes; this is
 left open.
+
+The ABC buffers in this table came from the wire-load model that the ORFS
+area script applies. The flow now maps without it, and the synthesized
+netlist at P = 4 holds 49,963 cells with 2,909 ABC buffers (see the record
+on ABC buffers and the wire-load model).
