@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_CORES ?= 4
+NUM_CORES = 8
 BUILD_DIR ?= build/dmap
 FLOW_HOME ?= /opt/orfs/flow
 VERILOG_FILES ?= $(abspath $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -21,7 +21,7 @@ FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl flow/extract.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
-        cts global_route detail_route eco eco3 final gds route \
+        cts global_route detail_route eco final gds route \
         check-floorplan check-placement check-floorplan-selftest clean-flow
 
 synth: $(BUILD_DIR)/1_synth.odb
@@ -36,13 +36,12 @@ cts: $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
 eco: $(BUILD_DIR)/9_2_eco.odb
-eco3: $(BUILD_DIR)/9_3_eco.odb
 final: $(BUILD_DIR)/final/6_final.odb
 gds: $(BUILD_DIR)/final/6_final.gds
 route: final gds
 
 # Synthesis in ORFS
-$(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk
+$(BUILD_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/abc_area.script
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/synth
 	rm -rf $(ORFS_RESULTS)/1_*
 	start=$$(date +%s); $(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log; \
@@ -66,16 +65,14 @@ $(eval $(call stage,6_detail_place,5_global_place,detail_place))
 $(eval $(call stage,7_cts,6_detail_place,cts))
 $(eval $(call stage,8_global_route,7_cts,global_route))
 $(eval $(call stage,9_detail_route,8_global_route,detail_route))
-$(eval $(call stage,9_1_eco,9_detail_route,eco))
 
-# Second and third rounds of the timing ECO, each from the round before
-# The flow's final database is the second round's. The third, which also buffers every port, is
-# built only on request (make eco3); on this layout it stops in incremental routing (GRT-0232).
-$(BUILD_DIR)/9_2_eco.odb $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl $(FLOW_TCL) $(SDC)
+# Two rounds of timing ECO on the routed design, the second from the first one's result
+$(BUILD_DIR)/9_1_eco.odb $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl flow/extract.tcl $(FLOW_TCL) $(SDC)
+	mkdir -p $(BUILD_DIR)/logs
 	start=$$(date +%s); ECO_ROUND=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/9_$*_eco.log; \
 	echo "9_$*_eco $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
+$(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb
 $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb
-$(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_2_eco.odb
 
 # Final database, netlist and parasitics
 $(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_2_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
@@ -150,15 +147,31 @@ congestion-map: $(BUILD_DIR)/8_global_route.odb
 	DATABASE=$< CONGESTION=$(BUILD_DIR)/reports/congestion_map.txt $(OPENROAD) scripts/congestion_map.tcl
 	python3 scripts/layout_picture.py $(BUILD_DIR)/reports/congestion_map.txt runs/images/congestion_grt.png
 
-# Hand-off views, one session a corner
-.PHONY: views
-views: $(BUILD_DIR)/views/dmap.gds
-$(BUILD_DIR)/views/dmap.gds: $(BUILD_DIR)/final/6_final.gds flow/views.tcl $(FLOW_TCL)
-	mkdir -p $(BUILD_DIR)/views
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/11_views_$$corner.log; \
+# Hand-off views
+# The abstract, netlists, parasitics and stream take one session, the constraints one a mode and the
+# timing model one a corner. The model sessions read the hand-off constraints of the func session.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_COMMITTED = dmap.lef dmap_slow.lib dmap_typ.lib dmap_fast.lib dmap_clocks.txt dmap_pins.txt
+.PHONY: views views-commit
+views: $(VIEWS_DIR)/dmap_pins.txt
+$(VIEWS_DIR)/dmap_pins.txt: $(BUILD_DIR)/final/6_final.gds flow/views.tcl scripts/pin_order.tcl $(FLOW_TCL) $(SDC)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
+	for view in abstract func shift slow typ fast; do \
+	  echo "== view $$view"; \
+	  VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/11_views_$$view.log; \
 	done
-	cp $< $@
+	{ cat $(VIEWS_DIR)/clocks_slow.txt; grep -hv -e '^#' -e '^clock ' $(VIEWS_DIR)/clocks_{typ,fast}.txt; } > $(VIEWS_DIR)/dmap_clocks.txt
+	PIN_ORDER_ODB=$(BUILD_DIR)/final/6_final.odb PIN_ORDER_TABLE=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(BUILD_DIR)/logs/11_views_pins.log
+
+# Copy the committed views from the last build
+# Run it after make views, and state the run in views/README.rst.
+views-commit:
+	mkdir -p views
+	for view in $(VIEWS_COMMITTED); do \
+	  cp $(VIEWS_DIR)/$$view views/$$view; \
+	  echo "Copied $(VIEWS_DIR)/$$view to views/"; \
+	done
 
 # Own checks on the final layout, each with a self-test on a spoiled input
 PYTHON_EXE ?= python3
@@ -212,3 +225,18 @@ signoff: gds views
 picture: $(BUILD_DIR)/final/6_final.odb
 	DATABASE=$< OUTLINES=$(BUILD_DIR)/outlines.txt $(OPENROAD) scripts/layout_picture.tcl
 	python3 scripts/layout_picture.py $(BUILD_DIR)/outlines.txt doc/images/layout.png
+
+# Long sustained workload on the RTL and on a netlist, and its check on spoiled inputs
+WORKLOAD_NETLIST ?= $(FINAL_DIR)/6_final.v
+WORKLOAD_DIR ?= build/workload_long
+export WORKLOAD_DIR
+.PHONY: workload-long workload-long-netlist workload-long-selftest
+
+workload-long:
+	bash scripts/workload_long.sh rtl
+
+workload-long-netlist:
+	bash scripts/workload_long.sh netlist $(WORKLOAD_NETLIST)
+
+workload-long-selftest:
+	bash scripts/workload_long_selftest.sh

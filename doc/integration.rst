@@ -1,10 +1,17 @@
 Ledsham-DMAP integration notes
 ==============================
 
-Ledsham-DMAP is delivered as one flat hard block for IHP SG13G2. These notes
-give what you need to place it in the chip: the outline, the pins, the
-supplies, the clocks, the scan chains and the views. The behaviour at the
-ports is specified in the interface specification.
+Ledsham-DMAP is delivered as one flat hard block (``dmap``) for IHP SG13G2.
+It sits between the receive front end and the code decoder, and passes the
+front end's monitor bus through to the link-diagnostics recorder. This guide
+gives what you need to place the block in the chip, to feed its supplies,
+clocks and resets, and to time its ports. What the block does at its ports
+is specified in the interface specification.
+
+Figures marked *first full pass* were measured on the database of that run
+(run record "First full pass"). The final run replaces them, and the places
+it must fill are marked *final run: to be filled*. ``make views`` writes
+every figure that comes from the views again on each run.
 
 Outline
 -------
@@ -18,101 +25,372 @@ Outline
      - 2,189.28 x 1,470.42 um
    * - Core
      - 2,169.12 x 1,447.74 um, origin at (10.08, 11.34) um
-   * - Signal routing
+   * - Signal routing inside the block
      - Metal1 to Metal5
-   * - Supply pins
+   * - Block supply pins
      - TopMetal1
-   * - Reserved for the chip
+   * - Free for the chip
      - TopMetal2, over the whole block
+
+The abstract (``views/dmap.lef``) obstructs Metal1 to TopMetal1 over the
+whole outline, so the chip routes over the block on TopMetal2 only and
+reaches the block through its edge pins and through TopVia2 onto the
+supply pins.
 
 Pins
 ----
 
-Signal pins lie on Metal3 on the west and east edges and on Metal2 on the
-north and south edges, 20 um or more from each corner.
+Signal pins are 0.2 um wide and 0.72 um deep, at a pitch of 0.42 um. They
+lie on Metal3 on the west and east edges and on Metal2 on the north and
+south edges. Offsets are measured from the die's south-west corner, along y
+on the west and east edges and along x on the north and south edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Offset (um)
      - Pins
-   * - West, from the north
-     - lanes 0 to 3 (``lane_clk``, ``lane_rst_n``, ``lane_valid``,
-       ``lane_data``), the register port (``reg_*``), then ``test_mode``,
-       ``scan_en``, ``scan_in`` and ``scan_out`` in the bottom 150 um
-   * - East, bottom 400 um
-     - decoder port (``llr_valid``, ``llr_ready``, ``llr_data``)
-   * - North, over the monitor slice
-     - ``mon_in``
-   * - South, over the monitor slice
-     - ``mon_out``
-   * - South, between the ring banks
-     - ``core_clk`` and ``core_rst_n``
+   * - West
+     - 1,172.6 to 1,186.9
+     - lane 0 from the south: ``lane_clk0``, ``lane_data0``, ``lane_rst_n0``,
+       ``lane_valid0``
+   * - West
+     - 903.0 to 917.3
+     - lane 1, in the same order
+   * - West
+     - 743.0 to 757.3
+     - lane 2
+   * - West
+     - 616.1 to 630.4
+     - lane 3
+   * - West
+     - 342.7 to 361.2
+     - register port (``reg_*``), ``reg_clk`` at 346.5
+   * - West
+     - 32.3 to 47.0
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+   * - North
+     - 281.3 to 349.9
+     - ``mon_in``, over the monitor slice
+   * - South
+     - 260.2 to 328.8
+     - ``mon_out``, over the monitor slice
+   * - South
+     - 1,092.0 and 1,092.5
+     - ``core_clk`` and ``core_rst_n``, between the ring banks
+   * - East
+     - 367.5 to 394.8
+     - ``llr_data``, ``llr_ready``, ``llr_valid``
 
-Every input is timed as driven by ``sg13g2_buf_4``, and every output as
-driving 10 fF.
+``views/dmap_pins.txt`` lists every pin with its direction, edge, order
+along the edge, offset, layer and width, in whitespace-separated columns
+that a floorplan script can read. It is written by ``scripts/pin_order.tcl``
+from the final database, so it always matches the abstract.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are TopMetal1 straps running north-south over the whole
-core, 2.8 um wide, one of each supply every 50.4 um. They join the Metal1
-rails of the rows, and Metal5 straps over each SRAM that cross its Metal4
-supply pins. TopMetal2 is empty.
+``VDD`` and ``VSS`` are TopMetal1 straps, 2.8 um wide, running north-south
+over the whole core height. ``VSS`` straps are centred at x = 22.68 um and
+every 50.4 um after that, and ``VDD`` straps 25.2 um east of each ``VSS``
+strap, 43 of each. They are the block's only supply pins and have the
+edge ``top`` in the pin table.
 
-The block expects the chip's TopMetal2 straps to run east-west across it and
-to join every TopMetal1 strap of their supply where they cross it, with one
-strap of each supply every 100.8 um: ``VSS`` 25.2 um above the core's south
-edge and every 100.8 um above that, and ``VDD`` 50.4 um above each ``VSS``
-strap. The IR drop of the block is judged with these crossings as its feed
-points, which ``scripts/power_sources.tcl`` writes into
-``signoff/dmap_power.toml``. A wider pitch gives more drop than the block
-was signed off with.
+Your TopMetal2 straps must run east-west across the block and join every
+TopMetal1 strap of their own supply where they cross it, with one strap of
+each supply every 100.8 um:
 
-Clocks and resets
------------------
+* ``VSS`` centred at y = 36.54 um and every 100.8 um above that,
+* ``VDD`` centred at y = 86.94 um and every 100.8 um above that.
+
+The block's IR drop was judged with these 1,247 crossings (602 on ``VDD``,
+645 on ``VSS``) as ideal feed points. A wider pitch, or straps that leave
+out crossings, gives more drop than the block was signed off with.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must keep 5 um between them (the kit's rule TM2.bR). This holds for the
+power straps too. Over the block a ``VSS`` strap and the next ``VDD`` strap
+are 50.4 um apart centre to centre, so each strap can be at most 45.4 um
+wide. The block's own sign-off sees no TopMetal2, so this spacing is yours
+to check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass
+     - Final run
+   * - Power at the workload, typical corner (1.20 V, 25 C)
+     - 103.5 mW
+     - *to be filled*
+   * - Mean supply current at 1.20 V
+     - 86.3 mA
+     - *to be filled*
+   * - Static IR drop of the block, from the crossings to the cells
+     - 0.069% on ``VDD``, 0.068% on ``VSS`` (0.82 mV)
+     - *to be filled*
+
+The power is the sign-off figure for the sustained workload of the
+testbench (30 M events/s per lane), with switching activity from that run
+and extracted parasitics. The drop of your grid, from the pads to the
+crossings, adds to the block's drop. The sum must stay within the
+specification's 3% per rail, which leaves your grid about 2.9% at the first
+full pass.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period in ``func``
-     - Entry
+     - Pin
+     - ``func``
+     - Source in the chip
    * - ``core_clk``
-     - 7.272 ns
-     - south edge, between the ring banks
+     - south, 1,092.0 um
+     - 137.5 MHz (7.272 ns)
+     - chip clock pad
    * - ``lane_clk0`` to ``lane_clk3``
-     - 15.995 ns
-     - west edge, beside each lane's pins
+     - west, beside each lane's pins
+     - 62.5 MHz +/-300 ppm (timed at 15.995 ns)
+     - front-end clock and data recovery of each lane
    * - ``reg_clk``
-     - 40 ns
-     - west edge, with the register port
+     - west, 346.5 um
+     - 25 MHz (40 ns)
+     - housekeeping clock
 
-At the slow corner on the final layout, ``core_clk`` reaches its flops
-between 1.85 and 2.82 ns after the pin (mean 2.28 ns), the lane clocks
-between 1.20 and 1.35 ns, and ``reg_clk`` between 0.50 and 0.51 ns
-(``make clock-tree-report``). The SRAM clock pins arrive before the latest
-flop of their clock.
+The clocks are asynchronous to each other in ``func``, and every crossing
+inside the block is synchronized. In scan shift every clock pin must carry
+the chip's 25 MHz test clock. Each scan chain lies inside one clock domain,
+so the six clock pins need not be balanced against each other in shift.
 
-The clocks are asynchronous to each other. In scan shift every clock pin
-must carry the same 25 MHz test clock. The resets are asynchronous inputs,
-active low, with the minimum lengths of the interface specification.
+Each clock pin of the timing models carries the block's insertion delay as
+its minimum and maximum clock tree path. The same figures, with the mean
+arrival that the port budgets count from, are in ``views/dmap_clocks.txt``.
+They are rising-edge arrivals at every register clock pin, flip-flops and
+SRAM clock pins alike, on extracted wires and without derates.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: min / mean / max (ns)
+     - Typical: mean (ns)
+     - Fast: mean (ns)
+     - Final run
+   * - ``core_clk``
+     - 1.810 / 2.225 / 2.787
+     - 1.415
+     - 0.965
+     - *to be filled*
+   * - ``lane_clk0``
+     - 1.180 / 1.212 / 1.251
+     - 0.770
+     - 0.515
+     - *to be filled*
+   * - ``lane_clk1``
+     - 1.176 / 1.209 / 1.305
+     - 0.768
+     - 0.515
+     - *to be filled*
+   * - ``lane_clk2``
+     - 1.163 / 1.202 / 1.254
+     - 0.762
+     - 0.510
+     - *to be filled*
+   * - ``lane_clk3``
+     - 1.218 / 1.240 / 1.265
+     - 0.786
+     - 0.526
+     - *to be filled*
+   * - ``reg_clk``
+     - 0.484 / 0.492 / 0.498
+     - 0.311
+     - 0.210
+     - *to be filled*
+
+(*first full pass*, ``make views``)
+
+What your clock trees must provide:
+
+* ``core_clk``: your registers that exchange data with the block
+  (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
+  mean arrival, so the chip's tree must reach the ``core_clk`` pin about
+  2.2 ns at the slow corner ahead of those registers. The port budgets below
+  count from that mean.
+* ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
+  against the lane clock at its own pin. Route each lane's clock and data
+  from the front end with matched delay, so that data change only between
+  0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
+  need no balancing with any other clock.
+* ``reg_clk``: balance the register port's master to the block's mean
+  arrival (0.49 ns at slow). The 16 ns budgets leave ample room.
+* Scan shift: switch every clock pin to the 25 MHz test clock while
+  ``test_mode`` is 1.
+
+Resets
+------
+
+Every reset is active low, may be asserted asynchronously, and is released
+through a synchronizer inside the block. The clocks named in the table must
+run during the reset. With ``test_mode`` at 1 the block holds every reset
+inactive inside, so the chip's reset pins can stay at any level in scan
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run
+     - Clears
+   * - ``core_rst_n``
+     - 200 ns
+     - ``core_clk`` and the lane clocks
+     - all core logic and registers, both sides of every lane buffer, the
+       completion queue, ring, scorer and LLR buffer state, after which the
+       initialization sweep runs (at most 2,000 ``core_clk`` cycles)
+       before the lanes can align
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - 64 ns
+     - that lane's clock and ``core_clk``
+     - both sides of that lane's buffer, and the lane becomes unaligned
+   * - ``reg_rst_n``
+     - 200 ns
+     - ``reg_clk`` and ``core_clk``
+     - the ``reg_clk`` side of the register port and any half-done
+       transfer
+
+The codebooks and the log table keep their contents through every reset.
+While a reset is asserted and until the logic behind a port has left reset,
+that port accepts no transfer. Lane words are dropped, ``reg_ack`` stays
+low, and ``llr_valid`` stays low (it is gated by the raw ``core_rst_n``).
+
+Port budgets
+------------
+
+The budgets hold in both modes. Input delays give the time after the clock
+edge at which your logic may change an input, and output delays the time
+that your logic needs from an output to its capture edge. Apart from the
+lanes, they count from the mean clock arrival at the block's registers
+(table above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min / max (ns)
+     - Output delay, min / max (ns)
+     - Counted from
+   * - ``lane_valid``\ N, ``lane_data``\ N
+     - ``lane_clk``\ N
+     - 0.8 / 7.2
+     -
+     - the lane clock pin
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 0.0 / 16.0
+     -
+     - the mean arrival
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 0.0 / 16.0
+     - the mean arrival
+   * - ``llr_ready``
+     - ``core_clk``
+     - 0.0 / 3.3
+     -
+     - the mean arrival
+   * - ``llr_valid``, ``llr_data``
+     - ``core_clk``
+     -
+     - 0.0 / 2.9
+     - the mean arrival
+   * - ``mon_in``
+     - ``core_clk``
+     - 0.0 / 3.6
+     -
+     - the mean arrival
+   * - ``mon_out``
+     - ``core_clk``
+     -
+     - 0.0 / 4.0
+     - the mean arrival
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 0.0 / 25% of the period
+     - 0.0 / 25% of the period
+     - the mean arrival
+
+Every input is timed as driven by ``sg13g2_buf_4``, and every output as
+driving 10 fF. The resets, ``test_mode`` and ``scan_en`` are not timed
+against a clock. Inside the block every path from a reset pin is bounded to
+5.0 ns.
+
+The hand-off constraints (``dmap_func.sdc`` and ``dmap_shift.sdc`` in
+``build/dmap/views/``) hold the clocks, the budgets and the crossing
+exceptions of each mode. They name the register of each clock whose arrival
+is nearest the mean at the slow and fast corners, and give every budget
+with that register's clock pin as its reference pin, so you can read them
+in any STA session on the block's netlist.
+
+Monitor bus
+-----------
+
+``mon_in[143:0]`` enters on the north edge over the monitor slice, a strip
+of the core 90 um wide that holds no SRAM. The first register stage sits in
+the top 200 um of the slice and the second in the bottom 200 um, and
+``mon_out[143:0]`` leaves on the south edge below it. ``mon_out`` repeats
+``mon_in`` exactly two ``core_clk`` cycles later, with no reset and no
+enable. Both stages are on scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (*first full pass*), against the ``core_clk`` pin
+     - Slow
+     - Fast
+     - Final run
+   * - ``mon_in`` setup at the pin (timing model)
+     - -1.32 to -1.07 ns
+     - -0.58 to -0.51 ns
+     - *to be filled*
+   * - ``mon_in`` hold at the pin (timing model)
+     - 1.17 to 1.40 ns
+     - 0.55 to 0.62 ns
+     - *to be filled*
+   * - ``mon_out`` clock to output at 10 fF (flat timing, no derates)
+     - 2.62 to 3.44 ns
+     - 1.12 to 1.44 ns
+     - *to be filled*
+
+The negative setup and the hold are the core tree's insertion delay seen
+from the pin. A front-end register clocked at the block's mean arrival meets
+both with the 3.6 ns budget. The recorder is far from the block, so its path
+from ``mon_out`` gets the larger 4.0 ns budget. Note that this bus crosses
+the block's west-to-east data flow on the same layers inside the block, and
+nothing of it is routed in the chip over the block.
+
+Scan and test
+-------------
 
 Set ``test_mode`` to 1 for every scan operation and to 0 in functional
 operation. ``scan_en`` = 1 shifts every chain by one flip-flop on each rising
-edge of its clock. Each chain lies inside one clock domain, so no lockup
-latch is needed as long as every clock pin carries the test clock. Scan
-inputs and outputs have 25% of the chain clock's period.
+edge of its clock. Every flip-flop is a scan flip-flop. Each chain lies
+inside one clock domain, so no lockup latch is needed as long as every
+clock pin carries the test clock. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flip-flops per chain
+     - Flip-flops per chain (*first full pass*)
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
      - 521
@@ -129,8 +407,97 @@ The flow writes the first and last flip-flop of every chain to
 Views
 -----
 
-``make views`` writes the hand-off views into ``views/`` in the build
-folder: the GDS, a LEF abstract, the netlist, the parasitics (SPEF), the
-functional constraints as the block was timed, and a Liberty timing model for
-each of the slow, typical and fast corners. Each Liberty model is written in
-an OpenROAD session that holds only its own corner.
+``make views`` writes the hand-off views from the final database into
+``build/dmap/views/``. ``make views-commit`` copies the abstract, the
+timing models and the two tables into ``views/``, and the sign-off check
+``rebuilt`` holds the committed copies equal to those just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dmap.gds``
+     - layout
+   * - ``dmap.lef``
+     - abstract (committed)
+   * - ``dmap.v``, ``dmap_pg.v``
+     - netlist without and with supply pins (fill cells left out of the
+       latter)
+   * - ``dmap_slow.spef``, ``dmap_typ.spef``, ``dmap_fast.spef``
+     - parasitics (the slow and fast files are the extraction with its
+       capacitance scaled by 1.12 and 0.88, as the block was signed off,
+       because the kit's extraction rules are nominal only)
+   * - ``dmap_func.sdc``, ``dmap_shift.sdc``
+     - constraints of both modes
+   * - ``dmap_slow.lib``, ``dmap_typ.lib``, ``dmap_fast.lib``
+     - timing model of the functional mode at each corner (committed)
+   * - ``dmap_clocks.txt``
+     - insertion delay table (committed)
+   * - ``dmap_pins.txt``
+     - pin order table (committed)
+
+Each timing model is written in an OpenROAD session that holds only its own
+corner. With several corners loaded, the fast model would get the slow
+corner's clock-to-output delays and hide hold misses.
+
+What was not checked
+--------------------
+
+* The SRAMs are black boxes in the block's DRC and LVS. Their layout is the
+  kit's and was not checked again inside the block.
+* The block has no metal fill, and its DRC does not check density. Density
+  is left to the chip's fill, which must cover the block.
+* The timing models leave out the wire between the last cell and each
+  output pin, because OpenROAD's model writer times the output net with the
+  table's load alone. Their clock-to-output delays are therefore short. The
+  table gives the largest shortfall in each group of outputs, the flat
+  timing of the block without derates against the model at 10 fF
+  (*first full pass*). The ``llr_data`` flip-flops drive about 90 fF of wire
+  to the east edge without a buffer. Until the final run, time the outputs
+  from the netlist and parasitics, or add the shortfall to the model's
+  figures. The input side of the models was not compared.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Outputs
+       - Slow (ns)
+       - Typical (ns)
+       - Fast (ns)
+       - Final run
+     * - ``llr_data``
+       - 0.40
+       - 0.23
+       - 0.13
+       - *to be filled*
+     * - ``llr_valid``
+       - 0.26
+       - 0.15
+       - 0.09
+       - *to be filled*
+     * - ``mon_out``
+       - 0.27
+       - 0.16
+       - 0.09
+       - *to be filled*
+     * - ``reg_ack``, ``reg_rdata``
+       - 0.20
+       - 0.12
+       - 0.07
+       - *to be filled*
+     * - ``scan_out``
+       - 0.24
+       - 0.14
+       - 0.08
+       - *to be filled*
+
+* The timing models cover the functional mode only. The shift mode was
+  timed on the flat block at sign-off.
+* The abstract carries no antenna figures.
+* The block is not signed off at the first full pass. Setup misses by
+  0.214 ns at the slow corner on 20 internal endpoints of the scorer, the
+  ``core_clk`` tree reaches 2.816 ns of insertion delay against the
+  specification's 2.7 ns, and its skew is 0.970 ns against 0.6 ns
+  (``make clock-tree-report``). The open items are listed with their figures in the sign-off
+  pending list. *Final run: to be filled.*

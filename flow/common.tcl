@@ -11,15 +11,18 @@ set_thread_count $::env(NUM_CORES)
 # Read the slow-corner Liberty of the cells and macros
 proc read_slow_libraries {} {
     global slow_cell_lib sram_dir sram_slow_suffix macro_roles
-    read_liberty $slow_cell_lib
+    set ::corners {slow}
+    define_corners slow
+    read_liberty -corner slow $slow_cell_lib
     foreach master [lsort -unique [lmap role $macro_roles {lindex $role 0}]] {
-        read_liberty $sram_dir/lib/$master$sram_slow_suffix
+        read_liberty -corner slow $sram_dir/lib/$master$sram_slow_suffix
     }
 }
 
 # Read the slow and fast Liberty of the cells and macros as two corners
 proc read_corner_libraries {} {
     global slow_cell_lib fast_cell_lib sram_dir sram_slow_suffix sram_fast_suffix macro_roles
+    set ::corners {slow fast}
     define_corners slow fast
     read_liberty -corner slow $slow_cell_lib
     read_liberty -corner fast $fast_cell_lib
@@ -27,6 +30,35 @@ proc read_corner_libraries {} {
         read_liberty -corner slow $sram_dir/lib/$master$sram_slow_suffix
         read_liberty -corner fast $sram_dir/lib/$master$sram_fast_suffix
     }
+}
+
+# Set the wire parasitics of the estimates and the routing layers
+# The platform's layer values are nominal, so their capacitance is scaled as the extracted parasitics
+# are (times 1.12 slow, 0.88 fast). Clock nets are routed on Metal4 and Metal5, and their estimate
+# takes that layer's values; on the lower layers the routed tree came out 0.4 ns wider than estimated.
+proc set_layer_parasitics {} {
+    global platform_dir signal_layers clock_layers clock_wire_layer capacitance_factors corners
+    set platform [open $platform_dir/setRC.tcl]
+    set values [read $platform]
+    close $platform
+    set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $values]
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $values]
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $values -> wire_resistance wire_capacitance] ||
+        [llength $layers] != 20 || [llength $vias] != 18} {
+        error "the platform's setRC.tcl does not hold the expected layer values"
+    }
+    foreach corner $corners {
+        set factor [dict get $capacitance_factors $corner]
+        foreach {line layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        foreach {line via resistance} $vias {
+            set_layer_rc -corner $corner -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $corner -signal -resistance $wire_resistance -capacitance [expr {$wire_capacitance * $factor}]
+        set_wire_rc -corner $corner -clock -layer $clock_wire_layer
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # Read an SDC, failing on any object query that finds nothing
@@ -202,8 +234,8 @@ proc join_fences {} {
 # The kit's extraction rules are nominal, and sign-off takes the maximum and minimum RC corners as
 # the nominal capacitance times 1.12 and 0.88, so the flow reads the same scaled copies.
 proc read_corner_parasitics {spef} {
-    global project_dir
-    foreach {corner factor} {slow 1.12 fast 0.88} {
+    global project_dir capacitance_factors
+    foreach {corner factor} $capacitance_factors {
         set scaled [file rootname $spef]_$corner.spef
         exec python3 $project_dir/scripts/scale_spef.py $spef $scaled $factor
         read_spef -corner $corner $scaled

@@ -7,9 +7,8 @@ read_corner_libraries
 read_db $build_dir/6_detail_place.odb
 read_constraints $project_dir/constraints/dmap_func.sdc
 free_test_controls
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 
 # Build the trees of all six clocks
@@ -23,7 +22,6 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 join_fences
@@ -90,7 +88,7 @@ report_corner_slacks cts_built
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffering
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -repair_tns $repair_tns_percent
 join_fences

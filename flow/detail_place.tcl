@@ -7,9 +7,8 @@ read_slow_libraries
 read_db $build_dir/5_global_place.odb
 read_constraints $project_dir/constraints/dmap_func.sdc
 free_test_controls
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -19,7 +18,7 @@ repair_design -max_wire_length $max_wire_length
 # With buffering, repair_timing left chains of up to 45 sg13g2_buf_1 in one spot on a single
 # net, and the path lost 2 ns once they were legalized.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffering
 
 # Put the buffers that repair added between a monitor stage and its pins into its fence
 proc port_buffers {net direction} {

@@ -7,9 +7,8 @@ read_corner_libraries
 read_db $build_dir/8_global_route.odb
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Fill the rows before routing
 # Only plain fill cells are used: the kit's decap cells break M1.b beside some cells.

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Read the routing with extracted parasitics at both corners
 # The second round starts from the first one's result. The first round's new buffers were sized
 # on estimated wires, and one sg13g2_buf_1 then drove 0.28 pF of routed wire.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round $::env(ECO_ROUND)
 set eco_in [expr {$round == 1 ? "9_detail_route" : "9_[expr {$round - 1}]_eco"}]
 set eco_out 9_${round}_eco
 read_corner_libraries
@@ -13,9 +13,8 @@ read_db $build_dir/$eco_in.odb
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
 free_test_controls
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use_cells
 set ::env(EXTRACT_ODB) $build_dir/$eco_in.odb
 set ::env(EXTRACT_SPEF) $report_dir/eco${round}_start.spef
@@ -72,51 +71,6 @@ foreach net [$block getNets] {
     puts "ECO: clock net [$net getName] with [llength $loads] loads split over $groups buffers"
 }
 
-# Buffer every signal port, from the third round on
-# Each port must meet a buffer of its own before any logic. A port whose net already has a lone
-# buffer on its side is left as it is, so a later round adds nothing twice.
-proc lone_buffer {net} {
-    set iterms [$net getITerms]
-    return [expr {[llength $iterms] == 1 && [string match "sg13g2_buf_*" [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
-}
-set port_buffer sg13g2_buf_4
-set port_buffers 0
-if {$round >= 3} {
-    set port_master [[ord::get_db] findMaster $port_buffer]
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-            continue
-        }
-        set direction [string tolower [$bterm getIoType]]
-        if {[lone_buffer $net]} {
-            continue
-        }
-        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [dbu 5])}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [dbu 5])}]
-        set buffer [odb::dbInst_create $block $port_master "port_buffer_$port_buffers"]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set inner [odb::dbNet_create $block "port_net_$port_buffers"]
-        if {$direction eq "input"} {
-            foreach iterm [$net getITerms] {
-                $iterm disconnect
-                $iterm connect $inner
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $inner
-        } else {
-            $bterm disconnect
-            $bterm connect $inner
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $inner
-        }
-        incr port_buffers
-    }
-}
-puts "ECO: $port_buffers port buffers added"
-
 # Strengthen clock buffers that drive antenna diodes
 # Diodes add load but no fanout, and leaf nets with several of them had clock slews of about
 # 0.32 ns at the typical corner, against the 0.15 ns that sign-off allows at the clock pins.
@@ -142,11 +96,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: $strengthened clock buffers with diodes on their nets set to $clock_root_buffer"
 
-# Repair slew and capacitance, then setup, then hold
+# Take the fill out and open the incremental routing
 # The fill comes out first, so that new and resized cells find room beside their nets.
-set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
+
+# Repair slew and capacitance, then setup, then hold
+set eco_hold_margin 0.05
 repair_design -max_wire_length $max_wire_length
 if {$round == 1} {
     repair_timing -setup -repair_tns $repair_tns_percent
@@ -154,6 +110,11 @@ if {$round == 1} {
     repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
 }
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
+
+# Repair the slews that hold delay cells leave
+# A delay cell that hold repair put at a macro input drove its long wire at 0.85 ns, against the
+# SRAM's 0.595 ns limit.
+repair_design -max_wire_length $max_wire_length
 join_fences
 
 # Legalize with every cell that the repair left alone locked in place

@@ -36,13 +36,12 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
 puts [format "Cell area %.0f um2, scan adds %.0f um2 on %d flops, macros %.0f um2" \
     $cell_area $scan_area $flops $macro_area]
 
-# Size the core at the target utilization, long side east-west
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+# Take the outline frozen with the RTL
+# The plan derives it from the cell area at 50% utilization and 1.5:1. It is fixed here, so that a
+# later netlist change never moves the die.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -246,6 +245,15 @@ pin_region bottom $clock_gap_west $clock_gap_east {core_clk core_rst_n}
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout \
     -min_distance 1 -min_distance_in_tracks
 
+# Buffer every port that switches
+# Each port then meets one buffer of its own, which placement puts beside its pin. The test
+# controls are freed, because buffer_ports skips inputs under case analysis. The scan ports get
+# their buffers when the chains are stitched, and the clock ports are left to the trees.
+free_test_controls
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+puts "Port buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+
 # Fence the monitor stages at the ends of the slice
 proc buffer_chain {net direction} {
     set found {}
@@ -263,6 +271,7 @@ proc buffer_chain {net direction} {
                 continue
             }
             if {[string match "*_buf_*" [$master getName]]} {
+                lappend found $inst
                 foreach other [$inst getITerms] {
                     if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getSigType] in {SIGNAL CLOCK}} {
                         lappend nets [$other getNet]
@@ -322,8 +331,11 @@ foreach bterm [$block getBTerms] {
         lappend stage2 {*}[buffer_chain [$bterm getNet] driver]
     }
 }
-if {[llength [lsort -unique $stage1]] != 144 || [llength [lsort -unique $stage2]] != 144} {
-    error "monitor stages: found [llength [lsort -unique $stage1]] and [llength [lsort -unique $stage2]] registers, not 144 each"
+proc count_flops {insts} {
+    return [llength [lsearch -all -inline [lmap inst [lsort -unique $insts] {[$inst getMaster] isSequential}] 1]]
+}
+if {[count_flops $stage1] != 144 || [count_flops $stage2] != 144} {
+    error "monitor stages: found [count_flops $stage1] and [count_flops $stage2] registers, not 144 each"
 }
 set dense 0
 if {[fence monitor_stage1 $slice_west [expr {$north - $monitor_stage_depth}] $slice_east $north $stage1] > $max_region_density} {

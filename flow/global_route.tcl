@@ -8,15 +8,14 @@ read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/dmap_func.sdc
 free_test_controls
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Route signals on Metal2 to Metal5, with Metal2 and Metal3 held back for pin access
+# Hold Metal2 and Metal3 back for pin access
 # With 0.65 on Metal2 and 0.5 on Metal3, 27 edges overflowed by one track at the corners of the
 # macro row of the LLR buffer and codebook1, through which every net between the scorer and the
 # slot band passes.
-set_routing_layers -signal $signal_layers -clock $signal_layers
 set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -41,7 +40,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_grt
 
 # Repair setup, then hold, at both corners
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffering
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -repair_tns $repair_tns_percent
 join_fences

@@ -28,12 +28,14 @@ set macro_roles {
 # Floorplan
 set target_utilization 0.50
 set aspect_ratio 1.5
+set core_width 2169.12
+set core_height 1447.74
 set core_margin 10.08
 set site_width 0.48
 set row_height 3.78
 set west_strip_width 250.0
 set monitor_slice_width 90.0
-set monitor_stage_depth 200.0
+set monitor_stage_depth 220.0
 set weighting_band_height 193.0
 set slot_band_height 203.0
 set macro_channel 30.0
@@ -46,6 +48,7 @@ set test_pin_span 150.0
 set register_pin_span 200.0
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
+set port_buffer_cell sg13g2_buf_2
 
 # Scan
 set scan_chains 17
@@ -66,10 +69,17 @@ set chip_strap_pitch 100.8
 
 # Placement
 set place_density 0.60
+set tie_share_distance 50.0
+set tie_fanout 8
 set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set clock_wire_layer Metal4
+set capacitance_factors {slow 1.12 fast 0.88}
 set top_signal_layer Metal5
 set max_wire_length 400
 set repair_tns_percent 100
+# Repair before routing aims this far past zero, for what detailed routing takes back
+set setup_margin 0.15
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16

@@ -49,6 +49,34 @@ proc port_net {name} {
     return $net
 }
 
+# Put a buffer of its own between a scan port and the chain, beside the pin
+# The buffer is placed on the core edge next to the pin, and the detailed placement legalizes it.
+proc port_buffer {name direction {logic_net ""}} {
+    global port_buffer_cell
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set port_net [port_net $name]
+    set inst_name "[regsub -all {[][]} $name _]port_buffer"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] [string trimright $inst_name _]]
+    if {$logic_net eq ""} {
+        set logic_net [odb::dbNet_create $block "[$inst getName]_net"]
+    }
+    if {$direction eq "input"} {
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm X] connect $logic_net
+    } else {
+        [$inst findITerm A] connect $logic_net
+        [$inst findITerm X] connect $port_net
+    }
+    set core [$block getCoreArea]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $logic_net
+}
+
 proc stitch_scan_chains {} {
     global scan_chain_domains scan_strip_height scan_max_length report_dir
     set block [ord::get_db_block]
@@ -88,7 +116,7 @@ proc stitch_scan_chains {} {
     }
 
     # Connect the scan enable
-    set enable [port_net scan_en]
+    set enable [port_buffer scan_en input]
     foreach inst [$block getInsts] {
         if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
             [$inst findITerm SCE] connect $enable
@@ -113,7 +141,7 @@ proc stitch_scan_chains {} {
         if {[llength $flops] > $scan_max_length} {
             error "chain $chain on $clock has [llength $flops] flops, over $scan_max_length"
         }
-        set previous [port_net "scan_in\[$chain\]"]
+        set previous [port_buffer "scan_in\[$chain\]" input]
         foreach inst $flops {
             [$inst findITerm SCD] connect $previous
             set previous [pin_net $inst Q]
@@ -131,7 +159,7 @@ proc stitch_scan_chains {} {
                 odb::dbNet_destroy $tied
             }
         }
-        $bterm connect $previous
+        port_buffer "scan_out\[$chain\]" output $previous
         puts $out [format "%-6d %-10s %7d  %-50s %s" $chain $clock [llength $flops] \
             [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     }

@@ -6,9 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_slow_libraries
 read_db $build_dir/6_detail_place.odb
 read_constraints $project_dir/constraints/dmap_func.sdc
-source $platform_dir/setRC.tcl
+set_layer_parasitics
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
 # Sum the figures of the placed design

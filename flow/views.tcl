@@ -2,36 +2,155 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read one corner
-# Each corner's timing model is written in a session of its own: with several corners loaded,
-# the fast model would get the slow corner's clock-to-output delays.
-set corner $::env(VIEW_CORNER)
-set suffixes {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C}
-set sram_suffixes {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m55C}
-if {![dict exists $suffixes $corner]} {
-    error "no corner $corner; use slow, typ or fast"
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_${corner}_[dict get $suffixes $corner].lib
-foreach master [lsort -unique [lmap role $macro_roles {lindex $role 0}]] {
-    read_liberty $sram_dir/lib/${master}_${corner}_[dict get $sram_suffixes $corner].lib
-}
 set final_dir $build_dir/final
-read_db $final_dir/6_final.odb
-read_spef $final_dir/6_final.spef
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
-
-# Write the timing model of this corner
 set views_dir $build_dir/views
 file mkdir $views_dir
-write_timing_model -library_name dmap_$corner $views_dir/dmap_$corner.lib
-puts "Wrote $views_dir/dmap_$corner.lib"
+set view $::env(VIEW)
+set corner_suffixes {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C}
+set sram_suffixes {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m55C}
+set corner_parasitics [list slow $final_dir/6_final_slow.spef typ $final_dir/6_final.spef fast $final_dir/6_final_fast.spef]
+foreach {corner spef} $corner_parasitics {
+    if {![file isfile $spef]} {
+        error "no parasitics for the $corner corner at $spef"
+    }
+}
 
-# Write the abstract, netlist and constraints once
-if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/dmap.lef
-    write_verilog $views_dir/dmap.v
-    file copy -force $final_dir/6_final.spef $views_dir/dmap.spef
-    write_sdc -no_timestamp $views_dir/dmap_func.sdc
-    puts "Wrote the abstract, netlist, parasitics and constraints to $views_dir"
+switch -- $view {
+    abstract {
+        # Read the layout only
+        read_db $final_dir/6_final.odb
+
+        # Write the abstract, netlists, parasitics and stream
+        # The abstract blocks every layer that the block occupies over the whole outline, TopMetal1
+        # included, and leaves TopMetal2 to the chip.
+        write_abstract_lef -bloat_occupied_layers $views_dir/dmap.lef
+        write_verilog $views_dir/dmap.v
+        write_verilog -include_pwr_gnd -remove_cells $fill_cells $views_dir/dmap_pg.v
+        foreach {corner spef} $corner_parasitics {
+            file copy -force $spef $views_dir/dmap_$corner.spef
+        }
+        file copy -force $final_dir/6_final.gds $views_dir/dmap.gds
+        puts "Wrote the abstract, both netlists, the parasitics of three corners and the stream to $views_dir"
+    }
+    func - shift {
+        # Read the layout at the slow and fast corners
+        read_corner_libraries
+        read_db $final_dir/6_final.odb
+        read_spef -corner slow [dict get $corner_parasitics slow]
+        read_spef -corner fast [dict get $corner_parasitics fast]
+        set ::clock_tree_built 1
+        set source_sdc $project_dir/constraints/dmap_$view.sdc
+        read_constraints $source_sdc
+
+        # Collect the reference register of each clock
+        # Port budgets count from the mean clock arrival at the registers. The sign-off helper picks
+        # the register nearest that mean at both corners; the hand-off names it, so that the
+        # constraints read in any session without the helper.
+        set references {}
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            lassign [split $key ,] clock pin
+            if {[dict exists $references $clock]} {
+                error "two reference registers for $clock"
+            }
+            dict set references $clock $pin
+        }
+        if {[dict size $references] == 0} {
+            error "the constraints of $view name no reference register"
+        }
+        set reference_lines {}
+        dict for {clock pin} $references {
+            set pattern [string map {[ \\[ ] \\]} $pin]
+            if {[llength [get_pins -quiet $pattern]] != 1} {
+                error "the reference of $clock, $pattern, does not name exactly one pin"
+            }
+            lappend reference_lines [format "    %-10s {%s}" $clock $pattern]
+            puts "Reference of $clock: $pin"
+        }
+
+        # Replace the helper and the tree switch in the constraints
+        set handle [open $source_sdc]
+        set text [read $handle]
+        close $handle
+        set helper "source /opt/signoff/sdc.tcl\n"
+        set tree "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n    set_propagated_clock \[all_clocks\]\n}\n"
+        foreach pattern [list $helper $tree] {
+            set count [expr {([string length $text] - [string length [string map [list $pattern ""] $text]]) / [string length $pattern]}]
+            if {$count != 1} {
+                error "the constraints of $view hold [string trim [lindex [split $pattern \n] 0]] $count times, expected once"
+            }
+        }
+        set references_text [join [list \
+            "# Reference register of each clock" \
+            "# Port budgets count from the mean clock arrival at the registers on this layout. Each port" \
+            "# delay refers to the clock pin of the register nearest that mean at the slow and fast corners." \
+            "set reference_pins \{" \
+            {*}$reference_lines \
+            "\}" \
+            "proc at_mean_arrival \{clock\} \{" \
+            "    return \[list -clock \$clock -reference_pin \[get_pins \[dict get \$::reference_pins \$clock\]\]\]" \
+            "\}" ""] \n]
+        set text [string map [list $helper $references_text $tree "set_propagated_clock \[all_clocks\]\n"] $text]
+        set generated "# Generated by flow/views.tcl (make views) from constraints/dmap_$view.sdc and the final layout; do not edit"
+        set text [regsub {^(# [^\n]*)\n} $text "\\1, hand-off\n$generated\n"]
+        set handoff_sdc $views_dir/dmap_$view.sdc
+        set handle [open $handoff_sdc w]
+        puts -nonewline $handle $text
+        close $handle
+        puts "Wrote $handoff_sdc with [dict size $references] reference registers"
+    }
+    slow - typ - fast {
+        # Read the layout at one corner
+        # Each corner's timing model is written in a session of its own: with several corners
+        # loaded, the fast model would get the slow corner's clock-to-output delays.
+        set corner $view
+        read_liberty $platform_dir/lib/sg13g2_stdcell_${corner}_[dict get $corner_suffixes $corner].lib
+        foreach master [lsort -unique [lmap role $macro_roles {lindex $role 0}]] {
+            read_liberty $sram_dir/lib/${master}_${corner}_[dict get $sram_suffixes $corner].lib
+        }
+        read_db $final_dir/6_final.odb
+        read_spef [dict get $corner_parasitics $corner]
+
+        # Read the hand-off constraints of the functional mode
+        set handoff_sdc $views_dir/dmap_func.sdc
+        if {![file isfile $handoff_sdc]} {
+            error "no hand-off constraints at $handoff_sdc; write the func view first"
+        }
+        read_constraints $handoff_sdc
+
+        # Write the timing model
+        # The writer times each output net with the table's load alone, so clock-to-output arcs leave
+        # out the wire from the last cell to the pin. The integration notes give the shortfall.
+        write_timing_model -library_name dmap_$corner $views_dir/dmap_$corner.lib
+        puts "Wrote $views_dir/dmap_$corner.lib"
+
+        # Tabulate the insertion delay of every clock
+        # The derates are removed first, so that the earliest and latest rising arrival over every
+        # register clock pin, flops and macros alike, equal the model's clock tree paths. The mean
+        # is the reference of the port budgets.
+        unset_timing_derate
+        set table $views_dir/clocks_$corner.txt
+        set handle [open $table w]
+        puts $handle "# Clock insertion delay of dmap, generated by flow/views.tcl (make views); do not edit"
+        puts $handle "# Rising edge at every register clock pin, flops and macros, extracted wires, no derates"
+        puts $handle [format "%-10s %-6s %6s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns]
+        foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+            set early {}
+            set late {}
+            foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+                lappend early [get_property $pin arrival_min_rise]
+                lappend late [get_property $pin arrival_max_rise]
+            }
+            if {[llength $late] == 0} {
+                error "$clock reaches no register"
+            }
+            set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
+            puts $handle [format "%-10s %-6s %6d %9.3f %9.3f %9.3f" $clock $corner [llength $late] \
+                [tcl::mathfunc::min {*}$early] $mean [tcl::mathfunc::max {*}$late]]
+        }
+        close $handle
+        puts "Wrote $table"
+    }
+    default {
+        error "no view $view; use abstract, func, shift, slow, typ or fast"
+    }
 }

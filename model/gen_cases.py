@@ -541,6 +541,10 @@ def case_reset_lane(p, seed):
     plan.run(30)
     plan.marker()
     plan.run(30)
+
+    # Put an event on lane 1 at the time of the closing marker, which lagging lane 0 sends 267 ns later
+    plan.forced.append((1, plan.cursor, 21))
+    plan.partial(0, "empty")
     plan.marker()
     for at, lane in resets:
         plan.act(at, ACTION_RESET, lane_reset_mask(lane), 64)
@@ -682,8 +686,16 @@ def case_lost_marker(p, seed):
     rng = random.Random(seed)
     books = {0: random_codebook(rng), 1: random_codebook(rng)}
     plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    assert model.is_older(plan.origin, model.TIME_MODULUS - 1), "epoch 0 must lie below the all-ones time"
     plan.start()
     plan.run(30)
+
+    # While lane 0 is held in reset from power-on, put lane 3 events just before and lane 1 events just after
+    # symbol boundaries, so that lane 1's event must wait for lane 3's
+    for symbol in range(4, 12, 2):
+        at = plan.symbols[symbol].start
+        plan.forced.append((3, at - 2, 30))
+        plan.forced.append((1, at + 2, 31))
     lost = plan.marker()
     plan.run(30)
     plan.marker()
@@ -695,9 +707,37 @@ def case_lost_marker(p, seed):
     plan.marker()
     plan.run(30)
     plan.marker()
+
+    # End epoch 6 with guard events on lanes 1 to 3, then hold lane 0 in reset across the next marker and keep
+    # every lane silent after it
+    plan.run(29)
+    guarded = plan.run(1)
+    for lane in (1, 2, 3):
+        for slot in (32, 34, 36, 38):
+            plan.forced.append((lane, plan.symbols[guarded].start + slot * 8 + lane, 40 + lane))
+    held = plan.marker()
+    quiet = plan.run(12, "empty")
+    plan.run(20)
+    plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.dark.append((0, plan.symbols[guarded].start, plan.markers[held + 1][0]))
+
     plan.dropped_markers.add((1, lost))
+    plan.act(plan.origin, ACTION_RESET, lane_reset_mask(0), 8000)
     plan.act(plan.markers[before_reset][0] + plan.units(100), ACTION_RESET, lane_reset_mask(3), 64)
+    plan.act(plan.markers[held][0] - plan.units(100), ACTION_RESET, lane_reset_mask(0), 700)
+    plan.act(plan.symbols[quiet + 6].start, ACTION_CHECK, REGISTER_GUARD_SUM, None)
     case = new_case("lost_marker", p, books, model.log_table(), shift=6)
+
+    # The guard sum must change with the held marker, or the check could not see it wait
+    def resolve(core, schedule):
+        before = max(index for index in core.guard_sums if index < guarded)
+        assert core.guard_sums[guarded] != core.guard_sums[before], "guard sums %d and %d" % (
+            core.guard_sums[before], core.guard_sums[guarded])
+        return [(ns, code, a0, core.guard_sums[guarded] if a1 is None else a1) for ns, code, a0, a1 in schedule]
+
+    case["resolve"] = resolve
     return case, plan, build_lanes(plan, books, rng)
 
 
@@ -811,6 +851,27 @@ def case_update_engine(p, seed):
     return case, plan, build_lanes(plan, books, rng)
 
 
+def case_workload_long(p, seed, symbols, epochs=4, stall_symbols=266):
+    # Same traffic as the workload, longer, with one decoder stall in the middle of every epoch
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    per_epoch = -(-(symbols - START_SYMBOLS) // epochs)
+    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, 62)
+    plan.start()
+    plan.run(per_epoch)
+    for _ in range(epochs - 1):
+        plan.marker()
+        plan.run(per_epoch)
+    plan.marker()
+    for epoch in range(epochs):
+        stall_start = plan.symbols[START_SYMBOLS + epoch * per_epoch + per_epoch // 2].start
+        stall_end = stall_start + stall_symbols * model.SYMBOL_UNITS
+        plan.act(stall_start, ACTION_STALL, plan.nanoseconds(stall_end) - plan.nanoseconds(stall_start))
+    case = new_case("workload", p, books, model.log_table(), shift=5)
+    case["variants"] = 1
+    return case, plan, build_lanes(plan, books, rng)
+
+
 CASES = [
     ("workload", case_workload),
     ("reset_core", case_reset_core),
@@ -832,7 +893,20 @@ def main():
     parser.add_argument("--p", type=int, default=6, choices=(4, 5, 6), help="codewords per cycle")
     parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--only", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--long", type=int, metavar="SYMBOLS",
+                        help="write only a long workload of this many symbols, as the case workload")
+    parser.add_argument("--seed", type=int, default=7919 * 13, help="seed of the long workload")
     arguments = parser.parse_args()
+
+    # Write the long workload alone
+    if arguments.long:
+        started = time.time()
+        print("writing a workload of %d symbols for P = %d, seed %d, into %s" % (
+            arguments.long, arguments.p, arguments.seed, arguments.out))
+        case, plan, lanes = case_workload_long(arguments.p, arguments.seed, arguments.long)
+        finish_case(case, plan, lanes, arguments.out)
+        print("done in %.1f s" % (time.time() - started))
+        return
 
     started = time.time()
     print("writing cases for P = %d, time unit %d fs, into %s" % (

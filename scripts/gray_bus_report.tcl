@@ -19,9 +19,9 @@ dict set expected u_core_reset 1
 dict set expected u_reg_port.u_req_sync 1
 dict set expected u_reg_port.u_ack_sync 1
 dict set expected u_reg_port.u_reg_reset_sync 1
-dict set expected u_reg_port.core_we 1
-dict set expected u_reg_port.core_addr 8
-dict set expected u_reg_port.core_wdata 16
+dict set expected u_reg_port.held_we_q 1
+dict set expected u_reg_port.held_addr_q 8
+dict set expected u_reg_port.held_wdata_q 16
 dict set expected u_control_regs.core_rdata 16
 
 # Split a register name into its bus and bit

@@ -29,20 +29,20 @@ run() {
 
 # Run the signoff command first for a full sign-off
 if [ "$mode" = signoff ]; then
-    run signoff_command bash -c "signoff run signoff/dmap.toml -j ${NUM_CORES:-8} --out build/signoff/dmap | tee $logs/signoff_verdict.txt; \
+    run signoff_command bash -c "signoff run signoff/dmap.toml -j ${NUM_CORES:-8} ${SIGNOFF_FLAGS:-} --out build/signoff/dmap | tee $logs/signoff_verdict.txt; \
         [ \${PIPESTATUS[0]} -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $logs/signoff_verdict.txt"
 fi
 
 # Run the checks that the command does not make
 if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
-    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 four-state; do
+    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 four-state workload-long workload-long-netlist; do
         run "$target" make --no-print-directory "$target"
     done
 fi
 
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
-    for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest; do
+    for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest workload-long-selftest; do
         run "$target" make --no-print-directory "$target"
     done
 fi

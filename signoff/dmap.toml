@@ -101,3 +101,20 @@ reason = "register port reset: synchronized in reg_clk, and into core_clk for th
 module = "reg_port"
 text = ["default: begin"]
 reason = "state_q is a three-bit enum of six states, and its reset and every case arm assign only those six, so codes 6 and 7 never occur in the RTL and the default arm is reached from no port"
+
+# Committed hand-off views, equal to those that make views writes from the final database
+[[rebuilt]]
+committed = "views/dmap.lef"
+built = "build/dmap/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_*.lib"
+built = "build/dmap/views/dmap_*.lib"
+
+[[rebuilt]]
+committed = "views/dmap_clocks.txt"
+built = "build/dmap/views/dmap_clocks.txt"
+
+[[rebuilt]]
+committed = "views/dmap_pins.txt"
+built = "build/dmap/views/dmap_pins.txt"

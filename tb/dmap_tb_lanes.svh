@@ -6,6 +6,9 @@
   real hold_at_ns = 0.0;
   int lane_sent [4] = '{default: 0};
   bit lane_done [4] = '{default: 0};
+  int lane_events [4] = '{default: 0};
+  real lane_first_event_ns [4] = '{default: 0.0};
+  real lane_last_event_ns [4] = '{default: 0.0};
 
   function automatic real word_target_ns(input int n, input int k);
     return traffic_start_ns + lane_offset_ns[n] + real'(word_units(lane_word[n][k])) * time_unit_ns
@@ -53,6 +56,12 @@
           lane_data[n] = word;
           k++;
           lane_sent[n] = k;
+          if (!word[31]) begin
+            if (lane_events[n] == 0)
+              lane_first_event_ns[n] = edge_ns;
+            lane_last_event_ns[n] = edge_ns;
+            lane_events[n]++;
+          end
         end else begin
           lane_valid[n] = 1'b0;
           lane_data[n] = 32'($urandom);
@@ -64,3 +73,16 @@
       lane_done[n] = 1'b1;
     end
   end
+
+  // Event rate of each lane
+  task automatic report_lane_rates();
+    real span_ns;
+    for (int n = 0; n < 4; n++) begin
+      span_ns = lane_last_event_ns[n] - lane_first_event_ns[n];
+      if (lane_events[n] > 1 && span_ns > 0.0)
+        note($sformatf("lane %0d sent %0d events in %0.1f us, %0.2f M events/s", n, lane_events[n], span_ns / 1000.0,
+                       real'(lane_events[n] - 1) * 1000.0 / span_ns));
+      else
+        note($sformatf("lane %0d sent %0d events", n, lane_events[n]));
+    end
+  endtask

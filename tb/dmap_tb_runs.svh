@@ -60,8 +60,21 @@
     return reg_phase_ns + cycles * REG_PERIOD_NS;
   endfunction
 
+  // Lanes whose reset the schedule starts at time 0
+  function automatic logic [3:0] lanes_held_from_power_on();
+    logic [3:0] lanes;
+    lanes = '0;
+    for (int i = 0; i < action_count && schedule[4 * i] == 0; i++)
+      if (schedule[4 * i + 1] == 1 && (schedule[4 * i + 2] & 32'h21) == 0)
+        lanes |= 4'(schedule[4 * i + 2] >> 1);
+    return lanes;
+  endfunction
+
   // Assert the resets after time 0, so that asynchronous resets see an edge before any clock edge.
+  // A lane reset at time 0 of the schedule is held from here on, so that the lane writes no word before it.
   task automatic power_on_reset();
+    logic [3:0] held;
+    held = lanes_held_from_power_on();
     wait_until(0.5);
     core_rst_n = 1'b0;
     lane_rst_n = '0;
@@ -69,8 +82,10 @@
     #(300.0 + $urandom_range(0, 200));
     for (int n = 0; n < 4; n++) begin
       #($urandom_range(1, 9));
-      lane_rst_n[n] = 1'b1;
+      lane_rst_n[n] = ~held[n];
     end
+    if (held != '0)
+      note($sformatf("lane resets 0x%01h held from the power-on reset", held));
     #($urandom_range(1, 30));
     reg_rst_n = 1'b1;
     #($urandom_range(1, 30));
@@ -953,6 +968,7 @@
       fail($sformatf("the LLR stream ends at word %0d, the case gives %0d words", expect_pointer, expect_count));
     note($sformatf("LLR stream drained: %0d words taken, %0d compared, %0d differ; mon_out checked in %0d cycles",
                    received_words, compared_words, mismatch_count, monitor_checked));
+    report_lane_rates();
   endtask
 
   // Final counters
