@@ -13,7 +13,8 @@ set_dont_use $dont_use_cells
 
 # Build the trees of all six clocks
 # Every clock buffer drives at most eight sinks, because the Liberty's fanout limit of 8 binds
-# the tree too. The tree's nets keep the default rule, since a non-default rule on them can stop
+# the tree too. Repeaters every 150 um gave a core skew of 0.47 ns at 2.69 ns insertion, against
+# 0.60 ns at 2.59 ns with 200 um (the closure run record). The tree's nets keep the default rule, since a non-default rule on them can stop
 # repair_timing after the tree on this kit (ODB-0445).
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \

@@ -86,7 +86,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 200
+set clock_buffer_distance 150
 set hold_margin 0.08
 
 # Global routing
