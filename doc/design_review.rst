@@ -48,7 +48,9 @@ their script.
        bound.
      - serious
      - The sustained symbol rate is the scorer's rate less 1.5%.
-     - ``workload`` at 3.150 Msymbol/s, ``SYMBOL_CYCLES``
+     - ``workload`` at 3.150 Msymbol/s, ``SYMBOL_CYCLES``; ``make
+       workload-long`` and ``workload-long-netlist`` (10,402 symbols, slot
+       ring at most 7 of 24 entries)
    * - R5
      - Each empty symbol of a fade takes a ring slot and a full scoring
        time, so the ring overflows.

@@ -59,9 +59,9 @@ The scorer evaluates ``P = CODEWORDS_PER_CYCLE`` codewords a cycle, so a
 symbol takes ``ceil(256 / P)`` core cycles. The first synthesis counted the
 cells for each value of P (see the run record of the first synthesis), and P
 = 4 came nearest the 32,000 cells of the first estimate. The planned size is
-the design at P = 4: 47,054 cells without the buffers that ABC inserts and
-the floorplan removes, of which 9,215 are flip-flops (49,963 cells with the
-2,909 ABC buffers, in the run record on ABC buffers). The synthesized
+the design at P = 4: 46,765 cells without the buffers that ABC inserts and
+the floorplan removes, of which 9,229 are flip-flops (49,680 cells with the
+2,915 ABC buffers, synthesis of commit 8a7fb1b). The synthesized
 netlist must stay within 1.5 times the locked 64,000 cells. The flip-flops
 are counted by instance name in the synthesized netlist:
 
@@ -71,7 +71,7 @@ are counted by instance name in the synthesized netlist:
    * - Unit
      - Flip-flops
    * - ``symbol_scorer``
-     - 2,599
+     - 2,613
    * - ``lane_buffer`` x4
      - 2,504
    * - ``slot_accumulate``
@@ -83,7 +83,7 @@ are counted by instance name in the synthesized netlist:
    * - ``llr_output``
      - 321
    * - ``control_regs``
-     - 311
+     - 286
    * - ``monitor_pipe``
      - 288
    * - ``slot_decode``
@@ -91,11 +91,11 @@ are counted by instance name in the synthesized netlist:
    * - ``flux_update``
      - 187
    * - ``reg_port``
-     - 61
+     - 86
    * - core reset synchronizer
      - 2
    * - Total
-     - 9,215
+     - 9,229
 
 At P = 4 a symbol takes 64 cycles, 465.5 ns, which is 2.148 Msymbol/s. The
 sustained symbol rate is set 1.5% below this, at 2.116 Msymbol/s (16.9

@@ -35,9 +35,14 @@ set plain [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] 
 $plain setLocation [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
 $plain setPlacementStatus PLACED
 
-# Feed the second flop of scan chain 5 from the chain's input port
+# Feed the second flop of scan chain 5 from the chain's input port buffer
 puts "Breaking scan chain 5"
 set chain_input [[$block findBTerm "scan_in\[5\]"] getNet]
+foreach iterm [$chain_input getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A"} {
+        set chain_input [[[$iterm getInst] findITerm X] getNet]
+    }
+}
 foreach iterm [$chain_input getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
         set first_flop [$iterm getInst]
