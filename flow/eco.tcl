@@ -102,19 +102,20 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup, then hold
+# Long wires are left whole here. Split on the routed wires, a net of 450 um got a sg13g2_buf_1 at
+# 350 um from its sg13g2_xor2_1 driver, and rerouted the xor drove 0.30 pF at a slew of 3.85 ns:
+# -1.28 ns at sign-off. Setup repair aims past zero and may buffer in every round, since the
+# rerouted nets come out longer than their estimates.
 set eco_hold_margin 0.05
-repair_design -max_wire_length $max_wire_length
-if {$round == 1} {
-    repair_timing -setup -repair_tns $repair_tns_percent
-} else {
-    repair_timing -setup -repair_tns $repair_tns_percent -skip_buffering
-}
+set eco_setup_margin 0.05
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
 
 # Repair the slews that hold delay cells leave
 # A delay cell that hold repair put at a macro input drove its long wire at 0.85 ns, against the
 # SRAM's 0.595 ns limit.
-repair_design -max_wire_length $max_wire_length
+repair_design
 join_fences
 
 # Legalize with every cell that the repair left alone locked in place
