@@ -114,7 +114,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percen
 
 # Repair the slews that hold delay cells leave
 # A delay cell that hold repair put at a macro input drove its long wire at 0.85 ns, against the
-# SRAM's 0.595 ns limit.
+# SRAM's 0.595 ns limit. The nets that hold repair split have no global route until the routing
+# closes, and repair_design stopped on one of them (RSZ-0074), so this pass times every net on
+# placement parasitics.
+estimate_parasitics -placement
 repair_design
 join_fences
 
