@@ -8,10 +8,14 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Figures marked *first full pass* were measured on the database of that run
-(run record "First full pass"). The final run replaces them, and the places
-it must fill are marked *final run: to be filled*. ``make views`` writes
-every figure that comes from the views again on each run.
+Every figure in this guide comes from the closure run (run record "Closure
+pass"), one ``make signoff`` in a clean clone of commit 50cf5dd. Clock,
+pin and port timing figures are read from the hand-off views of that run
+(``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``, ``dmap_fast.lib``,
+``dmap_clocks.txt`` and ``dmap_pins.txt``, as committed in ``views/``), and
+the scan chains from its final database. Power and IR drop are the figures of its sign-off
+report. ``make views`` writes every figure that comes from the views again
+on each run.
 
 Outline
 -------
@@ -119,24 +123,19 @@ to check.
    :header-rows: 1
 
    * - Figure
-     - First full pass
-     - Final run
+     - Value
    * - Power at the workload, typical corner (1.20 V, 25 C)
-     - 103.5 mW
-     - *to be filled*
+     - 104.1 mW
    * - Mean supply current at 1.20 V
-     - 86.3 mA
-     - *to be filled*
+     - 86.8 mA
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.069% on ``VDD``, 0.068% on ``VSS`` (0.82 mV)
-     - *to be filled*
+     - 0.116% on ``VDD`` (1.39 mV), 0.123% on ``VSS`` (1.48 mV)
 
 The power is the sign-off figure for the sustained workload of the
 testbench (30 M events/s per lane), with switching activity from that run
 and extracted parasitics. The drop of your grid, from the pads to the
 crossings, adds to the block's drop. The sum must stay within the
-specification's 3% per rail, which leaves your grid about 2.9% at the first
-full pass.
+specification's 3% per rail, which leaves your grid about 2.87%.
 
 Clocks
 ------
@@ -179,46 +178,37 @@ SRAM clock pins alike, on extracted wires and without derates.
      - Slow: min / mean / max (ns)
      - Typical: mean (ns)
      - Fast: mean (ns)
-     - Final run
    * - ``core_clk``
-     - 1.810 / 2.225 / 2.787
-     - 1.415
-     - 0.965
-     - *to be filled*
+     - 1.994 / 2.256 / 2.563
+     - 1.450
+     - 1.004
    * - ``lane_clk0``
-     - 1.180 / 1.212 / 1.251
-     - 0.770
-     - 0.515
-     - *to be filled*
+     - 1.132 / 1.163 / 1.199
+     - 0.746
+     - 0.506
    * - ``lane_clk1``
-     - 1.176 / 1.209 / 1.305
-     - 0.768
-     - 0.515
-     - *to be filled*
+     - 1.424 / 1.497 / 1.559
+     - 0.954
+     - 0.648
    * - ``lane_clk2``
-     - 1.163 / 1.202 / 1.254
-     - 0.762
-     - 0.510
-     - *to be filled*
+     - 1.219 / 1.334 / 1.390
+     - 0.851
+     - 0.576
    * - ``lane_clk3``
-     - 1.218 / 1.240 / 1.265
-     - 0.786
-     - 0.526
-     - *to be filled*
+     - 1.150 / 1.170 / 1.206
+     - 0.749
+     - 0.506
    * - ``reg_clk``
-     - 0.484 / 0.492 / 0.498
-     - 0.311
-     - 0.210
-     - *to be filled*
-
-(*first full pass*, ``make views``)
+     - 0.506 / 0.516 / 0.522
+     - 0.329
+     - 0.225
 
 What your clock trees must provide:
 
 * ``core_clk``: your registers that exchange data with the block
   (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
   mean arrival, so the chip's tree must reach the ``core_clk`` pin about
-  2.2 ns at the slow corner ahead of those registers. The port budgets below
+  2.3 ns at the slow corner ahead of those registers. The port budgets below
   count from that mean.
 * ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
   against the lane clock at its own pin. Route each lane's clock and data
@@ -226,7 +216,7 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (0.49 ns at slow). The 16 ns budgets leave ample room.
+  arrival (0.52 ns at slow). The 16 ns budgets leave ample room.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
   ``test_mode`` is 1.
 
@@ -343,7 +333,7 @@ Monitor bus
 
 ``mon_in[143:0]`` enters on the north edge over the monitor slice, a strip
 of the core 90 um wide that holds no SRAM. The first register stage sits in
-the top 200 um of the slice and the second in the bottom 200 um, and
+the top 220 um of the slice and the second in the bottom 220 um, and
 ``mon_out[143:0]`` leaves on the south edge below it. ``mon_out`` repeats
 ``mon_in`` exactly two ``core_clk`` cycles later, with no reset and no
 enable. Both stages are on scan chains.
@@ -351,25 +341,25 @@ enable. Both stages are on scan chains.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (*first full pass*), against the ``core_clk`` pin
+   * - Figure, against the ``core_clk`` pin
      - Slow
      - Fast
-     - Final run
    * - ``mon_in`` setup at the pin (timing model)
-     - -1.32 to -1.07 ns
-     - -0.58 to -0.51 ns
-     - *to be filled*
+     - -1.24 to -0.23 ns
+     - -0.58 to -0.20 ns
    * - ``mon_in`` hold at the pin (timing model)
-     - 1.17 to 1.40 ns
-     - 0.55 to 0.62 ns
-     - *to be filled*
+     - 0.31 to 1.31 ns
+     - 0.23 to 0.61 ns
    * - ``mon_out`` clock to output at 10 fF (flat timing, no derates)
-     - 2.62 to 3.44 ns
-     - 1.12 to 1.44 ns
-     - *to be filled*
+     - not measured for this run
+     - not measured for this run
 
 The negative setup and the hold are the core tree's insertion delay seen
-from the pin. A front-end register clocked at the block's mean arrival meets
+from the pin. Two bits, ``mon_in[92]`` and ``mon_in[102]``, reach their
+first stage about 0.5 ns later than the rest at the slow corner and set the upper end of the
+setup range and the lower end of the hold range. The other 142 bits lie
+between -1.24 and -0.81 ns of setup and 0.89 and 1.31 ns of hold at the slow
+corner. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
 from ``mon_out`` gets the larger 4.0 ns budget. Note that this bus crosses
 the block's west-to-east data flow on the same layers inside the block, and
@@ -390,7 +380,7 @@ clock pin carries the test clock. Chain ``i`` runs from ``scan_in[i]`` to
 
    * - Chains
      - Clock
-     - Flip-flops per chain (*first full pass*)
+     - Flip-flops per chain
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
      - 521
@@ -399,7 +389,7 @@ clock pin carries the test clock. Chain ``i`` runs from ``scan_in[i]`` to
      - 57
    * - 5 to 16
      - ``core_clk``
-     - 589 or 590
+     - 590 or 591
 
 The flow writes the first and last flip-flop of every chain to
 ``reports/scan_chains.rpt`` in its build folder.
@@ -450,54 +440,27 @@ What was not checked
   is left to the chip's fill, which must cover the block.
 * The timing models leave out the wire between the last cell and each
   output pin, because OpenROAD's model writer times the output net with the
-  table's load alone. Their clock-to-output delays are therefore short. The
-  table gives the largest shortfall in each group of outputs, the flat
-  timing of the block without derates against the model at 10 fF
-  (*first full pass*). The ``llr_data`` flip-flops drive about 90 fF of wire
-  to the east edge without a buffer. Until the final run, time the outputs
-  from the netlist and parasitics, or add the shortfall to the model's
-  figures. The input side of the models was not compared.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Outputs
-       - Slow (ns)
-       - Typical (ns)
-       - Fast (ns)
-       - Final run
-     * - ``llr_data``
-       - 0.40
-       - 0.23
-       - 0.13
-       - *to be filled*
-     * - ``llr_valid``
-       - 0.26
-       - 0.15
-       - 0.09
-       - *to be filled*
-     * - ``mon_out``
-       - 0.27
-       - 0.16
-       - 0.09
-       - *to be filled*
-     * - ``reg_ack``, ``reg_rdata``
-       - 0.20
-       - 0.12
-       - 0.07
-       - *to be filled*
-     * - ``scan_out``
-       - 0.24
-       - 0.14
-       - 0.08
-       - *to be filled*
-
+  table's load alone. Their clock-to-output delays are therefore short
+  against the flat timing of the block. Every port has a buffer of its own, placed in the floorplan (the scan ports get
+  theirs when the chains are stitched), so no register drives an output
+  wire directly, and the missing wire runs from that buffer to the pin. The
+  shortfall was not measured for this run, so time the outputs from the
+  netlist and parasitics rather than from the models. The input side of the
+  models was not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
-* The block is not signed off at the first full pass. Setup misses by
-  0.214 ns at the slow corner on 20 internal endpoints of the scorer, the
-  ``core_clk`` tree reaches 2.816 ns of insertion delay against the
-  specification's 2.7 ns, and its skew is 0.970 ns against 0.6 ns
-  (``make clock-tree-report``). The open items are listed with their figures in the sign-off
-  pending list. *Final run: to be filled.*
+* The block is not signed off at the closure run. Four items are open, and
+  the sign-off pending list gives each with its figures:
+
+  * setup misses by 0.086 ns at the slow corner on one endpoint, from
+    ``u_reg_port.core_addr[4]`` to ``u_control_regs.core_rdata[9]``,
+  * the slew at four ``A_DIN`` pins of codebook0 reaches 0.682 ns at the
+    slow corner against the macro's 0.595 ns,
+  * one clock pin sees 241 ps of slew at the typical corner against 150 ps,
+  * the held register address has 1.058 ns of bit-to-bit skew at the slow
+    corner against the specification's 1.0 ns.
+
+  The ``core_clk`` tree passes, with 2.608 ns of insertion delay and
+  0.559 ns of skew at the slow corner against the specification's 2.7 and
+  0.6 ns (``make clock-tree-report`` on the final database).

@@ -182,6 +182,46 @@ give the cause and the fix.
      - not run
      - 1,092,868 (1,098,895)
      - Synthesis: ABC buffers and the wire-load model
+   * - clock nets on Metal4-5 and scaled estimates, first-pass placement
+     - P = 4 (frozen)
+     - global route with repair (tree and routing stages only)
+     - -0.019 slow (global routing)
+     - -0.044
+     - 0.074 fast (global routing)
+     - 0
+     - not run
+     - not read
+     - Closure pass
+   * - closure flow, repeaters every 200 um
+     - P = 4 (commit fee0ca9)
+     - global route with repair
+     - -0.015 slow (global routing)
+     - -0.015
+     - 0.050 slow, 0.080 fast (global routing)
+     - 0
+     - not run
+     - not read
+     - Closure pass
+   * - release run, ECO splitting long wires
+     - P = 4 (commit 8a7fb1b)
+     - final database
+     - -1.284 slow (flow, extracted)
+     - -7.5
+     - 0.052 fast (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - Closure pass
+   * - release run
+     - P = 4 (commit 50cf5dd)
+     - GDS, full sign-off run
+     - -0.086 slow (sign-off)
+     - -0.09
+     - 0.050 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,237,265
+     - Closure pass
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
