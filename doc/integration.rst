@@ -351,8 +351,8 @@ enable. Both stages are on scan chains.
      - 0.31 to 1.31 ns
      - 0.23 to 0.61 ns
    * - ``mon_out`` clock to output at 10 fF (flat timing, no derates)
-     - not measured for this run
-     - not measured for this run
+     - 2.74 to 3.13 ns
+     - 1.21 to 1.33 ns
 
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. Two bits, ``mon_in[92]`` and ``mon_in[102]``, reach their
@@ -443,10 +443,15 @@ What was not checked
   table's load alone. Their clock-to-output delays are therefore short
   against the flat timing of the block. Every port has a buffer of its own, placed in the floorplan (the scan ports get
   theirs when the chains are stitched), so no register drives an output
-  wire directly, and the missing wire runs from that buffer to the pin. The
-  shortfall was not measured for this run, so time the outputs from the
-  netlist and parasitics rather than from the models. The input side of the
-  models was not compared.
+  wire directly, and the missing wire runs from that buffer to the pin. On the
+  release run, against flat timing of the netlist with the same corner's
+  parasitics at 10 fF and no derates, the models are short by at most
+  0.16 ns on ``llr_data``, 0.14 ns on ``mon_out`` and on ``reg_ack`` and
+  ``reg_rdata``, and 0.01 ns on ``scan_out`` at the slow corner (0.06,
+  0.05 and 0.005 ns at fast). On ``llr_valid`` the model is 1.98 ns longer
+  than flat timing at slow (0.89 ns at fast). Add that margin when you time
+  the outputs from the models, or time them from the netlist and parasitics.
+  The typical corner and the input side of the models were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
