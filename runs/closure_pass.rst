@@ -209,15 +209,24 @@ with the two fixes above pulled into the same clone (commits ecd2189 and
      - ``SIGNOFF FAIL``: the pending list and the committed views were those
        of the first full pass
    * - Sign-off command again, at commit 01af6ff
-     - RECHECK_TIME
-     - RECHECK_VERDICT
+     - 3,020 s
+     - ``SIGNOFF OPEN``: 26 passed; open: slack, clocks, electrical; not
+       applicable: lock, frozen, levels, faults, record
    * - Own checks and their self-tests
-     - OWN_TIME
-     - OWN_RESULT
+     - 1,534 s
+     - 14 of 15 passed; ``gray-bus-report`` failed on the held address
+       (1.058 ns of skew at slow), which stands in the pending list
 
 The sign-off command's second run read the same layout, after the run's
 hand-off views (``make views-commit``) and its open items had been
-committed.
+committed. ``signoff run signoff/dmap.toml --release`` on the same layout and
+commit, on 4 jobs, took 2,114 s and ended::
+
+    SIGNOFF FAIL dmap (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: lock, frozen, levels, faults
+
+The release bars take the open items as failures, and ``record`` compared
+the figures with the ``runs/signoff.csv`` of the first full pass, since the
+renewed file was committed after that run.
 
 Timing through the release run, setup at slow and hold at fast, 5% derates,
 with the capacitance of the estimates and extractions scaled by 1.12 and

@@ -12,60 +12,89 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed design (`make picture`, from the final
-database): macros in grey, standard cells shaded by density and coloured by
-unit (lane buffers red, merge orange, decode pale orange, weighting light
-blue, update engine blue, accumulator green, scorer purple, LLR output
-lilac, register port brown, control registers tan, monitor pipeline grey).
+The picture shows the routed design of release 1.0 (`make picture`, from
+the final database): macros in grey, standard cells shaded by density and
+coloured by unit (lane buffers red, merge orange, decode pale orange,
+weighting light blue, update engine blue, accumulator green, scorer purple,
+LLR output lilac, register port brown, control registers tan, monitor
+pipeline grey).
 
-The design is not signed off. The full sign-off run on the routed GDS ends
-`SIGNOFF OPEN`: 27 checks pass, and the items of the three open ones (slack,
-clocks and electrical) are listed in `signoff/pending` by class with their
-figures, together with the misses of the project's own checks. The run record
-`runs/first_full_pass.rst` gives the results.
+## Release 1.0
+
+Release 1.0 is the commit of main that first carries this section. Its
+figures come from `make signoff SIGNOFF_FLAGS=--record` in a clean clone, on
+8 threads (run record `runs/closure_pass.rst`). Synthesis to detailed
+routing ran once, at commit 8a7fb1b. The ECO stages and those after them
+ran again in the same clone after two fixes to `flow/eco.tcl` (commits
+ecd2189 and 50cf5dd), and the sign-off command ran again on that layout at
+commit 01af6ff, once the run's hand-off views and its open items had been
+committed. A single `make signoff` from a fresh clone of the release commit
+has not been run.
+
+**The design is not signed off.** The sign-off command ends
+`SIGNOFF OPEN`: 26 checks pass (DRC, LVS, equivalence, crossings, bench,
+gate-level simulation, coverage, mutants, IR drop, power, `rebuilt` and the
+rest), three are open (slack, clocks and electrical), and lock, frozen,
+levels, faults and record have nothing to judge in that run (the clone has
+no lock to compare, and `--record` wrote `runs/signoff.csv`). The own checks
+pass but for the Gray-bus report. `signoff run --release` ends `SIGNOFF FAIL`
+(slack, clocks, electrical and record), as the release bars allow nothing
+open. Four items stay open, each in `signoff/pending` with
+its figure and cause:
+
+| Open item | Figure | Cause |
+|---|---|---|
+| Setup, slow corner | -0.086 ns on 1 of 19,064 endpoints | `u_reg_port.core_addr[4]` to `u_control_regs.core_rdata[9]`: the register port's capture flops sit beside the held flops at the west edge, about 800 um of repeaters from the read-data decode |
+| codebook0 write-data slew | 0.682 ns on 4 pins against 0.595 ns | the write-data net is shared by both codebooks |
+| Clock pin slew, typical corner | 241.4 ps on 1 of 9,229 pins against 150 ps | one leaf of the gated `maximum_q` tree |
+| Held register address skew (own check) | 1.058 ns at slow against 1.0 ns | the capture flops' enable gates stayed where global placement put them |
 
 ## RTL freeze
 
-The RTL is frozen at commit d8b1a22 ("Clear the register acknowledge on every
-core reset ..."). The outline fixed then, derived in the plan from the
-synthesized cell area with scan flip-flops (985,969 um2) and the macros
-(581,936 um2) at 50% and 1.5:1:
+The RTL was frozen at commit d8b1a22. Closure then changed it once, at
+commit fee0ca9, for two reports of the first full pass (design review rows
+T1 and T2): the scorer registers its codebook read request, and the
+register port captures the held fields on the synchronized request. The
+outline of the freeze is fixed in `flow/settings.tcl`; the plan derives it
+from the cell area with scan flip-flops and the macros at 50% and 1.5:1:
 
 | Outline | Value |
 |---|---|
 | Core | 2,169.12 x 1,447.74 um |
-| Die | 2,189.28 x 1,470.42 um |
+| Die | 2,189.28 x 1,470.42 um (3,219,161 um2, goal at most 3,219,200) |
 | Aspect ratio | 1.498 |
 | Starting utilization | 49.9% (scan flip-flops counted) |
 
-After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and coverage runs in CI.
+An RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in CI.
 
 ## Targets and results
 
-Figures from the full sign-off run of the final layout (`make signoff`,
-`runs/first_full_pass.rst`) unless the row names another run.
+Figures from the release run (`runs/closure_pass.rst`) unless the row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
-| Completion to LLR buffer | symbol time + 30 cycles | symbol time + 27 (91 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset) | no overflow, LLRs equal the model | no overflow, 3,202 symbols equal the model | bench run `workload` |
-| Coverage, lines and branches | 90% | lines 100% (1,601 of 1,601), branches 99.1% (629 of 635), one exclusion with its reason | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only coverage,mutants` on the frozen RTL |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | -0.214 ns on 20 endpoints (missed, pending) | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.050 ns (met), shift mode included | sign-off `slack` |
-| Flow's last slack against sign-off's | close | flow -0.214 ns, sign-off -0.214 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.816 ns (missed), lanes at most 1.352 ns, reg 0.512 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.970 ns slow (missed), 0.558 ns fast; lanes at most 0.143 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | pointers at most 0.57 ns with 0.21 ns skew; held register address 1.955 ns and write data 1.321 ns of skew (missed) | `make gray-bus-report` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.069% on VDD and 0.068% on VSS (0.82 mV), at 1,247 feed points | sign-off `ir` |
-| Power at the workload | none | 103.5 mW at the typical corner, 100% of pins annotated | sign-off `power` |
-| Placed utilization | 50% starting | 49.9% starting, 53.5% after placement repair | `make utilization-check` |
-| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 589 or 590 on core_clk, 4 of 521 on the lane clocks, 57 on reg_clk; every chain shifts a 704-bit pattern through | `make scan-sim` |
+| Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
+| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24 | `make workload-long`, `make workload-long-netlist` |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | -0.086 ns on 1 endpoint (open) | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.050 ns, shift mode included | sign-off `slack` |
+| Flow's last slack against sign-off's | close | flow -0.086 ns, sign-off -0.086 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.608 ns, lanes at most 1.593 ns, reg 0.535 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.559 ns slow, 0.371 ns fast; lanes at most 0.171 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.52 ns of delay and 0.12 ns of skew; request and acknowledge 0.52 and 1.78 ns; held write data 0.533 ns of skew; held address 1.058 ns of skew at slow (open), 0.426 ns at fast | `make gray-bus-report` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.123% (1.48 mV), at 1,247 feed points | sign-off `ir` |
+| Power at the workload | none | 104.1 mW at the typical corner | sign-off `power` |
+| Port buffers | a buffer at each port | every port (532 in the floorplan, 35 scan ports when stitched) | sign-off `electrical` |
+| Placed utilization | 50% starting | 49.9% starting, 57.9% final | `make utilization-check` |
+| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 590 or 591 on core_clk, 4 of 521 on the lane clocks, 57 on reg_clk; every chain shifts a 704-bit pattern through | `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | none unknown (4,007 core and 729 reg_clk edges) | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
-| DRC, LVS | clean | DRC: 862 KLayout rules, no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| Hand-off views equal the committed ones | equal | equal, 6 of 6 (after `make views-commit`) | sign-off `rebuilt` |
 
 ## Required tools
 
@@ -94,12 +123,21 @@ with the floorplan and scan-chain check and its failing self-test, and runs
 `N passed, N failed`.
 
 `make signoff` builds the layout from a clean checkout to GDS (synthesis,
-floorplan, scan, grid, placement with chain stitching, clock trees, global
-and detailed routing, two rounds of timing ECO, final database), writes the
-hand-off views (`make views`), runs the sign-off command and then the
-project's own checks and their self-tests (`scripts/own_checks.sh`). The
-stage times go to `build/dmap/logs/stage_times.txt`. Other targets:
-`make place`, `make cases`, `make bench`, `make picture`,
+floorplan with port buffers, scan, grid, placement with chain stitching,
+clock trees, global and detailed routing, two rounds of timing ECO, final
+database), writes the hand-off views (`make views`), runs the sign-off
+command and then the project's own checks and their self-tests
+(`scripts/own_checks.sh`), the long sustained workload on the RTL and on the
+final netlist among them. Every stage runs on 8 threads (`NUM_CORES` is
+fixed in the Makefile, so a run repeats exactly), and the stage times go to
+`build/dmap/logs/stage_times.txt`. `make signoff SIGNOFF_FLAGS=--record`
+also renews `runs/signoff.csv`. After a final run, `make views-commit`
+copies the abstract, the timing models and the pin and clock tables into
+`views/`, where sign-off's `rebuilt` check compares them with the ones just
+built.
+
+Other targets: `make place`, `make cases`, `make bench`,
+`make workload-long`, `make workload-long-netlist`, `make picture`,
 `make congestion-map`, `make own-checks`, `make own-checks-selftest`. Build
 results go to `build/`, which is not committed.
 
@@ -115,15 +153,20 @@ results go to `build/`, which is not committed.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks, their self-tests and the test runner |
 | `signoff/` | sign-off configuration, locked limits, feed points and the pending list |
+| `views/` | hand-off abstract, timing models at three corners, clock and pin tables (generated by `make views`) |
 | `doc/` | interface specification, plan, unit description, design review, integration notes |
 | `runs/` | run table, the record of each run that decided something, `signoff.csv` |
 
 ## Status
 
-Closed: specification, reference model, RTL at full size and frozen,
-testbench, coverage and mutant scores, constraints of both modes, the flow
-to a routed GDS with DRC and LVS run by the sign-off command, the full
-sign-off run in both modes at the slow, typical and fast corners, the own
-checks with their self-tests.
+Closed: specification, reference model, RTL at full size, testbench with the
+long sustained workload on the RTL and on the final netlist, coverage and
+mutant scores, constraints of both modes, the flow from synthesis to GDS
+with the timing ECO as stages of `make signoff`, the full sign-off run in
+both modes at the slow, typical and fast corners, the own checks with their
+self-tests, the hand-off views with their committed abstract, timing models
+and pin order, and the integration notes.
 
-Open: see `signoff/pending`.
+Open: the four items of the release table above, listed in
+`signoff/pending`. The run record `runs/closure_pass.rst` gives each one's
+cause and the attempts made.
