@@ -312,3 +312,124 @@ proc report_clock_trees {stage} {
     sta::redirect_file_end
     puts "Wrote $report"
 }
+
+# Put the last driver of each macro input beside its pin
+# The estimates draw a wire straight across a macro. Two hold delay cells that legalizing left
+# above codebook0 reached its write-data pins on its bottom edge around the macro, through 240 um
+# of routed wire: 0.68 ns of slew at sign-off against the SRAM's 0.595 ns, where the estimate
+# said 0.35 ns (the closure run record). A buffer or delay cell that drives one macro input from
+# behind the macro, within its width and past the edge that holds the pin, moves to that pin's edge,
+# and its own input takes the longer wire, from logic whose limit is 2.5 ns. Drivers elsewhere
+# reach the pin by a route that the estimate measures.
+proc pull_macro_input_drivers {} {
+    global macro_halo
+    set pulled 0
+    set macros [dict values [find_macros]]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver ""
+            set macro_loads 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                } elseif {[[[$other getInst] getMaster] isBlock]} {
+                    incr macro_loads
+                }
+            }
+            if {$driver eq "" || $macro_loads != 1 || [$driver getPlacementStatus] in {FIRM LOCKED COVER} ||
+                ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set master [$driver getMaster]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+            set driver_box [$driver getBBox]
+            set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+            set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+            if {([$pin yMin] + [$pin yMax]) / 2 < ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMin] - [dbu $macro_halo] - [$master getHeight]}]
+                set behind [expr {$driver_y > [$box yMin]}]
+            } else {
+                set y [expr {[$box yMax] + [dbu $macro_halo]}]
+                set behind [expr {$driver_y < [$box yMax]}]
+            }
+            if {$behind && $driver_x > [$box xMin] && $driver_x < [$box xMax]} {
+                $driver setLocation $x $y
+                incr pulled
+            }
+        }
+    }
+    puts "Macro input drivers moved to their pin edge: $pulled"
+}
+
+# Hang each register that the tree builder left on a branch net onto a leaf of its clock
+# The tree builder left ten registers on branch nets that drive leaf buffers, and one of them,
+# 530 um from the branch buffer, saw 241 ps of clock slew at the typical corner against the
+# 150 ps limit (the closure run record). Each such register joins the nearest leaf net of the same
+# clock that has room under the fanout limit, so that it sits at the depth of its neighbours.
+proc hang_branch_sinks_on_leaves {} {
+    global clock_cluster_size
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver ne ""} {
+            lassign [$driver getLocation] x y
+            dict lappend leaves $root [list $net $x $y $loads]
+        }
+    }
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> root] ||
+            ![dict exists $leaves $root]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set best -1
+            set best_distance 0
+            set index 0
+            foreach leaf [dict get $leaves $root] {
+                lassign $leaf leaf_net leaf_x leaf_y loads
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$loads < $clock_cluster_size && ($best < 0 || $distance < $best_distance)} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            if {$best < 0} {
+                puts "WARNING: no leaf of $root has room for [$inst getName]"
+                continue
+            }
+            set leaf [lindex [dict get $leaves $root] $best]
+            $iterm disconnect
+            $iterm connect [lindex $leaf 0]
+            dict set leaves $root [lreplace [dict get $leaves $root] $best $best [lreplace $leaf 3 3 [expr {[lindex $leaf 3] + 1}]]]
+            puts [format "Clock sink %s moved from %s to %s, %.0f um from its buffer" [$inst getName] [$net getName] \
+                [[lindex $leaf 0] getName] [microns $best_distance]]
+            incr moved
+        }
+    }
+    puts "Clock sinks moved from branch nets to leaves: $moved"
+}

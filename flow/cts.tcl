@@ -26,6 +26,7 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 join_fences
+hang_branch_sinks_on_leaves
 
 # Legalize the tree buffers
 estimate_parasitics -placement
@@ -87,11 +88,12 @@ report_corner_slacks cts_built
 
 # Repair setup, then hold, at both corners
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffering
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -repair_tns $repair_tns_percent
+pull_macro_input_drivers
 join_fences
 
 # Legalize the repairs

@@ -12,13 +12,14 @@ set block [ord::get_db_block]
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Repair setup by sizing, swapping and cloning only
 # With buffering, repair_timing left chains of up to 45 sg13g2_buf_1 in one spot on a single
 # net, and the path lost 2 ns once they were legalized.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffering
+pull_macro_input_drivers
 
 # Put the buffers that repair added between a monitor stage and its pins into its fence
 proc port_buffers {net direction} {

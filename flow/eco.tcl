@@ -108,7 +108,7 @@ global_route -start_incremental
 # rerouted nets come out longer than their estimates.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
 
@@ -117,16 +117,17 @@ repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percen
 # SRAM's 0.595 ns limit. The nets that hold repair split have no global route until the routing
 # closes, and repair_design stopped on one of them (RSZ-0074), so this pass times every net on
 # placement parasitics.
+pull_macro_input_drivers
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 join_fences
 
-# Legalize with every cell that the repair left alone locked in place
+# Legalize with every cell that the repair left alone, in master and place, locked in place
 # Antenna diodes stay free: the detailed routing stage placed some beside gates in a fence without
 # taking them into its group, and legalizing moves them out.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] &&
         [[$inst getMaster] getName] ne $antenna_cell} {
         $inst setPlacementStatus LOCKED
     }

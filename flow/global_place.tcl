@@ -15,10 +15,54 @@ set_global_routing_layer_adjustment $signal_layers 0.3
 # Place the cells, the monitor stages inside their fences
 global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
+# Cells that feed one instance only
+# The driver of each input net that reaches nothing else, down to the given depth: tie cells and
+# the gates of a register's data input. Registers, macros and the port buffers, whose input is a
+# port, stay where they are.
+proc private_fanin {inst depth} {
+    set found {}
+    if {$depth == 0} {
+        return $found
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {$other eq $iterm || ![$other isOutputSignal]} {
+                continue
+            }
+            set driver [$other getInst]
+            if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            set at_port 0
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                    set at_port 1
+                }
+            }
+            if {!$at_port} {
+                lappend found $driver {*}[private_fanin $driver [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Move an instance and the cells that feed it only
+proc move_with_fanin {inst x y} {
+    foreach cell [private_fanin $inst 2] {
+        $cell setLocation $x $y
+    }
+    $inst setLocation $x $y
+}
+
 # Move each macro's read-data capture flops to its pin edge
 # The timing-driven placer pulls a capture flop towards the logic it feeds, up to 800 um from the
 # macro, and the macro's output pin then drives a wire over its 64 fF limit. Beside the pin, the
-# flop's own output takes the long wire, which repair can buffer.
+# flop's own output takes the long wire, which repair can buffer. The flop's tie cells go with it.
 set moved 0
 foreach inst [dict values [find_macros]] {
     set box [$inst getBBox]
@@ -39,15 +83,20 @@ foreach inst [dict values [find_macros]] {
         } else {
             set y [expr {[$box yMax] + [dbu $macro_halo]}]
         }
-        $flop setLocation $x $y
+        move_with_fanin $flop $x $y
         incr moved
     }
 }
 puts "Capture flops moved to their macro's pin edge: $moved"
 
-# Put the register port's capture flops beside the held flops they sample
-# Placed by their loads, the core-side flops of the held address and data spread over the core, and
-# their bits arrived up to 1.955 ns apart against the 1.0 ns skew limit of a crossing bus.
+# Put each held register of the register port beside the core-side flop that captures it
+# The placer puts the held flops at the register port's pins on the west edge and the capture flops
+# and their load-enable gates beside the register decode, 1,300 um east. Held there, the crossing
+# paths ran through that distance and their bits arrived up to 1.955 ns apart, against the 1.0 ns
+# skew limit of a crossing bus; captured at the west edge, the address lost 0.086 ns of setup into
+# the read-data decode (the closure run record). A held flop and the gates of its load enable
+# move beside its capture flop: the crossing stays short and the core side stays beside its loads,
+# and the long wire falls to reg_clk's side, from the port to the held flop, inside a 40 ns period.
 set held [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] &&
@@ -60,15 +109,15 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] &&
         [regexp {^u_reg_port\.core_(we|addr|wdata)(\[\d+\])?\$} [string map {\\ {}} [$inst getName]] -> field bit] &&
         [dict exists $held $field$bit]} {
-        lassign [[dict get $held $field$bit] getLocation] x y
-        $inst setLocation $x [expr {$y + [dbu $row_height]}]
+        lassign [$inst getLocation] x y
+        move_with_fanin [dict get $held $field$bit] $x [expr {$y + [dbu $row_height]}]
         incr clustered
     }
 }
 if {$clustered != 25} {
-    error "found $clustered register-port capture flops beside their held flops, expected 25"
+    error "found $clustered held register-port flops with a capture flop, expected 25"
 }
-puts "Register-port capture flops beside their held flops: $clustered"
+puts "Held register-port flops beside their capture flops: $clustered"
 
 # Stitch the scan chains by location
 source $project_dir/flow/stitch.tcl

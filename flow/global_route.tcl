@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 report_corner_slacks grt_routed
 
 # Repair slew, capacitance and fanout on the routed parasitics
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 join_fences
 global_route -start_incremental
 detailed_placement
@@ -45,6 +45,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -repair_tns $repair_tns_percent
 join_fences
 global_route -start_incremental
+pull_macro_input_drivers
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_timing.rpt
 

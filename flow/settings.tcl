@@ -80,6 +80,11 @@ set max_wire_length 400
 set repair_tns_percent 100
 # Repair before routing aims this far past zero, for what detailed routing takes back
 set setup_margin 0.15
+# Slew and capacitance repair keeps this share of each limit (percent) for the routed wires,
+# which came out longer than their estimates: 0.49 ns estimated against 0.65 ns extracted on one
+# ring-bank input whose limit is 0.595 ns (the closure run record)
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Clock tree
 set clock_root_buffer sg13g2_buf_16
