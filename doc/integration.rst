@@ -8,14 +8,15 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Every figure in this guide comes from the closure run (run record "Closure
-pass"), one ``make signoff`` in a clean clone of commit 50cf5dd. Clock,
-pin and port timing figures are read from the hand-off views of that run
-(``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``, ``dmap_fast.lib``,
-``dmap_clocks.txt`` and ``dmap_pins.txt``, as committed in ``views/``), and
-the scan chains from its final database. Power and IR drop are the figures of its sign-off
-report. ``make views`` writes every figure that comes from the views again
-on each run.
+Every figure in this guide comes from the release run of the second
+closure pass (run record "Second closure pass"), one ``make signoff`` in a
+clean clone of commit 507dd91, except where a figure names the earlier
+closure run. Clock, pin and port timing figures are read from the hand-off
+views of the release run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
+``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``, as committed
+in ``views/``), and the scan chains from its final database. Power and IR
+drop are the figures of its sign-off report. ``make views`` writes every
+figure that comes from the views again on each run.
 
 Outline
 -------
@@ -125,17 +126,17 @@ to check.
    * - Figure
      - Value
    * - Power at the workload, typical corner (1.20 V, 25 C)
-     - 104.1 mW
+     - 104.0 mW
    * - Mean supply current at 1.20 V
-     - 86.8 mA
+     - 86.7 mA
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.116% on ``VDD`` (1.39 mV), 0.123% on ``VSS`` (1.48 mV)
+     - 0.084% on ``VDD`` (1.00 mV), 0.111% on ``VSS`` (1.33 mV)
 
 The power is the sign-off figure for the sustained workload of the
 testbench (30 M events/s per lane), with switching activity from that run
 and extracted parasitics. The drop of your grid, from the pads to the
 crossings, adds to the block's drop. The sum must stay within the
-specification's 3% per rail, which leaves your grid about 2.87%.
+specification's 3% per rail, which leaves your grid about 2.89%.
 
 Clocks
 ------
@@ -179,36 +180,36 @@ SRAM clock pins alike, on extracted wires and without derates.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.994 / 2.256 / 2.563
-     - 1.450
-     - 1.004
+     - 2.072 / 2.249 / 2.526
+     - 1.446
+     - 1.001
    * - ``lane_clk0``
-     - 1.132 / 1.163 / 1.199
-     - 0.746
-     - 0.506
+     - 1.143 / 1.168 / 1.212
+     - 0.748
+     - 0.509
    * - ``lane_clk1``
-     - 1.424 / 1.497 / 1.559
-     - 0.954
-     - 0.648
+     - 1.377 / 1.451 / 1.515
+     - 0.928
+     - 0.632
    * - ``lane_clk2``
-     - 1.219 / 1.334 / 1.390
-     - 0.851
-     - 0.576
+     - 1.182 / 1.289 / 1.339
+     - 0.824
+     - 0.559
    * - ``lane_clk3``
-     - 1.150 / 1.170 / 1.206
-     - 0.749
-     - 0.506
+     - 1.128 / 1.157 / 1.194
+     - 0.742
+     - 0.502
    * - ``reg_clk``
-     - 0.506 / 0.516 / 0.522
-     - 0.329
-     - 0.225
+     - 1.035 / 1.049 / 1.109
+     - 0.669
+     - 0.457
 
 What your clock trees must provide:
 
 * ``core_clk``: your registers that exchange data with the block
   (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
   mean arrival, so the chip's tree must reach the ``core_clk`` pin about
-  2.3 ns at the slow corner ahead of those registers. The port budgets below
+  2.2 ns at the slow corner ahead of those registers. The port budgets below
   count from that mean.
 * ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
   against the lane clock at its own pin. Route each lane's clock and data
@@ -216,7 +217,9 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (0.52 ns at slow). The 16 ns budgets leave ample room.
+  arrival (1.05 ns at slow). The 16 ns budgets leave ample room. The
+  register port's held flops sit beside the register decode in the middle
+  of the core, so its tree is deeper than its 57 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
   ``test_mode`` is 1.
 
@@ -444,7 +447,7 @@ What was not checked
   against the flat timing of the block. Every port has a buffer of its own, placed in the floorplan (the scan ports get
   theirs when the chains are stitched), so no register drives an output
   wire directly, and the missing wire runs from that buffer to the pin. On the
-  release run, against flat timing of the netlist with the same corner's
+  closure run, against flat timing of the netlist with the same corner's
   parasitics at 10 fF and no derates, the models are short by at most
   0.16 ns on ``llr_data``, 0.14 ns on ``mon_out`` and on ``reg_ack`` and
   ``reg_rdata``, and 0.01 ns on ``scan_out`` at the slow corner (0.06,
@@ -455,17 +458,17 @@ What was not checked
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
-* The block is not signed off at the closure run. Four items are open, and
-  the sign-off pending list gives each with its figures:
+* The block is signed off by the sign-off command at the release run
+  (``SIGNOFF PASS``). One own check is open, and the sign-off pending list
+  gives it with its figures: the held register write data has 1.154 ns of
+  bit-to-bit skew at the slow corner against the specification's 1.0 ns
+  (0.500 ns at fast). Sign-off's crossing check verifies the transfer as
+  qualified by the synchronized request, and every held bit arrives within
+  2.8 ns of the held flop's clock, inside the 5 ns bound of the crossing.
 
-  * setup misses by 0.086 ns at the slow corner on one endpoint, from
-    ``u_reg_port.core_addr[4]`` to ``u_control_regs.core_rdata[9]``,
-  * the slew at four ``A_DIN`` pins of codebook0 reaches 0.682 ns at the
-    slow corner against the macro's 0.595 ns,
-  * one clock pin sees 241 ps of slew at the typical corner against 150 ps,
-  * the held register address has 1.058 ns of bit-to-bit skew at the slow
-    corner against the specification's 1.0 ns.
-
-  The ``core_clk`` tree passes, with 2.608 ns of insertion delay and
-  0.559 ns of skew at the slow corner against the specification's 2.7 and
+  The ``core_clk`` tree passes, with 2.572 ns of insertion delay and
+  0.441 ns of skew at the slow corner against the specification's 2.7 and
   0.6 ns (``make clock-tree-report`` on the final database).
+* The monitor-bus figures above and the timing models' shortfall against
+  flat timing were measured on the earlier closure run's layout, and were
+  not measured again on the release layout.

@@ -335,3 +335,7 @@ What is left open, and why
   corner.
 * The static IR drop rose from 0.069% to 0.123%, with the same feed points.
   It was not investigated.
+
+The run record "Second closure pass" closes the first four items and
+corrects the third: the slew came from drivers behind the macro, not from
+the shared net.

@@ -222,6 +222,36 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,237,265
      - Closure pass
+   * - held flops beside capture flops, SRAM drivers at the pin edge, branch sinks on leaves (development)
+     - P = 4 (commit 0269eac)
+     - views; sign-off of slack, clocks and electrical
+     - 0.200 slow (sign-off)
+     - 0
+     - 0.051 fast (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - Second closure pass
+   * - release run of the same flow
+     - P = 4 (commit 507dd91)
+     - GDS, views, full sign-off run (SIGNOFF PASS)
+     - 0.200 slow (sign-off)
+     - 0
+     - 0.051 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,237,690
+     - Second closure pass
+   * - placer buffers removed before the held-flop move (4 threads, not committed)
+     - P = 4
+     - final database, own Gray-bus check
+     - 0.166 slow (flow, extracted)
+     - 0
+     - 0.050 fast (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - Second closure pass
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -12,42 +12,36 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed design of release 1.0 (`make picture`, from
+The picture shows the routed design of release 1.1 (`make picture`, from
 the final database): macros in grey, standard cells shaded by density and
 coloured by unit (lane buffers red, merge orange, decode pale orange,
 weighting light blue, update engine blue, accumulator green, scorer purple,
 LLR output lilac, register port brown, control registers tan, monitor
 pipeline grey).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit of main that first carries this section. Its
-figures come from `make signoff SIGNOFF_FLAGS=--record` in a clean clone, on
-8 threads (run record `runs/closure_pass.rst`). Synthesis to detailed
-routing ran once, at commit 8a7fb1b. The ECO stages and those after them
-ran again in the same clone after two fixes to `flow/eco.tcl` (commits
-ecd2189 and 50cf5dd), and the sign-off command ran again on that layout at
-commit 01af6ff, once the run's hand-off views and its open items had been
-committed. A single `make signoff` from a fresh clone of the release commit
-has not been run.
+Release 1.1 is the commit of main that first carries this section. Its
+layout and figures come from one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 507dd91,
+with `build/` linked to a folder under /var/cache, on 8 threads (run record
+`runs/closure_second_pass.rst`). The commits after 507dd91 change only
+documents, the run records, `runs/signoff.csv` and the pictures.
 
-**The design is not signed off.** The sign-off command ends
-`SIGNOFF OPEN`: 26 checks pass (DRC, LVS, equivalence, crossings, bench,
-gate-level simulation, coverage, mutants, IR drop, power, `rebuilt` and the
-rest), three are open (slack, clocks and electrical), and lock, frozen,
-levels, faults and record have nothing to judge in that run (the clone has
-no lock to compare, and `--record` wrote `runs/signoff.csv`). The own checks
-pass but for the Gray-bus report. `signoff run --release` ends `SIGNOFF FAIL`
-(slack, clocks, electrical and record), as the release bars allow nothing
-open. Four items stay open, each in `signoff/pending` with
-its figure and cause:
+The sign-off command ends
+`SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`
+(the clone holds the lock itself, and `--record` wrote `runs/signoff.csv`
+rather than comparing it). Of the project's own checks, 13 of 14 pass with
+their self-tests. One item stays open, in `signoff/pending` with its figure
+and cause:
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Setup, slow corner | -0.086 ns on 1 of 19,064 endpoints | `u_reg_port.core_addr[4]` to `u_control_regs.core_rdata[9]`: the register port's capture flops sit beside the held flops at the west edge, about 800 um of repeaters from the read-data decode |
-| codebook0 write-data slew | 0.682 ns on 4 pins against 0.595 ns | the write-data net is shared by both codebooks |
-| Clock pin slew, typical corner | 241.4 ps on 1 of 9,229 pins against 150 ps | one leaf of the gated `maximum_q` tree |
-| Held register address skew (own check) | 1.058 ns at slow against 1.0 ns | the capture flops' enable gates stayed where global placement put them |
+| Held register write-data skew (own check) | 1.154 ns at slow against 1.0 ns (0.500 ns at fast) | the held flops sit beside their capture flops, but buffers that the timing-driven placer had put for the flops' first place at the west edge stayed there, and the slowest bits run west and back through them |
+
+Three placements of the register port have been run for this check (run
+records `runs/closure_pass.rst` and `runs/closure_second_pass.rst`); each
+missed on a different field, for a cause now found.
 
 ## RTL freeze
 
@@ -70,8 +64,8 @@ coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run (`runs/closure_pass.rst`) unless the row names
-another run.
+Figures from the release run (`runs/closure_second_pass.rst`) unless the row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,21 +74,23 @@ another run.
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24 | `make workload-long`, `make workload-long-netlist` |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | -0.086 ns on 1 endpoint (open) | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.050 ns, shift mode included | sign-off `slack` |
-| Flow's last slack against sign-off's | close | flow -0.086 ns, sign-off -0.086 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.608 ns, lanes at most 1.593 ns, reg 0.535 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.559 ns slow, 0.371 ns fast; lanes at most 0.171 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.52 ns of delay and 0.12 ns of skew; request and acknowledge 0.52 and 1.78 ns; held write data 0.533 ns of skew; held address 1.058 ns of skew at slow (open), 0.426 ns at fast | `make gray-bus-report` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.123% (1.48 mV), at 1,247 feed points | sign-off `ir` |
-| Power at the workload | none | 104.1 mW at the typical corner | sign-off `power` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.200 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.051 ns, shift mode included | sign-off `slack` |
+| Flow's last slack against sign-off's | close | flow 0.200 ns, sign-off 0.200 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.476 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | at most 96.8 ps | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.572 ns, lanes at most 1.551 ns, reg 1.117 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.441 ns slow, 0.304 ns fast; lanes at most 0.159 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.51 ns of delay and 0.12 ns of skew; request and acknowledge 0.53 and 1.83 ns; held address 0.391 ns of skew; held write data 1.154 ns of skew at slow (open), 0.500 ns at fast | `make gray-bus-report` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.084% on VDD, 0.111% on VSS (1.33 mV), at 1,247 feed points | sign-off `ir` |
+| Power at the workload | none | 104.0 mW at the typical corner | sign-off `power` |
 | Port buffers | a buffer at each port | every port (532 in the floorplan, 35 scan ports when stitched) | sign-off `electrical` |
 | Placed utilization | 50% starting | 49.9% starting, 57.9% final | `make utilization-check` |
 | Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 590 or 591 on core_clk, 4 of 521 on the lane clocks, 57 on reg_clk; every chain shifts a 704-bit pattern through | `make scan-sim` |
 | Four-state reset simulation | no control output unknown after reset | none unknown (4,007 core and 729 reg_clk edges) | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Hand-off views equal the committed ones | equal | equal, 6 of 6 (after `make views-commit`) | sign-off `rebuilt` |
+| Hand-off views equal the committed ones | equal | equal, 6 of 6 (committed from the development run of the same commit's flow, and built again byte for byte by the release run) | sign-off `rebuilt` |
 
 ## Required tools
 
@@ -163,10 +159,10 @@ Closed: specification, reference model, RTL at full size, testbench with the
 long sustained workload on the RTL and on the final netlist, coverage and
 mutant scores, constraints of both modes, the flow from synthesis to GDS
 with the timing ECO as stages of `make signoff`, the full sign-off run in
-both modes at the slow, typical and fast corners, the own checks with their
-self-tests, the hand-off views with their committed abstract, timing models
-and pin order, and the integration notes.
+both modes at the slow, typical and fast corners (`SIGNOFF PASS`), the own
+checks with their self-tests, the hand-off views with their committed
+abstract, timing models and pin order, and the integration notes.
 
-Open: the four items of the release table above, listed in
-`signoff/pending`. The run record `runs/closure_pass.rst` gives each one's
+Open: the held write-data skew of the release table above, listed in
+`signoff/pending`. The run record `runs/closure_second_pass.rst` gives its
 cause and the attempts made.
