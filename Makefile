@@ -240,3 +240,13 @@ workload-long-netlist:
 
 workload-long-selftest:
 	bash scripts/workload_long_selftest.sh
+
+# Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
+.PHONY: scorer-equivalence scorer-equivalence-selftest
+scorer-equivalence:
+	bash scripts/scorer_read_equivalence.sh --out build/scorer_read_equivalence
+
+scorer-equivalence-selftest:
+	if bash scripts/scorer_read_equivalence.sh --selftest --out build/scorer_read_equivalence_selftest; then \
+	  echo "FAIL: the proof passed with the read forced off"; exit 1; fi
+	echo "The proof fails with the read forced off, as it must"

@@ -720,8 +720,283 @@ def case_lost_marker(p, seed):
     plan.run(20)
     plan.marker()
     plan.run(30)
+
+    # Drop the next two markers on lanes 0 and 3 and the first on lane 2, and hold a lane 2 event behind the
+    # first. Lane 0's event at the window of the second issues both with lane 1 alone, and lane 2 rejoins at
+    # the second two cycles after the merge issued it. Lane 2's next event lies between lane 1's two events
+    # after that marker: the first leaves before lane 2 rejoins, the second must wait for it. Lane 1 sends
+    # both early enough to be loaded by then, and lane 2 its event late enough to arrive after.
+    window = model.window_reset(p)
+    return {
+        "name": name, "p": p, "window": window, "shift": shift, "weight_init": weight_init,
+        "codebooks": [model.encode_codebook(books[0], p), model.encode_codebook(books[1], p)],
+        "table": table,
+    }
+
+
+def case_workload(p, seed, symbols_per_epoch=800, epochs=4):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, 62)
+    plan.start()
+    plan.run(symbols_per_epoch)
+    for _ in range(epochs - 1):
+        plan.marker()
+        plan.run(symbols_per_epoch)
+    plan.marker()
+    stall_start = plan.symbols[1500].start
+    plan.act(stall_start, ACTION_STALL, plan.nanoseconds(stall_start + 266 * 320) - plan.nanoseconds(stall_start))
+    case = new_case("workload", p, books, model.log_table(), shift=5)
+    case["variants"] = 1
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_reset_core(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.start()
+    plan.run(40)
+    plan.marker()
+    reset_at = plan.cursor + plan.units(1200)
+    plan.run(60)
+    plan.marker()
+    plan.run(20)
+    plan.marker()
+    plan.run(40)
+    plan.marker()
+    plan.act(reset_at, ACTION_RESET, RESET_CORE, 200)
+    case = new_case("reset_core", p, books, model.log_table())
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_reset_lane(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.offsets = LAGGING_LANE0_OFFSETS_PS
+    resets = []
+    plan.start()
+    plan.run(30)
+    for lane in range(model.LANES):
+        if lane:
+            plan.marker()
+            plan.run(30)
+        plan.marker()
+        resets.append((plan.cursor + plan.units(4500), lane))
+        plan.run(30)
+    plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.run(30)
+    lagging = plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.run(30)
+
+    # Put an event on lane 1 at the time of the closing marker, which lagging lane 0 sends 267 ns later
+    plan.forced.append((1, plan.cursor, 21))
+    plan.partial(0, "empty")
+    plan.marker()
+    for at, lane in resets:
+        plan.act(at, ACTION_RESET, lane_reset_mask(lane), 64)
+    # Hold lane 0 in reset until the other lanes' markers have left, and release it before its own marker
+    plan.act(plan.markers[lagging][0] - plan.units(300), ACTION_RESET, lane_reset_mask(0), 500)
+    plan.act(plan.markers[lagging][0] + plan.units(1500), ACTION_CHECK, REGISTER_STATUS, STATUS_ALL_ALIGNED)
+    case = new_case("reset_lane", p, books, model.log_table(), shift=6)
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_reset_reg(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.start()
+    plan.run(32)
+    for _ in range(4):
+        plan.marker()
+        plan.run(32)
+    plan.marker()
+    for number in range(16):
+        plan.act(plan.origin + plan.units(2000 + 3000 * number), ACTION_RESET, RESET_REG, 200)
+    case = new_case("reset_reg", p, books, model.log_table(), shift=6)
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_reset_all(p, seed, repeats=12):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.start()
+    plan.run(20)
+    lanes_mask = sum(lane_reset_mask(lane) for lane in range(model.LANES))
+    for _ in range(repeats):
+        plan.marker()
+        reset_at = plan.cursor + plan.units(500)
+        plan.run(58)
+        plan.marker()
+        plan.run(4)
+        plan.marker()
+        plan.run(8)
+        plan.act(reset_at, ACTION_RESET, RESET_CORE | RESET_REG, 200)
+        plan.act(reset_at, ACTION_RESET, lanes_mask, 64)
+    plan.marker()
+    case = new_case("reset_all", p, books, model.log_table())
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_regport(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.start()
+    plan.run(30)
+    plan.marker()
+    reset_at = plan.cursor + plan.units(1200)
+    plan.run(60)
+    plan.marker()
+    plan.run(8)
+    plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.act(reset_at, ACTION_RESET, RESET_CORE, 200)
+    case = new_case("regport", p, books, model.log_table())
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_dark_lane(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 70 * model.SYMBOL_UNITS - 5, rng.randrange(64))
+    plan.start()
+    plan.run(40)
+    plan.partial(rng.randrange(30, 300))
+    plan.marker()
+    plan.run(30)
+    dark_begin = plan.cursor
+    plan.run(15)
+    plan.partial(rng.randrange(30, 300))
+    plan.marker()
+    plan.run(38)
+    plan.partial(rng.randrange(30, 300))
+    plan.marker()
+    plan.run(20)
+    plan.partial(rng.randrange(30, 300))
+    plan.marker()
+    plan.dark.append((3, dark_begin, dark_begin + plan.units(10000)))
+    case = new_case("dark_lane", p, books, model.log_table(), shift=9, weight_init=0x2345)
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_empty_runs(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    plan.start()
+    plan.run(30)
+    plan.run(24, "empty")
+    plan.run(20)
+    guarded = plan.run(1)
+    for lane, slot in ((0, 33), (1, 35), (2, 37)):
+        plan.forced.append((lane, plan.symbols[guarded].start + slot * 8 + 3, 11 + lane))
+    plan.marker()
+    silence = plan.run(24, "empty")
+    plan.act(plan.symbols[silence + 12].start, ACTION_CHECK, REGISTER_GUARD_SUM, None)
+    plan.run(24, "pulse")
+    plan.marker()
+    silence_after = plan.run(30, "empty")
+    plan.act(plan.symbols[silence_after + 15].start, ACTION_CHECK, REGISTER_GUARD_SUM, 0)
+    plan.run(20)
+    plan.run(1000, "empty")
+    plan.run(10)
+    plan.run(5, "empty")
+    plan.marker()
+    plan.run(10)
+
+    # Put an event at the time of the next marker, which opens one more symbol of this epoch
+    plan.forced.append((2, plan.cursor, 20))
+    plan.partial(0, "empty")
+    plan.marker()
+
+    # Run an epoch of 16,383 symbols, so that the number after its last symbol has bits 0 to 13 set
+    plan.run(10)
+    long_silence = plan.run(16368, "empty")
+    plan.skip(plan.symbols[long_silence + 2].start, plan.symbols[long_silence + 16365].start)
+    plan.run(3)
+    plan.run(2, "empty")
+    plan.marker()
+    case = new_case("empty_runs", p, books, model.log_table(), shift=10, weight_init=0x7000)
+
+    def resolve(core, schedule):
+        return [(ns, code, a0, core.guard_sums[guarded] if a1 is None else a1) for ns, code, a0, a1 in schedule]
+
+    case["resolve"] = resolve
+    return case, plan, build_lanes(plan, books, rng)
+
+
+def case_lost_marker(p, seed):
+    rng = random.Random(seed)
+    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    assert model.is_older(plan.origin, model.TIME_MODULUS - 1), "epoch 0 must lie below the all-ones time"
+    plan.start()
+    plan.run(30)
+
+    # While lane 0 is held in reset from power-on, put lane 3 events just before and lane 1 events just after
+    # symbol boundaries, so that lane 1's event must wait for lane 3's
+    for symbol in range(4, 12, 2):
+        at = plan.symbols[symbol].start
+        plan.forced.append((3, at - 2, 30))
+        plan.forced.append((1, at + 2, 31))
+    lost = plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.run(30)
+    before_reset = plan.marker()
+    plan.run(30)
+    plan.marker()
+    plan.run(30)
+    plan.marker()
+
+    # End epoch 6 with guard events on lanes 1 to 3, then hold lane 0 in reset across the next marker and keep
+    # every lane silent after it
+    plan.run(29)
+    guarded = plan.run(1)
+    for lane in (1, 2, 3):
+        for slot in (32, 34, 36, 38):
+            plan.forced.append((lane, plan.symbols[guarded].start + slot * 8 + lane, 40 + lane))
+    held = plan.marker()
+    quiet = plan.run(12, "empty")
+    plan.run(20)
+    plan.marker()
+    plan.run(30)
+
+    # Drop the next two markers on lanes 0 and 3 and the first on lane 2, and hold a lane 2 event behind the
+    # first. Lane 0's event at the window of the second issues both markers with lane 1 alone, so lane 2
+    # rejoins at its second marker two cycles after the merge issued it. Lane 2's next event lies between
+    # lane 1's first event after that marker, which leaves before lane 2 rejoins, and its second, which must
+    # wait. Lane 1 sends both early enough to be loaded before lane 2 rejoins, and lane 2 its event late
+    # enough to arrive after that.
+    window = model.window_reset(p)
+    step = minimum_spacing(plan.unit_fs) + 1
+    first_lost = plan.marker()
+    plan.forced.append((2, plan.cursor + step, 50))
+    plan.partial(2 * step, "empty")
+    rejoin = plan.marker()
+    trigger = plan.cursor + window
+    waiting = trigger - round(plan.units(71))
+    plan.forced += [(1, waiting - step, 51), (2, waiting - step // 2, 52), (1, waiting, 53), (0, trigger, 54)]
+    plan.run(3, "empty")
+    plan.marker()
+    plan.run(2, "empty")
     plan.marker()
     plan.dark.append((0, plan.symbols[guarded].start, plan.markers[held + 1][0]))
+    for lane in (0, 3):
+        plan.dark.append((lane, plan.markers[first_lost][0], plan.markers[rejoin + 1][0]))
+        plan.dropped_markers |= {(lane, first_lost), (lane, rejoin)}
+    plan.dropped_markers.add((2, first_lost))
 
     plan.dropped_markers.add((1, lost))
     plan.act(plan.origin, ACTION_RESET, lane_reset_mask(0), 8000)

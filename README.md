@@ -25,8 +25,10 @@ Release 1.1 is the commit of main that first carries this section. Its
 layout and figures come from one uninterrupted
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 507dd91,
 with `build/` linked to a folder under /var/cache, on 8 threads (run record
-`runs/closure_second_pass.rst`). The commits after 507dd91 change only
-documents, the run records, `runs/signoff.csv` and the pictures.
+`runs/closure_second_pass.rst`). The commits after 507dd91 change no
+design, constraint or flow file: they add documents, the run records,
+`runs/signoff.csv`, the pictures, three epochs of the `lost_marker` case and
+the scorer equivalence proof (see the mutant row below).
 
 The sign-off command ends
 `SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`
@@ -73,7 +75,7 @@ names another run.
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24 | `make workload-long`, `make workload-long-netlist` |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in the release run; 30 of 30, 19 of 20 with the extended `lost_marker` case (`signoff run --only lock,design,bench,mutants` on the commit after the release). The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`, whose self-test fails with the read forced off | sign-off `mutants` |
 | Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.200 ns | sign-off `slack` |
 | Hold slack, fast corner | 0 | 0.051 ns, shift mode included | sign-off `slack` |
 | Flow's last slack against sign-off's | close | flow 0.200 ns, sign-off 0.200 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
@@ -133,6 +135,7 @@ copies the abstract, the timing models and the pin and clock tables into
 built.
 
 Other targets: `make place`, `make cases`, `make bench`,
+`make scorer-equivalence`, `make scorer-equivalence-selftest`,
 `make workload-long`, `make workload-long-netlist`, `make picture`,
 `make congestion-map`, `make own-checks`, `make own-checks-selftest`. Build
 results go to `build/`, which is not committed.
