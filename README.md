@@ -156,6 +156,21 @@ results go to `build/`, which is not committed.
 | `doc/` | interface specification, plan, unit description, design review, integration notes |
 | `runs/` | run table, the record of each run that decided something, `signoff.csv` |
 
+## Known weaknesses
+
+- The `lost_marker` run passes with the bench's seed 1 but fails with seeds
+  13 and 16 (of 1 to 25), where lane 0's buffer overflows by one word in
+  epoch 8 and the lane is discarded until the next marker, as the interface
+  specification requires; eight LLR words then differ. The case's traffic
+  holds lane 0 at 15 or 16 of its 16 words there, so whether it overflows
+  depends on the clock phases. This is a fault of the case, which expects
+  no overflow, found by probing the bench with other seeds; the case has
+  not been changed.
+- Lane 0's buffer peaks at 14 to 16 of 16 words in the `lost_marker` seeds
+  probed and at 15 in the long workload, against the plan's estimate of
+  about 11 words with one lane dark. A seed sweep of the sustained workload
+  that records the peak has not been run.
+
 ## Status
 
 Closed: specification, reference model, RTL at full size, testbench with the
