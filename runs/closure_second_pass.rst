@@ -203,47 +203,67 @@ at fast (shift mode included), power 104.0 mW at typical, static IR drop
 typical), the worst SRAM input at 0.476 ns against 0.595 ns, mutants 29 of
 30 and 19 of 20. ``--record`` renewed ``runs/signoff.csv``.
 
-Held write data: a third attempt
---------------------------------
+Held write data: third and fourth attempts
+------------------------------------------
 
 The placer's buffers were then taken out before the move. Global placement
 removed the buffers on each held flop's output tree and in front of each
 capture gate (31 of them), gathered each capture flop's private gates to
-it, and put the held flop beside it. This ran as a development run from the
-same databases, on 4 threads, and was not committed, because it fails too:
+it, and put the held flop beside it. This third attempt ran as a
+development run from the same databases, on 4 threads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Held field, slow corner
+   * - Slow corner
      - Release run
      - Third attempt
-   * - Write data, skew
+     - Fourth attempt
+   * - Held write data, skew
      - 1.154 ns (fails)
      - 0.398 ns
-   * - Address, skew
+     - 0.380 ns
+   * - Held address, skew
      - 0.391 ns
      - 1.737 ns (fails)
-   * - Setup after detailed routing
+     - 0.352 ns
+   * - Setup after detailed routing (flow, extracted)
      - 0.200 ns
      - 0.166 ns
+     - 0.164 ns
+   * - Setup and hold at sign-off (slack, clocks, electrical only)
+     - 0.200 and 0.051 ns
+     - not run
+     - 0.164 and 0.048 ns, all three checks pass
+   * - core_clk insertion and skew (own check)
+     - 2.572 and 0.441 ns
+     - not run
+     - 2.614 and 0.501 ns
 
-The address now fails on one bit, ``held_addr_q[6]``, whose capture gate
-takes the held value through an inverter (``_69451_``) that also feeds
-logic at the west edge. That inverter is not private to the capture flop,
-so it stayed where the placer had put it, and the bit runs through four
-wire buffers to it and four back (2.357 ns, against 0.62 to 0.87 ns for the
-other bits). Moving every cell on the paths between a held flop and its
-capture flop, shared ones included, and buffering their west-side loads
-from there, is the next step. It was not run.
+In the third attempt the address failed on one bit, ``held_addr_q[6]``,
+whose capture gate takes the held value through an inverter (``_69451_``)
+that also feeds logic at the west edge. That inverter is not private to the
+capture flop, so it stayed where the placer had put it, and the bit ran
+through four wire buffers to it and four back (2.357 ns, against 0.62 to
+0.87 ns for the other bits).
+
+The fourth attempt also moves every cell that lies both in the fan-out of
+a held flop and in the fan-in of its capture flop, within three gates and
+shared ones included, to the capture flop. It ran as a development run on
+4 threads, and every crossing of the Gray-bus check passes at both corners
+(``GRAY BUS REPORT PASS``). The change to ``flow/global_place.tcl`` that the
+third and fourth attempts ran is kept as ``runs/held_crossing_cells.diff``.
+It is not applied to the flow, because the release layout, its views and
+its sign-off come from the flow without it, and a release run with it (a
+development run for its views, then ``make signoff`` in a clean clone) was
+not made.
 
 What is left open
 -----------------
 
 * The held write data has 1.154 ns of bit-to-bit skew at the slow corner on
   the release layout, against the specification's 1.0 ns (0.500 ns at
-  fast). Three placements of the register port have been tried (the
-  closure pass, this release run and the third attempt above), and each
-  missed on a different bus for a placement cause that is now understood.
+  fast). The fourth attempt above closes it in a development run, and a
+  release run with that change is the next step.
 * The earlier diagnosis of the SRAM slew, a write-data net shared by both
   codebooks, was wrong: the misses came from drivers behind the macro.

@@ -252,6 +252,16 @@ give the cause and the fix.
      - 0 (router)
      - not read
      - Second closure pass
+   * - every cell between held and capture flops moved as well (4 threads, not committed)
+     - P = 4
+     - final database, own Gray-bus check (passes); sign-off of slack, clocks, electrical
+     - 0.164 slow (sign-off)
+     - 0
+     - 0.048 fast (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - Second closure pass
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -41,9 +41,13 @@ and cause:
 |---|---|---|
 | Held register write-data skew (own check) | 1.154 ns at slow against 1.0 ns (0.500 ns at fast) | the held flops sit beside their capture flops, but buffers that the timing-driven placer had put for the flops' first place at the west edge stayed there, and the slowest bits run west and back through them |
 
-Three placements of the register port have been run for this check (run
-records `runs/closure_pass.rst` and `runs/closure_second_pass.rst`); each
-missed on a different field, for a cause now found.
+Three placements of the register port missed this check, each on a
+different field for a cause now found (run records `runs/closure_pass.rst`
+and `runs/closure_second_pass.rst`). A fourth, which also removes those
+buffers and moves every cell between the held and the capture flops, passes
+it in a development run; the change is kept as
+`runs/held_crossing_cells.diff` and is not in the flow, since no release run
+has been made with it.
 
 ## RTL freeze
 
@@ -183,4 +187,5 @@ abstract, timing models and pin order, and the integration notes.
 
 Open: the held write-data skew of the release table above, listed in
 `signoff/pending`. The run record `runs/closure_second_pass.rst` gives its
-cause and the attempts made.
+cause, the attempts made and the change that closes it in a development
+run, which needs a release run.
