@@ -195,7 +195,7 @@ equal those of the development run at every stage. Stage times, from
        faults, record``
    * - Own checks and their self-tests
      - about 12 min
-     - 13 of 14 passed; ``gray-bus-report`` failed on the held write data
+     - 12 of 13 passed; ``gray-bus-report`` failed on the held write data
 
 Sign-off figures of the release run: setup 0.200 ns at slow, hold 0.051 ns
 at fast (shift mode included), power 104.0 mW at typical, static IR drop

@@ -32,10 +32,10 @@ the scorer equivalence proof (see the mutant row below).
 
 The sign-off command ends
 `SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`
-(the clone holds the lock itself, and `--record` wrote `runs/signoff.csv`
-rather than comparing it). Of the project's own checks, 13 of 14 pass with
-their self-tests. One item stays open, in `signoff/pending` with its figure
-and cause:
+(lock, frozen, levels and faults have nothing to judge in that run, and
+`--record` wrote `runs/signoff.csv` rather than comparing it). Of the
+project's own checks and their self-tests, 12 of 13 pass. One item stays
+open, in `signoff/pending` with its figure and cause:
 
 | Open item | Figure | Cause |
 |---|---|---|
