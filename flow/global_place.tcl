@@ -104,15 +104,113 @@ foreach inst [$block getInsts] {
         dict set held $field$bit $inst
     }
 }
-set clustered 0
+set captures [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] &&
         [regexp {^u_reg_port\.core_(we|addr|wdata)(\[\d+\])?\$} [string map {\\ {}} [$inst getName]] -> field bit] &&
         [dict exists $held $field$bit]} {
-        lassign [$inst getLocation] x y
-        move_with_fanin [dict get $held $field$bit] $x [expr {$y + [dbu $row_height]}]
-        incr clustered
+        dict set captures $field$bit $inst
     }
+}
+
+# Take out the placer's buffers between the held and the capture flops
+# The timing-driven placer keeps the buffers of its last repair, and those on a held flop's
+# output and in front of a capture gate were placed for the held flop's first place at the west
+# edge. Left there, eleven bits of the moved held data ran west and back through them, with
+# 1.154 ns of skew (the second closure pass). Detailed placement buffers these nets again.
+proc buffer_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] &&
+            [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend found $inst {*}[buffer_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+proc buffer_drivers {inst depth} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {![$other isOutputSignal] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]] && [$driver getPlacementStatus] ni {FIRM LOCKED COVER}} {
+                lappend found $driver {*}[buffer_drivers $driver $depth]
+            } elseif {$depth > 1 && [llength [$net getITerms]] == 2} {
+                lappend found {*}[buffer_drivers $driver [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+# Cells on the paths from a held flop to its capture flop, shared ones included
+proc cone_cells {inst direction depth} {
+    set found {}
+    if {$depth == 0} {
+        return $found
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        if {($direction eq "back" && ![$iterm isInputSignal]) || ($direction eq "forward" && ![$iterm isOutputSignal])} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] ||
+                ($direction eq "back" && ![$other isOutputSignal]) || ($direction eq "forward" && ![$other isInputSignal])} {
+                continue
+            }
+            set next [expr {[string match "sg13g2_buf_*" [[$cell getMaster] getName]] ? $depth : $depth - 1}]
+            lappend found $cell {*}[cone_cells $cell $direction $next]
+        }
+    }
+    return [lsort -unique $found]
+}
+proc crossing_cells {source sink} {
+    set forward [cone_cells $source forward 3]
+    set crossing {}
+    foreach cell [cone_cells $sink back 3] {
+        if {$cell in $forward} {
+            lappend crossing $cell
+        }
+    }
+    return $crossing
+}
+set stale {}
+dict for {key capture} $captures {
+    lappend stale {*}[buffer_loads [[[dict get $held $key] findITerm Q] getNet]] {*}[buffer_drivers $capture 2]
+    foreach cell [crossing_cells [dict get $held $key] $capture] {
+        if {[string match "sg13g2_buf_*" [[$cell getMaster] getName]] && [$cell getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend stale $cell
+        }
+    }
+}
+set stale [lsort -unique [lmap inst $stale {$inst getName}]]
+if {[llength $stale]} {
+    remove_buffers {*}$stale
+}
+puts "Placer buffers removed between the held and the capture flops: [llength $stale]"
+
+# Gather each capture flop's gates and put its held flop beside it
+set clustered 0
+dict for {key capture} $captures {
+    lassign [$capture getLocation] x y
+    move_with_fanin $capture $x $y
+    foreach cell [crossing_cells [dict get $held $key] $capture] {
+        $cell setLocation $x $y
+    }
+    move_with_fanin [dict get $held $key] $x [expr {$y + [dbu $row_height]}]
+    incr clustered
 }
 if {$clustered != 25} {
     error "found $clustered held register-port flops with a capture flop, expected 25"

@@ -252,11 +252,11 @@ a held flop and in the fan-in of its capture flop, within three gates and
 shared ones included, to the capture flop. It ran as a development run on
 4 threads, and every crossing of the Gray-bus check passes at both corners
 (``GRAY BUS REPORT PASS``). The change to ``flow/global_place.tcl`` that the
-third and fourth attempts ran is kept as ``runs/held_crossing_cells.diff``.
-It is not applied to the flow, because the release layout, its views and
-its sign-off come from the flow without it, and a release run with it (a
-development run for its views, then ``make signoff`` in a clean clone) was
-not made.
+third and fourth attempts ran was first kept apart from the flow, since
+the release layout, its views and its sign-off came from the flow without
+it. It is now applied to ``flow/global_place.tcl``; a release run with it (a
+development run for its views, then ``make signoff`` in a clean clone) is
+the next step.
 
 What is left open
 -----------------

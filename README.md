@@ -45,9 +45,10 @@ Three placements of the register port missed this check, each on a
 different field for a cause now found (run records `runs/closure_pass.rst`
 and `runs/closure_second_pass.rst`). A fourth, which also removes those
 buffers and moves every cell between the held and the capture flops, passes
-it in a development run; the change is kept as
-`runs/held_crossing_cells.diff` and is not in the flow, since no release run
-has been made with it.
+it in a development run. That change is now in the flow
+(`flow/global_place.tcl`); the committed views, the figures above and
+`runs/signoff.csv` still come from the release run of the flow before it,
+until a release run with it is made.
 
 ## RTL freeze
 
