@@ -482,10 +482,19 @@ def new_case(name, p, books, table, shift=4, weight_init=model.WEIGHT_INIT_RESET
     }
 
 
-def case_workload(p, seed, symbols_per_epoch=800, epochs=4):
+def new_plan(p, seed, books=2, origin=None, phase=None):
+    """Seed a case: its generator, codebooks and symbol plan, drawn in that order."""
     rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, 62)
+    codebooks = {book: random_codebook(rng) for book in range(books)}
+    if origin is None:
+        origin = rng.randrange(model.TIME_MODULUS)
+    if phase is None:
+        phase = rng.randrange(64)
+    return rng, codebooks, Plan(rng, time_unit_fs(p), origin, phase)
+
+
+def case_workload(p, seed, symbols_per_epoch=800, epochs=4):
+    rng, books, plan = new_plan(p, seed, origin=model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, phase=62)
     plan.start()
     plan.run(symbols_per_epoch)
     for _ in range(epochs - 1):
@@ -500,9 +509,7 @@ def case_workload(p, seed, symbols_per_epoch=800, epochs=4):
 
 
 def case_reset_core(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(40)
     plan.marker()
@@ -519,9 +526,7 @@ def case_reset_core(p, seed):
 
 
 def case_reset_lane(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.offsets = LAGGING_LANE0_OFFSETS_PS
     resets = []
     plan.start()
@@ -556,9 +561,7 @@ def case_reset_lane(p, seed):
 
 
 def case_reset_reg(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(32)
     for _ in range(4):
@@ -572,9 +575,7 @@ def case_reset_reg(p, seed):
 
 
 def case_reset_all(p, seed, repeats=12):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(20)
     lanes_mask = sum(lane_reset_mask(lane) for lane in range(model.LANES))
@@ -594,9 +595,7 @@ def case_reset_all(p, seed, repeats=12):
 
 
 def case_regport(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(30)
     plan.marker()
@@ -613,9 +612,7 @@ def case_regport(p, seed):
 
 
 def case_dark_lane(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 70 * model.SYMBOL_UNITS - 5, rng.randrange(64))
+    rng, books, plan = new_plan(p, seed, origin=model.TIME_MODULUS - 70 * model.SYMBOL_UNITS - 5)
     plan.start()
     plan.run(40)
     plan.partial(rng.randrange(30, 300))
@@ -637,9 +634,7 @@ def case_dark_lane(p, seed):
 
 
 def case_empty_runs(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(30)
     plan.run(24, "empty")
@@ -683,9 +678,7 @@ def case_empty_runs(p, seed):
 
 
 def case_lost_marker(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     assert model.is_older(plan.origin, model.TIME_MODULUS - 1), "epoch 0 must lie below the all-ones time"
     plan.start()
     plan.run(30)
@@ -765,9 +758,7 @@ def case_lost_marker(p, seed):
 
 
 def case_codebook_switch(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng), 2: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed, books=3)
     plan.start()
     plan.run(17)
     stall_start = plan.cursor
@@ -811,9 +802,7 @@ def case_codebook_switch(p, seed):
 
 
 def case_stall_recovery(p, seed, symbols_per_epoch=1100):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(symbols_per_epoch)
     for _ in range(2):
@@ -830,9 +819,7 @@ def case_stall_recovery(p, seed, symbols_per_epoch=1100):
 
 
 def case_update_engine(p, seed):
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
-    plan = Plan(rng, time_unit_fs(p), rng.randrange(model.TIME_MODULUS), rng.randrange(64))
+    rng, books, plan = new_plan(p, seed)
     plan.start()
     plan.run(150)
     plan.marker()
@@ -876,10 +863,8 @@ def case_update_engine(p, seed):
 
 def case_workload_long(p, seed, symbols, epochs=4, stall_symbols=266):
     # Same traffic as the workload, longer, with one decoder stall in the middle of every epoch
-    rng = random.Random(seed)
-    books = {0: random_codebook(rng), 1: random_codebook(rng)}
+    rng, books, plan = new_plan(p, seed, origin=model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, phase=62)
     per_epoch = -(-(symbols - START_SYMBOLS) // epochs)
-    plan = Plan(rng, time_unit_fs(p), model.TIME_MODULUS - 1500 * model.SYMBOL_UNITS - 123, 62)
     plan.start()
     plan.run(per_epoch)
     for _ in range(epochs - 1):
