@@ -230,7 +230,7 @@ picture: $(BUILD_DIR)/final/6_final.odb
 WORKLOAD_NETLIST ?= $(FINAL_DIR)/6_final.v
 WORKLOAD_DIR ?= build/workload_long
 export WORKLOAD_DIR
-.PHONY: workload-long workload-long-netlist workload-long-selftest
+.PHONY: workload-long workload-long-netlist workload-long-selftest workload-seeds
 
 workload-long:
 	bash scripts/workload_long.sh rtl
@@ -240,6 +240,10 @@ workload-long-netlist:
 
 workload-long-selftest:
 	bash scripts/workload_long_selftest.sh
+
+# The long workload at seeds 1 to 12 (WORKLOAD_SEEDS), outside CI and sign-off
+workload-seeds:
+	bash scripts/workload_seeds.sh
 
 # Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
 .PHONY: scorer-equivalence scorer-equivalence-selftest
