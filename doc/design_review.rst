@@ -4,8 +4,9 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with
 its fix and the test or run that shows it gone. Rows R1 to R12 come from the
 first review of the architecture plan, rows S1 to S6 from a second review of
-the plan, rows F1 to F8 from writing the specification, and rows T1 and T2
-from timing closure on the first routed sign-off run. Test names are
+the plan, rows F1 to F8 from writing the specification, rows T1 and T2
+from timing closure on the first routed sign-off run, and row W1 from the
+long workload at other seeds than its own. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -244,3 +245,15 @@ their script.
        crossing as qualified.
      - ``regport``; sign-off crossings check on the synthesized netlist;
        Gray bus report on the next routed layout
+   * - W1
+     - The long sustained workload overflowed lane 0 once at seeds 5, 7,
+       10 and 12 of 1 to 12, although it passes at its own seed. The
+       traffic alone takes the leading lane to 14 or 15 words, and the
+       pointer synchronizers, the merge window path and the lane side's
+       late full flag add three to five.
+     - serious
+     - Open, no fix made. Every fix (two synchronizer stages, a shorter
+       window path, a second head refill per cycle, a deeper buffer)
+       changes the architecture that the specification fixes and needs
+       this review and a new closure of the layout.
+     - ``make workload-seeds`` (fails at four seeds)

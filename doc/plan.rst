@@ -124,7 +124,11 @@ event per core cycle, and a symbol carries about 57 events.
      - the leading lane holds the lane offset plus the crossing latency,
        about 10 words at 30 M events/s, while a lagging lane with a recent
        word releases the merge; with one lane dark the others hold the
-       window, about 11 words; the merge's two head entries add 2
+       window, about 11 words; the merge's two head entries add 2. The
+       bursts of the sustained workload take the leading lane's own peak to
+       14 or 15 words, and the crossing latency and late full flag to 16 or
+       17, so the long workload overflows at 4 of seeds 1 to 12
+       (``make workload-seeds``, run record "Long workload at other seeds")
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a

@@ -78,7 +78,7 @@ names another run.
 |---|---|---|---|
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24 | `make workload-long`, `make workload-long-netlist` |
+| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24. At seeds 1 to 12 on the RTL, lane 0 overflows once at seeds 5, 7, 10 and 12 (a known weakness below) | `make workload-long`, `make workload-long-netlist`, `make workload-seeds` |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in the release run; 30 of 30, 19 of 20 with the extended `lost_marker` case (`signoff run --only lock,design,bench,mutants` on the commit after the release). The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`, whose self-test fails with the read forced off | sign-off `mutants` |
 | Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.200 ns | sign-off `slack` |
@@ -141,7 +141,8 @@ built.
 
 Other targets: `make place`, `make cases`, `make bench`,
 `make scorer-equivalence`, `make scorer-equivalence-selftest`,
-`make workload-long`, `make workload-long-netlist`, `make picture`,
+`make workload-long`, `make workload-long-netlist`, `make workload-seeds`,
+`make picture`,
 `make congestion-map`, `make own-checks`, `make own-checks-selftest`. Build
 results go to `build/`, which is not committed.
 
@@ -171,10 +172,14 @@ results go to `build/`, which is not committed.
   depends on the clock phases. This is a fault of the case, which expects
   no overflow, found by probing the bench with other seeds; the case has
   not been changed.
-- Lane 0's buffer peaks at 14 to 16 of 16 words in the `lost_marker` seeds
-  probed and at 15 in the long workload, against the plan's estimate of
-  about 11 words with one lane dark. A seed sweep of the sustained workload
-  that records the peak has not been run.
+- The long sustained workload passes at its own seed but overflows lane 0
+  once at seeds 5, 7, 10 and 12 of 1 to 12 (`make workload-seeds`, which
+  fails), so the exit criterion of no overflow holds only at some seeds.
+  The traffic alone takes the leading lane to 14 or 15 of its 16 words, and
+  the pointer synchronizers, the merge window path and the lane side's late
+  full flag add three to five (run record `runs/workload_seed_sweep.rst`,
+  design review row W1). Every fix changes the architecture that the
+  specification fixes, and none has been made.
 
 ## Status
 
