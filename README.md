@@ -46,9 +46,11 @@ different field for a cause now found (run records `runs/closure_pass.rst`
 and `runs/closure_second_pass.rst`). A fourth, which also removes those
 buffers and moves every cell between the held and the capture flops, passes
 it in a development run. That change is now in the flow
-(`flow/global_place.tcl`); the committed views, the figures above and
+(`flow/global_place.tcl`), and the committed views come from an 8-thread
+development run of it, in which sign-off's slack, clocks and electrical
+checks and the Gray-bus and clock-tree reports pass. The figures above and
 `runs/signoff.csv` still come from the release run of the flow before it,
-until a release run with it is made.
+until a release run with the change is made.
 
 ## RTL freeze
 
