@@ -180,29 +180,29 @@ SRAM clock pins alike, on extracted wires and without derates.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 2.072 / 2.249 / 2.526
-     - 1.446
-     - 1.001
+     - 2.055 / 2.244 / 2.570
+     - 1.443
+     - 1.000
    * - ``lane_clk0``
-     - 1.143 / 1.168 / 1.212
-     - 0.748
-     - 0.509
+     - 1.118 / 1.147 / 1.189
+     - 0.735
+     - 0.500
    * - ``lane_clk1``
-     - 1.377 / 1.451 / 1.515
-     - 0.928
-     - 0.632
+     - 1.363 / 1.438 / 1.494
+     - 0.921
+     - 0.628
    * - ``lane_clk2``
-     - 1.182 / 1.289 / 1.339
-     - 0.824
-     - 0.559
+     - 1.183 / 1.295 / 1.346
+     - 0.828
+     - 0.561
    * - ``lane_clk3``
-     - 1.128 / 1.157 / 1.194
-     - 0.742
-     - 0.502
+     - 1.157 / 1.182 / 1.218
+     - 0.755
+     - 0.512
    * - ``reg_clk``
-     - 1.035 / 1.049 / 1.109
-     - 0.669
-     - 0.457
+     - 1.025 / 1.042 / 1.102
+     - 0.665
+     - 0.455
 
 What your clock trees must provide:
 
@@ -217,7 +217,7 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (1.05 ns at slow). The 16 ns budgets leave ample room. The
+  arrival (1.04 ns at slow). The 16 ns budgets leave ample room. The
   register port's held flops sit beside the register decode in the middle
   of the core, so its tree is deeper than its 57 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while

@@ -171,9 +171,9 @@ results go to `build/`, which is not committed.
   epoch 8 and the lane is discarded until the next marker, as the interface
   specification requires; eight LLR words then differ. The case's traffic
   holds lane 0 at 15 or 16 of its 16 words there, so whether it overflows
-  depends on the clock phases. This is a fault of the case, which expects
-  no overflow, found by probing the bench with other seeds; the case has
-  not been changed.
+  depends on the clock phases. The case expects no overflow and has not
+  been changed. This was found by probing the bench with other seeds, and
+  it is the lack of lane-buffer margin of the next item.
 - The long sustained workload passes at its own seed but overflows lane 0
   once at seeds 5, 7, 10 and 12 of 1 to 12 (`make workload-seeds`, which
   fails), so the exit criterion of no overflow holds only at some seeds.
