@@ -307,8 +307,15 @@ proc fence {name x1 y1 x2 y2 insts} {
             }
         }
     }
-    set insts [concat $insts $ties]
-    foreach inst [lsort -unique $insts] {
+    # Add each cell once, in the order found
+    # Sorting the cells themselves would order them by their addresses in memory, and the
+    # group's order, which detailed placement follows, would change from one session to the next.
+    set members [dict create]
+    foreach inst [concat $insts $ties] {
+        dict set members $inst 1
+    }
+    set insts [dict keys $members]
+    foreach inst $insts {
         $group addInst $inst
         set master [$inst getMaster]
         set twin [$db findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
@@ -318,7 +325,7 @@ proc fence {name x1 y1 x2 y2 insts} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set density [expr {$area / (($x2 - $x1) * ($y2 - $y1))}]
-    puts [format "Fence %s: %d cells, %.0f um2 with scan, %.1f%% of its area" $name [llength [lsort -unique $insts]] $area [expr {100 * $density}]]
+    puts [format "Fence %s: %d cells, %.0f um2 with scan, %.1f%% of its area" $name [llength $insts] $area [expr {100 * $density}]]
     return $density
 }
 set stage1 {}

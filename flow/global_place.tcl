@@ -174,7 +174,11 @@ proc cone_cells {inst direction depth} {
             lappend found $cell {*}[cone_cells $cell $direction $next]
         }
     }
-    return [lsort -unique $found]
+    set unique [dict create]
+    foreach cell $found {
+        dict set unique $cell 1
+    }
+    return [dict keys $unique]
 }
 proc crossing_cells {source sink} {
     set forward [cone_cells $source forward 3]
