@@ -263,7 +263,7 @@ What is left open
 
 * The held write data has 1.154 ns of bit-to-bit skew at the slow corner on
   the release layout, against the specification's 1.0 ns (0.500 ns at
-  fast). The fourth attempt above closes it in a development run, and a
-  release run with that change is the next step.
+  fast). The fourth attempt above closes it in a development run; the run
+  record "Release with the held-field change" takes it to a release.
 * The earlier diagnosis of the SRAM slew, a write-data net shared by both
   codebooks, was wrong: the misses came from drivers behind the macro.

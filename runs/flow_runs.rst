@@ -262,6 +262,26 @@ give the cause and the fix.
      - 0 (router)
      - not read
      - Second closure pass
+   * - held-field change in the flow, 8 threads (development, views committed at a04b8fc)
+     - P = 4 (commit 4ca88e1)
+     - views; sign-off of slack, clocks and electrical
+     - 0.164 slow (sign-off)
+     - 0
+     - 0.048 fast (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - Release with the held-field change
+   * - release run of a04b8fc (detailed placement differed from the development run)
+     - P = 4 (commit a04b8fc)
+     - GDS, views, sign-off stopped in DRC after ``rebuilt`` failed on 4 of 6 views
+     - 0.252 slow (flow, extracted)
+     - 0
+     - 0.050 fast (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - Release with the held-field change
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
