@@ -180,36 +180,36 @@ SRAM clock pins alike, on extracted wires and without derates.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 2.055 / 2.244 / 2.570
-     - 1.443
-     - 1.000
+     - 2.070 / 2.262 / 2.570
+     - 1.454
+     - 1.007
    * - ``lane_clk0``
-     - 1.118 / 1.147 / 1.189
-     - 0.735
-     - 0.500
+     - 1.160 / 1.188 / 1.234
+     - 0.760
+     - 0.514
    * - ``lane_clk1``
-     - 1.363 / 1.438 / 1.494
-     - 0.921
-     - 0.628
+     - 1.376 / 1.445 / 1.506
+     - 0.925
+     - 0.630
    * - ``lane_clk2``
-     - 1.183 / 1.295 / 1.346
-     - 0.828
-     - 0.561
+     - 1.191 / 1.300 / 1.352
+     - 0.830
+     - 0.562
    * - ``lane_clk3``
-     - 1.157 / 1.182 / 1.218
-     - 0.755
-     - 0.512
+     - 1.131 / 1.156 / 1.193
+     - 0.741
+     - 0.502
    * - ``reg_clk``
-     - 1.025 / 1.042 / 1.102
-     - 0.665
-     - 0.455
+     - 1.047 / 1.062 / 1.133
+     - 0.676
+     - 0.462
 
 What your clock trees must provide:
 
 * ``core_clk``: your registers that exchange data with the block
   (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
   mean arrival, so the chip's tree must reach the ``core_clk`` pin about
-  2.2 ns at the slow corner ahead of those registers. The port budgets below
+  2.3 ns at the slow corner ahead of those registers. The port budgets below
   count from that mean.
 * ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
   against the lane clock at its own pin. Route each lane's clock and data
@@ -217,7 +217,7 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (1.04 ns at slow). The 16 ns budgets leave ample room. The
+  arrival (1.06 ns at slow). The 16 ns budgets leave ample room. The
   register port's held flops sit beside the register decode in the middle
   of the core, so its tree is deeper than its 57 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
