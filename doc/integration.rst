@@ -126,11 +126,11 @@ to check.
    * - Figure
      - Value
    * - Power at the workload, typical corner (1.20 V, 25 C)
-     - 104.0 mW
+     - 103.9 mW
    * - Mean supply current at 1.20 V
-     - 86.7 mA
+     - 86.6 mA
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.084% on ``VDD`` (1.00 mV), 0.111% on ``VSS`` (1.33 mV)
+     - 0.091% on ``VDD`` (1.09 mV), 0.107% on ``VSS`` (1.28 mV)
 
 The power is the sign-off figure for the sustained workload of the
 testbench (30 M events/s per lane), with switching activity from that run
@@ -459,16 +459,12 @@ What was not checked
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
 * The block is signed off by the sign-off command at the release run
-  (``SIGNOFF PASS``). One own check is open, and the sign-off pending list
-  gives it with its figures: the held register write data has 1.154 ns of
-  bit-to-bit skew at the slow corner against the specification's 1.0 ns
-  (0.500 ns at fast). Sign-off's crossing check verifies the transfer as
-  qualified by the synchronized request, and every held bit arrives within
-  2.8 ns of the held flop's clock, inside the 5 ns bound of the crossing.
-
-  The ``core_clk`` tree passes, with 2.572 ns of insertion delay and
-  0.441 ns of skew at the slow corner against the specification's 2.7 and
-  0.6 ns (``make clock-tree-report`` on the final database).
+  (``SIGNOFF PASS``), and every own check passes. The held register fields
+  have at most 0.384 ns of bit-to-bit skew at the slow corner against the
+  specification's 1.0 ns, and the ``core_clk`` tree has 2.614 ns of
+  insertion delay and 0.488 ns of skew at the slow corner against 2.7 and
+  0.6 ns (``make gray-bus-report`` and ``make clock-tree-report`` on the
+  final database).
 * The monitor-bus figures above and the timing models' shortfall against
   flat timing were measured on the earlier closure run's layout, and were
   not measured again on the release layout.

@@ -282,6 +282,26 @@ give the cause and the fix.
      - 0 (router)
      - not read
      - Release with the held-field change
+   * - fence order fixed, 8 threads (development, views committed at f920e30)
+     - P = 4 (commit e985fe5)
+     - views; sign-off of slack, clocks and electrical
+     - 0.099 slow (sign-off)
+     - 0
+     - 0.053 fast (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - Release with the held-field change
+   * - release run of the same flow (release 1.2)
+     - P = 4 (commit f920e30)
+     - GDS, views, full sign-off run (SIGNOFF PASS), own checks 13 of 13
+     - 0.099 slow (sign-off)
+     - 0
+     - 0.053 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,235,650
+     - Release with the held-field change
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

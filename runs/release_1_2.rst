@@ -60,3 +60,95 @@ byte for byte, and two runs of the flow from the same synthesis database,
 one in a padded environment on four cores, wrote the same floorplan, scan,
 grid, global placement, detailed placement and clock tree databases byte
 for byte.
+
+Development and release runs of the fixed flow
+----------------------------------------------
+
+An 8-thread development run of e985fe5 from its synthesis database passed
+sign-off's slack, clocks and electrical checks and both own layout reports,
+and its views were committed at f920e30. ``make signoff
+SIGNOFF_FLAGS=--record`` then ran once, uninterrupted, in a fresh clone of
+f920e30 with ``build/`` linked to a folder under /var/cache, on 8 threads.
+Its synthesis, floorplan, scan, grid, placement and clock tree databases
+equal those of the development run byte for byte, and its six views equal
+the committed ones. It ended::
+
+    SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+and every own check and self-test passed (13 of 13). Stage times, from
+``build/dmap/logs/stage_times.txt``; detailed routing and the first ECO
+round ran slower than in the development run (1,563 s and 703 s) on the same
+databases, while a CI run shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 56 s
+   * - Floorplan, scan replacement, grid
+     - 36 s
+   * - Global placement, detailed placement
+     - 103 s, 70 s
+   * - Clock trees and repair
+     - 279 s
+   * - Global routing and repair
+     - 473 s
+   * - Detailed routing and antenna repair
+     - 1,974 s
+   * - Timing ECO, two rounds
+     - 1,218 s and 568 s
+   * - Final database
+     - 152 s
+   * - Sign-off command
+     - 2,577 s
+   * - Own checks and their self-tests
+     - about 15 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, slow corner unless named
+     - Release 1.1
+     - This release
+   * - Setup, sign-off
+     - 0.200 ns
+     - 0.099 ns
+   * - Hold at fast, sign-off
+     - 0.051 ns
+     - 0.053 ns
+   * - Held address, skew (own check)
+     - 0.391 ns
+     - 0.351 ns
+   * - Held write data, skew (own check)
+     - 1.154 ns (fails)
+     - 0.384 ns
+   * - core_clk insertion and skew (own check)
+     - 2.572 and 0.441 ns
+     - 2.614 and 0.488 ns
+   * - SRAM input slew, worst (sign-off)
+     - 0.476 ns
+     - 0.366 ns
+   * - Clock pin slew at typical, worst (sign-off)
+     - 96.8 ps
+     - 117.0 ps
+   * - Power at typical, IR drop VDD / VSS
+     - 104.0 mW, 0.084% / 0.111%
+     - 103.9 mW, 0.091% / 0.107%
+   * - Mutants, all and control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Cell area
+     - 1,237,690 um2
+     - 1,235,650 um2
+
+Setup lost 0.10 ns against release 1.1. The worst path now runs inside the
+scorer (``u_symbol_scorer.f_winner_q[2]`` to ``maximum_q[1][114]``), which
+the held-field change does not touch; its cause was not traced.
+``runs/signoff.csv`` was renewed by this run, and the layout picture and the
+congestion map are of its layout.
+
+Not checked: the monitor-bus figures and the timing models' shortfall
+against flat timing in the integration notes were measured on an earlier
+layout and not again.

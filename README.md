@@ -12,45 +12,39 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed design of release 1.1 (`make picture`, from
+The picture shows the routed design of release 1.2 (`make picture`, from
 the final database): macros in grey, standard cells shaded by density and
 coloured by unit (lane buffers red, merge orange, decode pale orange,
 weighting light blue, update engine blue, accumulator green, scorer purple,
 LLR output lilac, register port brown, control registers tan, monitor
 pipeline grey).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit of main that first carries this section. Its
+Release 1.2 is the commit of main that first carries this section. Its
 layout and figures come from one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 507dd91,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f920e30,
 with `build/` linked to a folder under /var/cache, on 8 threads (run record
-`runs/closure_second_pass.rst`). The commits after 507dd91 change no
-design, constraint or flow file: they add documents, the run records,
-`runs/signoff.csv`, the pictures, three epochs of the `lost_marker` case and
-the scorer equivalence proof (see the mutant row below).
+`runs/release_1_2.rst`). The commits after f920e30 change no design,
+constraint or flow file: they add the run records, `runs/signoff.csv`, the
+pictures and these documents.
 
 The sign-off command ends
 `SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`
 (lock, frozen, levels and faults have nothing to judge in that run, and
-`--record` wrote `runs/signoff.csv` rather than comparing it). Of the
-project's own checks and their self-tests, 12 of 13 pass. One item stays
-open, in `signoff/pending` with its figure and cause:
+`--record` wrote `runs/signoff.csv` rather than comparing it). All 13 of
+the project's own checks and their self-tests pass, and `signoff/pending`
+is empty.
 
-| Open item | Figure | Cause |
-|---|---|---|
-| Held register write-data skew (own check) | 1.154 ns at slow against 1.0 ns (0.500 ns at fast) | the held flops sit beside their capture flops, but buffers that the timing-driven placer had put for the flops' first place at the west edge stayed there, and the slowest bits run west and back through them |
-
-Three placements of the register port missed this check, each on a
-different field for a cause now found (run records `runs/closure_pass.rst`
-and `runs/closure_second_pass.rst`). A fourth, which also removes those
-buffers and moves every cell between the held and the capture flops, passes
-it in a development run. That change is now in the flow
-(`flow/global_place.tcl`), and the committed views come from an 8-thread
-development run of it, in which sign-off's slack, clocks and electrical
-checks and the Gray-bus and clock-tree reports pass. The figures above and
-`runs/signoff.csv` still come from the release run of the flow before it,
-until a release run with the change is made.
+Release 1.2 differs from release 1.1 (commit 507dd91) in two flow changes.
+Global placement now removes the placer's buffers between the register
+port's held and capture flops and moves every cell between them to the
+capture flop, which takes the held write data from 1.154 ns to 0.384 ns of
+skew at slow (run record `runs/closure_second_pass.rst`). The floorplan now
+adds the monitor fences' cells in the order found rather than by memory
+address, so that a run repeats exactly in any session. The development run
+that made the committed views and the release run wrote the same
+databases from synthesis to the clock tree and the same views.
 
 ## RTL freeze
 
@@ -73,7 +67,7 @@ coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run (`runs/closure_second_pass.rst`) unless the row
+Figures from the release run of release 1.2 (`runs/release_1_2.rst`) unless the row
 names another run.
 
 | Target | Specification | Measured | Run |
@@ -82,17 +76,17 @@ names another run.
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
 | Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24. At seeds 1 to 12 on the RTL, lane 0 overflows once at seeds 5, 7, 10 and 12 (a known weakness below) | `make workload-long`, `make workload-long-netlist`, `make workload-seeds` |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in the release run; 30 of 30, 19 of 20 with the extended `lost_marker` case (`signoff run --only lock,design,bench,mutants` on the commit after the release). The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`, whose self-test fails with the read forced off | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.200 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.051 ns, shift mode included | sign-off `slack` |
-| Flow's last slack against sign-off's | close | flow 0.200 ns, sign-off 0.200 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.476 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | at most 96.8 ps | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.572 ns, lanes at most 1.551 ns, reg 1.117 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.441 ns slow, 0.304 ns fast; lanes at most 0.159 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.51 ns of delay and 0.12 ns of skew; request and acknowledge 0.53 and 1.83 ns; held address 0.391 ns of skew; held write data 1.154 ns of skew at slow (open), 0.500 ns at fast | `make gray-bus-report` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.084% on VDD, 0.111% on VSS (1.33 mV), at 1,247 feed points | sign-off `ir` |
-| Power at the workload | none | 104.0 mW at the typical corner | sign-off `power` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`, whose self-test fails with the read forced off | sign-off `mutants` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.099 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.053 ns, shift mode included | sign-off `slack` |
+| Flow's last slack against sign-off's | close | flow 0.099 ns, sign-off 0.099 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.366 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | at most 117.0 ps | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.614 ns, lanes at most 1.543 ns, reg 1.139 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.488 ns slow, 0.330 ns fast; lanes at most 0.162 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.52 ns of delay and 0.12 ns of skew; request and acknowledge 0.49 and 1.84 ns; held address 0.351 ns and held write data 0.384 ns of skew at slow (0.138 and 0.163 ns at fast) | `make gray-bus-report` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.091% on VDD, 0.107% on VSS (1.28 mV), at 1,247 feed points | sign-off `ir` |
+| Power at the workload | none | 103.9 mW at the typical corner | sign-off `power` |
 | Port buffers | a buffer at each port | every port (532 in the floorplan, 35 scan ports when stitched) | sign-off `electrical` |
 | Placed utilization | 50% starting | 49.9% starting, 57.9% final | `make utilization-check` |
 | Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 590 or 591 on core_clk, 4 of 521 on the lane clocks, 57 on reg_clk; every chain shifts a 704-bit pattern through | `make scan-sim` |
@@ -190,10 +184,8 @@ long sustained workload on the RTL and on the final netlist, coverage and
 mutant scores, constraints of both modes, the flow from synthesis to GDS
 with the timing ECO as stages of `make signoff`, the full sign-off run in
 both modes at the slow, typical and fast corners (`SIGNOFF PASS`), the own
-checks with their self-tests, the hand-off views with their committed
-abstract, timing models and pin order, and the integration notes.
+checks with their self-tests (all passing), the hand-off views with their
+committed abstract, timing models and pin order, and the integration notes.
 
-Open: the held write-data skew of the release table above, listed in
-`signoff/pending`. The run record `runs/closure_second_pass.rst` gives its
-cause, the attempts made and the change that closes it in a development
-run, which needs a release run.
+Open: the lane-buffer margin of the known weaknesses above (design review
+row W1), which needs a change to the architecture.
