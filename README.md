@@ -19,6 +19,16 @@ weighting light blue, update engine blue, accumulator green, scorer purple,
 LLR output lilac, register port brown, control registers tan, monitor
 pipeline grey).
 
+## Not signed off against the first exit criterion
+
+The design is not signed off against the first exit criterion of the
+requirements: at the stated workload (30 M events/s per lane, lane clocks
+at +300 and -300 ppm, lanes 8 words apart) lane 0's buffer overflows once
+at seeds 5, 7, 10 and 12 of 1 to 12 (`make workload-seeds`). The miss
+stands in `signoff/pending` as `workload_seeds` and in the design review
+as row W1. The sign-off verdicts below are true for the seed of the long
+workload alone.
+
 ## Release 1.2
 
 Release 1.2 is the commit of main that first carries this section. Its
