@@ -2,7 +2,6 @@
   "top": "dmap",
   "files": [
     "rtl/sync_2ff.sv",
-    "rtl/sync_3ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1p_256x16.sv",

@@ -105,7 +105,7 @@ foreach lane $lanes {
     set_false_path -hold -to $first_stages
 
     # The core reads a lane word only after the synchronized write pointer has passed it, at
-    # least two core cycles after the write. Bound the delay and drop hold.
+    # least one core cycle after the write. Bound the delay and drop hold.
     set_max_delay 5.0 -ignore_clock_latency -from $lane_words -to [get_clocks core_clk]
     set_false_path -hold -from $lane_words -to [get_clocks core_clk]
 }

@@ -121,14 +121,12 @@ event per core cycle, and a symbol carries about 57 events.
        ``dark_lane`` run overflowed lane 0 once
    * - Lane buffer depth
      - 16 words
-     - the leading lane holds the lane offset plus the crossing latency,
-       about 10 words at 30 M events/s, while a lagging lane with a recent
-       word releases the merge; with one lane dark the others hold the
-       window, about 11 words; the merge's two head entries add 2. The
-       bursts of the sustained workload take the leading lane's own peak to
-       14 or 15 words, and the crossing latency and late full flag to 16 or
-       17, so the long workload overflows at 4 of seeds 1 to 12
-       (``make workload-seeds``, run record "Long workload at other seeds")
+     - the leading lane holds the lane offset, about 8 words at 30 M
+       events/s, and the bursts of the traffic take it to 15 or 16 words
+       with an ideal merge (``make lane-occupancy``). The crossing adds
+       about one word (Lane crossing below), and the head register of each
+       buffer, which is counted outside the 16 words, takes one back
+   * - Metric ring
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a
@@ -181,6 +179,91 @@ the constraints by a maximum delay of 5.0 ns without clock latency, with
 their hold checks removed. Their source and destination flip-flops are
 placed together so that the bit-to-bit skew stays within 1.0 ns.
 
+Lane crossing
+-------------
+
+Each lane buffer crosses into ``core_clk`` by its Gray write pointer and
+Gray drop counter, each through two flip-flop stages, and the Gray read
+pointer goes back through two stages on the lane clock. A lane word is
+only read once the synchronized write pointer has passed it, at least one
+core cycle after it was written.
+
+The margin of the 16-word buffer depends on how soon a word reaches the
+merge's decision and how soon the lane side learns that a word has left.
+The table gives the core cycles from the core edge that first samples a
+lane's write to the cycle in which the merge can act on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers after the write
+     - Core cycles
+   * - Buffered word, which can release a held winner
+     - two synchronizer stages, ``head_valid_q``
+     - 3
+   * - Newest time stamp into the floor (a lane that cannot send an
+       older word)
+     - two stages, ``newest_time_q``, ``floor_q``, ``covered_q``
+     - 5
+   * - Newest time stamp into the window expiry
+     - two stages, ``newest_time_q``, ``limit_q``, ``expired_q``
+     - 5
+
+A winner that has expired still waits for an older word that is already in
+another lane's buffer, so the window only has to cover words that are
+still in a synchronizer. The expiry path is two cycles longer than the
+buffered-word path, and the sampling phases of two lanes differ by at most
+one cycle, so such a word is always seen first. The window's own margin of
+24 ns (``WINDOW`` above) is then kept whole.
+
+The pointer sent back to the lane side counts the word in the buffer's
+head register as read once that word is valid. The head register then holds
+it until the merge pops it, so the lane can reuse its place in the array,
+and the head register is a seventeenth place outside the 16 words. The
+lane side sees a read one core register and two lane clocks after it, 32 to
+48 ns, which is as recent as a two-stage synchronizer on the lane clock
+allows.
+
+The synchronizer flip-flop (``sg13g2_sdfrbpq_1``) was simulated in ngspice
+from the kit's transistor netlist at the slow corner (1.08 V, 125 C, slow
+devices): its resolution time constant is about 108 ps and its
+metastability window about 3 x 10\ :sup:`-11` s. The resolution time is
+the period less 0.40 ns of clock to output, 0.35 ns of setup, 0.10 ns of
+wire and the clock skew (0.49 ns on ``core_clk``, 0.16 ns on a lane clock,
+0.5 ns taken for ``reg_clk``). The mean time between failures assumes every
+bit changes at its bound rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Bits
+     - Resolution time
+     - MTBF, every bit (years)
+   * - write pointers and drop counters into ``core_clk``, two stages
+     - 36
+     - 5.93 ns (55 time constants)
+     - 10\ :sup:`9.4`
+   * - read pointers into the lane clocks, two stages
+     - 20
+     - 14.99 ns
+     - 10\ :sup:`46`
+   * - request into ``core_clk``, two stages
+     - 1
+     - 5.93 ns
+     - 10\ :sup:`11.3`
+   * - acknowledge into ``reg_clk``, two stages
+     - 1
+     - 38.65 ns
+     - 10\ :sup:`143`
+
+The block as a whole fails about once in 2 x 10\ :sup:`9` years at the slow
+corner. The figure rests on one cell without layout parasitics, which
+raise the time constant. At 1.17 times the simulated constant the block
+still reaches 10\ :sup:`6` years. A third stage would add a core cycle to
+every path of the table above and cost the buffer about a third of a word.
+
 Resets
 ------
 
@@ -188,8 +271,15 @@ Each reset is asserted asynchronously at the pin. The core reset is
 synchronized to ``core_clk`` on assertion and on release, so the macros'
 inputs never change inside their setup and hold window when it arrives. The
 lane side of each buffer resets through a synchronizer with asynchronous
-assertion, and the core side flushes on the synchronized edge. The minimum
-lengths and what each reset clears are in the interface specification.
+assertion, and the core side flushes on the synchronized edge. The flush
+flag and the pointers both cross in two stages, so a pointer that jumped or
+was half cleared under the asynchronous lane reset can reach the core side
+one cycle before the flush. Every output of the core side that depends on a
+pointer passes one more register and is masked with the flush, which is up
+by then. At the release the lane side leaves reset two lane clocks after
+the raw reset rises, later than the flush, which drops after two core
+cycles, so no new pointer can arrive while the core side still flushes. The minimum lengths and what each reset
+clears are in the interface specification.
 
 Memories
 --------

@@ -88,10 +88,6 @@ Wrappers
 flip-flops per bit, named ``stage1_q`` and ``stage2_q``. ``stage1_q`` feeds
 only ``stage2_q``.
 
-``sync_3ff``: the same with a third stage ``stage3_q``, used for the Gray
-pointers, so that a lane's flush always reaches the core side before a
-pointer that changed under an asynchronous reset (see ``lane_buffer``).
-
 ``reset_sync`` (parameter ``ASYNC_ASSERT``): ``clk``, ``rst_n_in``,
 ``test_mode``, ``rst_n_out``. With ``ASYNC_ASSERT`` = 1 the two stages are
 cleared asynchronously by ``rst_n_in`` (asynchronous assertion, synchronous
@@ -124,22 +120,26 @@ The core side learns of the lane reset through a ``sync_2ff`` of
 while that reset is seen. While ``flush`` is 1 the read pointer returns to
 0, ``head_valid`` and ``newest_valid`` are 0, and the drop counter's
 reference follows the synchronized value without pulsing. The write pointer
-and drop counter reach the core side through ``sync_3ff``, so a pointer that
-jumps under the asynchronous lane reset arrives no earlier than ``flush``.
+and drop counter reach the core side through ``sync_2ff``. A pointer that
+jumps under the asynchronous lane reset can arrive one cycle before
+``flush``, so every output that depends on a pointer passes one more
+register and is masked with ``flush``.
 
 ``head_word`` and ``head_valid`` come from registers: the word at the next
-read pointer is loaded every cycle and marked valid once the synchronized
-write pointer has passed it, which keeps the 16-way word multiplexer off the
-merge's compare path at the cost of one cycle. ``head_word`` already holds a
-new word, stable, in the cycle before ``head_valid`` rises, and the merge
-relies on this. ``pop`` (only with
+read pointer is loaded every cycle until it is marked valid, once the
+synchronized write pointer has passed it, and is then held until it is
+popped. This keeps the 16-way word multiplexer off the merge's compare
+path. ``head_word`` already holds a new word, stable, in the cycle before
+``head_valid`` rises, and the merge relies on this. ``pop`` (only with
 ``head_valid``) advances the read pointer. Each word's clock-gate enable is
 qualified by the lane reset, so no stored word changes while the core side
 can read it. ``newest_time`` is the time field of the word at
 ``write pointer - 1``; ``newest_valid`` is 1 once a word has been written
-since the last flush. ``drop_pulse`` is 1 for one cycle for each step of
-the synchronized drop counter. The read pointer goes back to the lane side
-through ``sync_2ff`` in Gray code.
+since the last flush; it is read straight from the synchronized write
+pointer. ``drop_pulse`` is 1 for one cycle for each step of the
+synchronized drop counter. The read pointer goes back to the lane side
+through ``sync_2ff`` in Gray code, and it counts a valid word in the head
+register as read, so the head register is a place outside the 16 words.
 
 event_merge
 -----------
@@ -163,7 +163,10 @@ lane without a word, so that its next word is loaded in the cycle it
 arrives. For each pair of lanes the merge also keeps whether the head 0 of
 one beats the buffer head word of the other, compared a cycle ahead, so an
 aligned lane with empty head entries does not hold the winner back when a
-presented head 0 beats its buffer head. ``marker_pulse`` and
+presented head 0 beats its buffer head. An expired winner still waits
+while another aligned lane has a buffered word that the winner does not
+beat. The window limit is the picked newest time stamp less ``window``, in
+one register. ``marker_pulse`` and
 ``discard_pulse`` come one cycle after the word they count. Wrap-aware
 comparisons use the 24-bit rule of the interface specification.
 

@@ -88,8 +88,6 @@ module event_merge (
     logic [23:0] last_time_q;
 
     // Window and floor pipeline
-    logic [23:0]      all_newest_q;
-    logic             all_live_q;
     logic [23:0]      limit_q;
     logic             limit_ok_q;
     logic [23:0]      floor_q;
@@ -138,7 +136,9 @@ module event_merge (
     // before and buffer_beaten_q to both words of the cycle before, so they
     // count only while those words stay. Nothing leaves while a catch-up
     // check is in progress, to keep the last issued time still during the
-    // check.
+    // check. An expired word still waits while another aligned lane has a
+    // buffered word that it does not beat, so that the window only has to
+    // cover words that are still in a synchronizer.
     logic [3:0][3:0] same_epoch;
     logic [3:0]      barrier_met;
     logic [3:0]      holding;
@@ -185,6 +185,11 @@ module event_merge (
                 end
             end
             expired[i]     = expired_q[i] & head0_kept_q[i];
+            for (int k = 0; k < 4; k++) begin
+                if (k != i) begin
+                    expired[i] = expired[i] & (~aligned_q[k] | head0_valid_q[k] | ~head_valid[k] | buffer_later[k]);
+                end
+            end
             send_event[i]  = ~head0_q[i][MARKER] & (released[i] | expired[i]) & room;
             send_marker[i] = head0_q[i][MARKER] & (barrier_met[i] | expired[i]) & room;
             for (int k = 0; k < 4; k++) begin
@@ -628,20 +633,17 @@ module event_merge (
             end
         end
         floor_q      <= floor_time;
-        all_newest_q <= latest_time;
-        limit_q      <= all_newest_q - {8'd0, window};
+        limit_q      <= latest_time - {8'd0, window};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            all_live_q    <= 1'b0;
             limit_ok_q    <= 1'b0;
             floor_ok_q    <= 1'b0;
             floor_sure_q  <= 1'b0;
             floor_lanes_q <= '0;
         end else begin
-            all_live_q       <= |live;
-            limit_ok_q       <= all_live_q;
+            limit_ok_q       <= |live;
             floor_ok_q       <= |counted;
             floor_sure_q     <= floor_sure;
             floor_lanes_q[0] <= counted;

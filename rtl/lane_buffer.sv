@@ -120,10 +120,10 @@ module lane_buffer (
 
     // Learn of the buffer reset on the core side
     //
-    // The raw reset reaches this two-stage synchronizer no later than the
-    // pointer it clears reaches the three-stage pointer synchronizers, so
-    // flush is always up by the cycle in which a jumped or half-cleared
-    // pointer could appear, and head_valid and newest_valid are masked then.
+    // The pointers and this flag both cross in two stages, so a pointer that
+    // jumped or was half cleared under the asynchronous reset can arrive one
+    // core cycle before flush. Every output derived from the pointers passes
+    // one more register and is masked with flush, which is up by then.
     logic lane_live;
 
     sync_2ff #(
@@ -141,7 +141,7 @@ module lane_buffer (
     logic [4:0] write_gray_core;
     logic [3:0] drop_gray_core;
 
-    sync_3ff #(
+    sync_2ff #(
         .WIDTH (5)
     ) u_write_sync (
         .clk   (core_clk),
@@ -150,7 +150,7 @@ module lane_buffer (
         .q     (write_gray_core)
     );
 
-    sync_3ff #(
+    sync_2ff #(
         .WIDTH (4)
     ) u_drop_sync (
         .clk   (core_clk),
@@ -163,16 +163,19 @@ module lane_buffer (
     logic [4:0]  read_binary_q;
     logic [4:0]  read_next;
     logic [4:0]  read_gray_next;
+    logic        head_next;
+    logic [4:0]  freed_next;
     logic [30:0] head_q;
     logic        head_valid_q;
     logic [3:0]  write_binary_core;
-    logic [3:0]  newest_index_q;
     logic        newest_valid_q;
     logic [3:0]  drop_reference_q;
     logic        drop_pulse_q;
 
     assign read_next      = read_binary_q + {4'd0, pop & head_valid};
     assign read_gray_next = read_next ^ (read_next >> 1);
+    assign head_next      = write_gray_core != read_gray_next;
+    assign freed_next     = read_next + {4'd0, head_next};
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -185,7 +188,6 @@ module lane_buffer (
             read_binary_q    <= '0;
             read_gray_q      <= '0;
             head_valid_q     <= 1'b0;
-            newest_index_q   <= '0;
             newest_valid_q   <= 1'b0;
             drop_reference_q <= '0;
             drop_pulse_q     <= 1'b0;
@@ -193,15 +195,13 @@ module lane_buffer (
             read_binary_q    <= '0;
             read_gray_q      <= '0;
             head_valid_q     <= 1'b0;
-            newest_index_q   <= '0;
             newest_valid_q   <= 1'b0;
             drop_reference_q <= drop_gray_core;
             drop_pulse_q     <= 1'b0;
         end else begin
             read_binary_q    <= read_next;
-            read_gray_q      <= read_gray_next;
-            head_valid_q     <= write_gray_core != read_gray_next;
-            newest_index_q   <= write_binary_core - 4'd1;
+            read_gray_q      <= freed_next ^ (freed_next >> 1);
+            head_valid_q     <= head_next;
             newest_valid_q   <= newest_valid_q | (write_gray_core != '0);
             drop_reference_q <= drop_gray_core;
             drop_pulse_q     <= drop_gray_core != drop_reference_q;
@@ -210,11 +210,14 @@ module lane_buffer (
 
     // Register the head word
     //
-    // The word at the next read pointer is loaded every cycle. It is only
-    // marked valid once the synchronized write pointer has passed it, so a
-    // word still being written is never used.
+    // The word at the next read pointer is loaded until it is marked valid,
+    // once the synchronized write pointer has passed it, and then held until
+    // it is popped. The pointer sent to the lane side counts a valid head
+    // word as read, so the lane may reuse its place in the array.
     always_ff @(posedge core_clk) begin
-        head_q <= words[read_next[3:0]];
+        if (!head_valid_q || pop) begin
+            head_q <= words[read_next[3:0]];
+        end
     end
 
     // Register the newest time stamp
@@ -223,14 +226,14 @@ module lane_buffer (
     logic        newest_seen_q;
 
     always_ff @(posedge core_clk) begin
-        newest_time_q <= words[newest_index_q][23:0];
+        newest_time_q <= words[write_binary_core - 4'd1][23:0];
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             newest_seen_q <= 1'b0;
         end else begin
-            newest_seen_q <= newest_valid_q & ~flush;
+            newest_seen_q <= (newest_valid_q | (write_gray_core != '0)) & ~flush;
         end
     end
 
@@ -243,6 +246,6 @@ module lane_buffer (
     assign head_valid   = head_valid_q & ~flush;
     assign newest_time  = newest_time_q;
     assign newest_valid = newest_seen_q & ~flush;
-    assign drop_pulse   = drop_pulse_q;
+    assign drop_pulse   = drop_pulse_q & ~flush;
 
 endmodule

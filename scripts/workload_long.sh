@@ -189,6 +189,8 @@ for n in 0 1 2 3; do
     lane_full[$n]=$(figure "FIGURE lane_full_edges$n ([0-9]+)")
     printf '  %-34s %s\n' "lane $n full-flag count, peak" "${lane_seen[$n]:-missing}"
     printf '  %-34s %s\n' "lane $n lane edges seen full" "${lane_full[$n]:-missing}"
+    lane_demand[$n]=$(figure "FIGURE lane_demand_peak$n ([0-9]+)")
+    printf '  %-34s %s\n' "lane $n demand peak (17 = dropped)" "${lane_demand[$n]:-missing}"
     printf '  %-34s %s\n' "lane $n M events/s" "${lane_rate[$n]:-missing}"
 done
 printf '  %-34s %s\n' "ring slots peak (of $ring_capacity)" "${ring_peak:-missing}"
@@ -214,9 +216,12 @@ echo "Checks"
 [ "${discard:-x}" = 0 ] && [ "${late:-x}" = 0 ] && check ok "no discarded or late word" \
     || check no "discarded ${discard:-missing}, late ${late:-missing}"
 for n in 0 1 2 3; do
-    [ -n "${lane_peak[$n]}" ] && [ "${lane_peak[$n]}" -lt "$lane_capacity" ] \
-        && check ok "lane $n buffer never held $lane_capacity words" \
+    [ -n "${lane_peak[$n]}" ] && [ "${lane_peak[$n]}" -le "$lane_capacity" ] \
+        && check ok "lane $n buffer held at most $lane_capacity words" \
         || check no "lane $n buffer held ${lane_peak[$n]:-missing} words"
+    [ -n "${lane_demand[$n]}" ] && [ "${lane_demand[$n]}" -le "$lane_capacity" ] \
+        && check ok "lane $n never offered a word to a full buffer" \
+        || check no "lane $n demand peak ${lane_demand[$n]:-missing}"
     [ -n "${lane_seen[$n]}" ] && [ "${lane_seen[$n]}" -le "$lane_capacity" ] \
         && check ok "lane $n full-flag count read" || check no "lane $n full-flag count ${lane_seen[$n]:-missing}"
     [ -n "${lane_rate[$n]}" ] && python3 -c "import sys; sys.exit(${lane_rate[$n]} < $minimum_rate)" \

@@ -8,7 +8,7 @@ import sys
 # Each register bit may carry one of several names after synthesis
 REGISTERS = {
     "write_gray": [["u_lane_buffer%d.write_gray_q" % n] for n in (3, 2, 1, 0)],
-    "read_binary": [["u_lane_buffer%d.read_binary_q" % n] for n in (3, 2, 1, 0)],
+    "read_freed": [["u_lane_buffer%d.read_gray_q" % n] for n in (3, 2, 1, 0)],
     "read_gray": [["u_lane_buffer%d.u_read_sync.stage2_q" % n, "u_lane_buffer%d.u_read_sync.q" % n,
                    "u_lane_buffer%d.read_gray_lane" % n] for n in (3, 2, 1, 0)],
     "ring_slots": [["u_slot_accumulate.slots_used_q"]],
@@ -68,6 +68,7 @@ def main():
         handle.write("    .core_rst_n  (core_rst_n),\n")
         handle.write("    .lane_clk    ({lane_clk3, lane_clk2, lane_clk1, lane_clk0}),\n")
         handle.write("    .lane_rst_n  ({lane_rst_n3, lane_rst_n2, lane_rst_n1, lane_rst_n0}),\n")
+        handle.write("    .lane_valid  ({lane_valid3, lane_valid2, lane_valid1, lane_valid0}),\n")
         for index, (port, bits) in enumerate(connections):
             separator = "," if index + 1 < len(connections) else ""
             handle.write("    .%-11s ({%s})%s\n" % (port, ", ".join(bits), separator))

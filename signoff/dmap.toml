@@ -52,8 +52,8 @@ reason = "bit 30 of an event word is reserved and ignored by the block, as the i
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_buffer*.write_gray_q", "u_lane_buffer*.drop_gray_q", "u_lane_buffer*.read_gray_q", "u_lane_buffer*.read_binary_q"]
-reason = "Gray write pointer and drop counter of each lane buffer into core_clk, Gray read pointer into the lane clock; the top read pointer bit is one flop for the binary and the Gray count"
+from = ["u_lane_buffer*.write_gray_q", "u_lane_buffer*.drop_gray_q", "u_lane_buffer*.read_gray_q"]
+reason = "Gray write pointer and drop counter of each lane buffer into core_clk, Gray read pointer (counting a valid head word as read) into the lane clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,7 +64,7 @@ reason = "request and acknowledge levels of the register port handshake"
 scheme = "qualified"
 from = ["u_lane_buffer*.g_word[*].word_q"]
 to = ["u_lane_buffer*.head_word", "u_lane_buffer*.newest_time"]
-reason = "a lane word is read on core_clk only below the synchronized write pointer, at least two core cycles after it was written"
+reason = "a lane word is read on core_clk only below the synchronized write pointer, at least one core cycle after it was written, and the head register holds it until it is popped"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,8 +8,9 @@ module workload_probe #(
     input logic        core_rst_n,
     input logic [3:0]  lane_clk,
     input logic [3:0]  lane_rst_n,
+    input logic [3:0]  lane_valid,
     input logic [19:0] write_gray,
-    input logic [19:0] read_binary,
+    input logic [19:0] read_freed,
     input logic [19:0] read_gray,
     input logic [4:0]  ring_slots
 );
@@ -21,6 +22,11 @@ module workload_probe #(
     int lane_peak [4] = '{default: 0};
     int lane_seen_peak [4] = '{default: 0};
     int lane_full_edges [4] = '{default: 0};
+    int lane_demand_peak [4] = '{default: 0};
+    int lane_valid_edges [4] = '{default: 0};
+    real lane_first_edge_ns [4] = '{default: -1.0};
+    real lane_first_valid_ns [4] = '{default: -1.0};
+    real lane_last_valid_ns [4] = '{default: -1.0};
     int ring_peak = 0;
     int ring_window_peak [WINDOWS] = '{default: -1};
     int last_window = 0;
@@ -34,7 +40,7 @@ module workload_probe #(
 
     // Count the words held, and the words as the lane side counts them for its full flag
     function automatic int lane_occupancy(input int n);
-        return int'(5'(gray_to_binary(write_gray[5 * n +: 5]) - read_binary[5 * n +: 5]));
+        return int'(5'(gray_to_binary(write_gray[5 * n +: 5]) - gray_to_binary(read_freed[5 * n +: 5])));
     endfunction
 
     function automatic int lane_seen_occupancy(input int n);
@@ -77,11 +83,29 @@ module workload_probe #(
     end
 
     // Count the lane edges at which the lane side sees its buffer full
+    //
+    // The demand is the lane side's count plus the word offered on that edge,
+    // so 17 is a dropped word. The edge and write times let an offline model
+    // rebuild the bench's send times.
     for (genvar n = 0; n < 4; n++) begin : g_lane
         always @(posedge lane_clk[n]) begin
+            int demand;
+            if (lane_first_edge_ns[n] < 0.0)
+                lane_first_edge_ns[n] = $realtime;
             sample_lanes();
-            if (armed && core_rst_n && lane_rst_n == 4'hF && lane_seen_occupancy(n) == 16)
-                lane_full_edges[n]++;
+            if (armed && core_rst_n && lane_rst_n == 4'hF) begin
+                if (lane_seen_occupancy(n) == 16)
+                    lane_full_edges[n]++;
+                if (lane_valid[n]) begin
+                    demand = lane_seen_occupancy(n) + 1;
+                    if (demand > lane_demand_peak[n])
+                        lane_demand_peak[n] = demand;
+                    if (lane_valid_edges[n] == 0)
+                        lane_first_valid_ns[n] = $realtime;
+                    lane_last_valid_ns[n] = $realtime;
+                    lane_valid_edges[n]++;
+                end
+            end
         end
     end
 
@@ -93,6 +117,11 @@ module workload_probe #(
             $display("FIGURE lane_buffer_peak%0d %0d", n, lane_peak[n]);
             $display("FIGURE lane_full_count_peak%0d %0d", n, lane_seen_peak[n]);
             $display("FIGURE lane_full_edges%0d %0d", n, lane_full_edges[n]);
+            $display("FIGURE lane_demand_peak%0d %0d", n, lane_demand_peak[n]);
+            $display("FIGURE lane_valid_edges%0d %0d", n, lane_valid_edges[n]);
+            $display("FIGURE lane_first_edge_ns%0d %0.3f", n, lane_first_edge_ns[n]);
+            $display("FIGURE lane_first_valid_ns%0d %0.3f", n, lane_first_valid_ns[n]);
+            $display("FIGURE lane_last_valid_ns%0d %0.3f", n, lane_last_valid_ns[n]);
         end
         $display("FIGURE ring_slots_peak %0d", ring_peak);
         line = "";
