@@ -61,6 +61,7 @@ $(eval $(call stage,2_floorplan,1_synth,floorplan))
 $(eval $(call stage,3_scan,2_floorplan,scan))
 $(eval $(call stage,4_grid,3_scan,grid))
 $(eval $(call stage,5_global_place,4_grid,global_place))
+$(BUILD_DIR)/5_global_place.odb: flow/spare.tcl
 $(eval $(call stage,6_detail_place,5_global_place,detail_place))
 $(eval $(call stage,7_cts,6_detail_place,cts))
 $(eval $(call stage,8_global_route,7_cts,global_route))
@@ -117,7 +118,8 @@ check-floorplan-selftest: $(BUILD_DIR)/5_global_place.odb
 	grep -q "^FAIL  pin sides.*llr_ready on north" $(BUILD_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  scan flops" $(BUILD_DIR)/logs/check_floorplan_bad.log
 	grep -q "^FAIL  scan chain  5" $(BUILD_DIR)/logs/check_floorplan_bad.log
-	echo "The floorplan check fails the spoiled placement on all four faults"
+	grep -q "^FAIL  spare gates" $(BUILD_DIR)/logs/check_floorplan_bad.log
+	echo "The floorplan check fails the spoiled placement on all five faults"
 
 # Continuous integration: synthesis to global placement and the floorplan check
 ci-flow: global_place check-floorplan check-floorplan-selftest
@@ -230,7 +232,8 @@ picture: $(BUILD_DIR)/final/6_final.odb
 WORKLOAD_NETLIST ?= $(FINAL_DIR)/6_final.v
 WORKLOAD_DIR ?= build/workload_long
 export WORKLOAD_DIR
-.PHONY: workload-long workload-long-netlist workload-long-selftest workload-seeds
+.PHONY: workload-long workload-long-netlist workload-long-selftest workload-seeds workload-seeds-netlist \
+        workload-seeds-selftest lost-marker-seeds lane-occupancy lane-occupancy-selftest
 
 workload-long:
 	bash scripts/workload_long.sh rtl
@@ -241,9 +244,28 @@ workload-long-netlist:
 workload-long-selftest:
 	bash scripts/workload_long_selftest.sh
 
-# The long workload at seeds 1 to 12 (WORKLOAD_SEEDS), outside CI and sign-off
+# The long workload at seeds 1 to 25 (WORKLOAD_SEEDS) on the RTL, WORKLOAD_JOBS at a time on 2 threads each
 workload-seeds:
-	bash scripts/workload_seeds.sh
+	bash scripts/workload_seeds.sh rtl
+
+# The same, then the netlist at the three worst seeds of the RTL
+workload-seeds-netlist:
+	WORKLOAD_NETLIST=$(WORKLOAD_NETLIST) bash scripts/workload_seeds.sh netlist
+
+# lost_marker at bench seeds 1 to 25 (LOST_MARKER_SEEDS)
+lost-marker-seeds:
+	bash scripts/lost_marker_seeds.sh
+
+# Judgement of both sweeps on prepared logs
+workload-seeds-selftest:
+	bash scripts/workload_seeds_selftest.sh
+
+# Lane-buffer peaks of the seed sweep against an ideal time-ordered merge, and its self-test
+lane-occupancy:
+	python3 scripts/lane_occupancy.py --sweep $(WORKLOAD_DIR)/seeds
+
+lane-occupancy-selftest:
+	OCCUPANCY_SCRATCH=build/lane_occupancy_selftest bash scripts/lane_occupancy_selftest.sh $(WORKLOAD_DIR)/rtl
 
 # Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
 .PHONY: scorer-equivalence scorer-equivalence-selftest

@@ -221,6 +221,9 @@ if {$clustered != 25} {
 }
 puts "Held register-port flops beside their capture flops: $clustered"
 
+# Spread the spare cells, whose flops the stitching then takes into the chains
+source $project_dir/flow/spare.tcl
+
 # Stitch the scan chains by location
 source $project_dir/flow/stitch.tcl
 stitch_scan_chains

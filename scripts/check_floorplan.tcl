@@ -454,6 +454,7 @@ foreach {clock count} $scan_chain_domains {
 }
 set in_chain 0
 set chain_ok 0
+set chained [dict create]
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -484,6 +485,9 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set net [[$load findITerm Q] getNet]
     }
     incr in_chain [llength $flops]
+    foreach flop $flops {
+        dict set chained [$flop getName] $chain
+    }
     set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "none"}]
     set ok [expr {$end eq "scan_out\[$chain\]" && [dict keys $clocks] eq [lindex $chain_clocks $chain] &&
         [llength $flops] > 0 && [llength $flops] <= $scan_max_length && ![string match "*stage1_q*" $last]}]
@@ -511,6 +515,183 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$enabled == $scan_flops}] "scan enables driven by scan_en: $enabled of $scan_flops"
+
+# Check the spare cells
+# A cluster in each bin of a 7 x 5 grid over the core holds the mix below, with a scan flop that a
+# chain of its own clock domain takes in. A bin's cells lie within 300 um of its centre, and the
+# reach allows for the clusters that keep clear of a macro.
+set spare_mix {nand2 3 nor2 2 inv 2 buf 1 and2 1 or2 1 mux2 1 xor2 1 xnor2 1 flop 1}
+set spare_bins [expr {7 * 5}]
+set spare_reach 350.0
+set spare_member_reach 50.0
+proc driver_master {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[[$other getInst] getMaster] getName]
+        }
+    }
+    return ""
+}
+set spares [dict create]
+set spare_names [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_(\d+)$} [$inst getName] -> kind index] && $kind ni {tielo tiehi}} {
+        dict lappend spares $kind $inst
+        dict set spare_names [$inst getName] 1
+    }
+}
+set clusters [expr {[dict exists $spares flop] ? [llength [dict get $spares flop]] : 0}]
+set wrong_kinds {}
+dict for {kind count} $spare_mix {
+    set found [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
+    if {$found != $count * $spare_bins} {
+        lappend wrong_kinds "$kind $found"
+    }
+}
+set total 0
+dict for {kind insts} $spares {
+    incr total [llength $insts]
+    if {![dict exists $spare_mix $kind]} {
+        lappend wrong_kinds "$kind unexpected"
+    }
+}
+verdict [expr {$clusters == $spare_bins && [llength $wrong_kinds] == 0}] \
+    "spare cells $total in $clusters clusters, expected $spare_bins clusters of $spare_mix [join $wrong_kinds {, }]"
+
+# Gather each cluster by the running numbers of its cells
+set centres [dict create]
+dict for {kind insts} $spares {
+    if {![dict exists $spare_mix $kind]} {
+        continue
+    }
+    foreach inst $insts {
+        regexp {_(\d+)$} [$inst getName] -> index
+        set box [$inst getBBox]
+        dict lappend centres [expr {$index / [dict get $spare_mix $kind]}] \
+            [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $inst]
+    }
+}
+set spread 0.0
+dict for {cluster members} $centres {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    foreach member $members {
+        set spread [expr {max($spread, abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y))}]
+    }
+    dict set centres $cluster [list $x $y]
+}
+verdict [expr {$spread <= $spare_member_reach}] [format "spare clusters compact, members within %.1f um of their centre, limit %.0f" \
+    $spread $spare_member_reach]
+
+# Check the connections: gate inputs tied, outputs open, dont_touch; flop tied, clocked and chained
+set bad_gates {}
+set bad_flops {}
+dict for {kind insts} $spares {
+    foreach inst $insts {
+        set problems {}
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {$kind ne "flop" && [$iterm isInputSignal] && ![string match "sg13g2_tie*" [driver_master $iterm]]} {
+                lappend problems "$pin untied"
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ne "flop" &&
+                [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                lappend problems "$pin loaded"
+            }
+            if {$kind eq "flop" && $pin eq "D" && [driver_master $iterm] ne "sg13g2_tielo"} {
+                lappend problems "D not tied low"
+            }
+            if {$kind eq "flop" && $pin eq "RESET_B" && [driver_master $iterm] ne "sg13g2_tiehi"} {
+                lappend problems "RESET_B not tied high"
+            }
+        }
+        if {$kind eq "flop"} {
+            if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+                lappend problems "no scan flop"
+            }
+            if {[clock_port $inst] eq ""} {
+                lappend problems "no clock port"
+            }
+            if {![dict exists $chained [$inst getName]]} {
+                lappend problems "on no chain"
+            }
+            if {[llength $problems]} {
+                lappend bad_flops "[$inst getName]: [join $problems {, }]"
+            }
+        } else {
+            if {![$inst isDoNotTouch]} {
+                lappend problems "not dont_touch"
+            }
+            if {[llength $problems]} {
+                lappend bad_gates "[$inst getName]: [join $problems {, }]"
+            }
+        }
+    }
+}
+verdict [expr {[llength $bad_gates] == 0}] "spare gates tied, open and dont_touch, [llength $bad_gates] wrong [lrange $bad_gates 0 2]"
+verdict [expr {$clusters > 0 && [llength $bad_flops] == 0}] \
+    "spare flops tied, clocked from a port and on a chain, [llength $bad_flops] wrong [lrange $bad_flops 0 2]"
+
+# Check that no spare cell lies in a macro halo or a fence
+set intruders {}
+dict for {kind insts} $spares {
+    foreach inst $insts {
+        set box [$inst getBBox]
+        foreach other [dict values $macros] {
+            set macro_box [$other getBBox]
+            if {[$box xMin] < [$macro_box xMax] + $halo && [$macro_box xMin] - $halo < [$box xMax] &&
+                [$box yMin] < [$macro_box yMax] + $halo && [$macro_box yMin] - $halo < [$box yMax]} {
+                lappend intruders "[$inst getName] at [[$other getMaster] getName]"
+            }
+        }
+        foreach region [$block getRegions] {
+            foreach fence [$region getBoundaries] {
+                if {[$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax] && [$box yMin] < [$fence yMax] && [$fence yMin] < [$box yMax]} {
+                    lappend intruders "[$inst getName] in [$region getName]"
+                }
+            }
+        }
+    }
+}
+verdict [expr {[llength $intruders] == 0}] "spare cells clear of macro halos and fences, [llength $intruders] inside [lrange $intruders 0 2]"
+
+# Check that every standard cell lies within reach of a cluster
+set farthest 0.0
+set farthest_name none
+set beyond 0
+set points [dict values $centres]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $spare_names [$inst getName]] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest 1e9
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest > $spare_reach} {
+        incr beyond
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+}
+verdict [expr {[llength $points] > 0 && $beyond == 0}] [format "spare reach: farthest cell %.0f um from a cluster (%s), %d beyond the limit of %.0f um" \
+    $farthest $farthest_name $beyond $spare_reach]
 
 # Report the verdict
 if {$misses} {

@@ -56,6 +56,12 @@ foreach iterm [[[$first_flop findITerm Q] getNet] getITerms] {
     }
 }
 
+# Leave one input of a spare gate floating
+puts "Untying input A of spare_nand2_0"
+set spare [$block findInst spare_nand2_0]
+$spare setDoNotTouch 0
+[$spare findITerm A] disconnect
+
 # Save the spoiled copy
 write_db $::env(BUILD_DIR)/check_floorplan_bad.odb
 puts "Wrote $::env(BUILD_DIR)/check_floorplan_bad.odb"

@@ -15,8 +15,17 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    if {[regexp {^spare_([a-z0-9]+)_\d+$} [$inst getName] -> spare_kind] && $spare_kind ni {tielo tiehi}} {
+        set kind spare
+    }
     puts $out [format "%s %.2f %.2f %.2f %.2f %s" $kind \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$inst getName]]
+}
+
+# Write the spare cell rule that the placement recorded
+set rule [odb::dbStringProperty_find $block spare_rule]
+if {$rule ne "NULL"} {
+    puts $out "rule [$rule getValue]"
 }
 close $out

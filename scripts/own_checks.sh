@@ -35,14 +35,16 @@ fi
 
 # Run the checks that the command does not make
 if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
-    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 four-state workload-long workload-long-netlist; do
+    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 four-state workload-long \
+            workload-long-netlist workload-seeds-netlist lane-occupancy lost-marker-seeds; do
         run "$target" make --no-print-directory "$target"
     done
 fi
 
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
-    for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest workload-long-selftest; do
+    for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest \
+            workload-long-selftest workload-seeds-selftest lane-occupancy-selftest; do
         run "$target" make --no-print-directory "$target"
     done
 fi
