@@ -175,6 +175,14 @@ views-commit:
 	  echo "Copied $(VIEWS_DIR)/$$view to views/"; \
 	done
 
+# Timing models against flat timing of the final netlist, and the check's self-test
+.PHONY: model-check-views model-check-views-selftest
+model-check-views: $(VIEWS_DIR)/dmap_pins.txt
+	bash scripts/model_vs_flat.sh $(VIEWS_DIR) $(BUILD_DIR)/model_check 2>&1 | tee $(BUILD_DIR)/logs/model_check_views.log
+
+model-check-views-selftest: $(VIEWS_DIR)/dmap_pins.txt
+	bash scripts/model_vs_flat_selftest.sh $(VIEWS_DIR) $(BUILD_DIR)/model_check_selftest 2>&1 | tee $(BUILD_DIR)/logs/model_check_views_selftest.log
+
 # Own checks on the final layout, each with a self-test on a spoiled input
 PYTHON_EXE ?= python3
 FINAL_DIR = $(BUILD_DIR)/final

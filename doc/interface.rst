@@ -617,9 +617,11 @@ the port accepts no transfer:
 * lane words arriving while lane N's buffer is held in reset (by
   ``lane_rst_nN`` or ``core_rst_n``) are dropped. They are not counted,
   because the counters of that lane are either in reset or unaware of
-  them;
+  them. A word that a full buffer drops less than about two core cycles
+  before a lane reset can go uncounted too, because the reset clears the
+  lane side's drop counter before its step has crossed;
 * ``reg_ack`` stays low during ``reg_rst_n``, and during ``core_rst_n``;
-* ``llr_valid`` is 0 while ``core_rst_n`` is 0 (gated by the raw reset) and
+* ``llr_valid`` is 0 while ``core_rst_n`` is 0 (cleared by the raw reset) and
   until the core has left reset.
 
 A core reset during a register transfer that was already passed to the core

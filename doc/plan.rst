@@ -123,10 +123,14 @@ event per core cycle, and a symbol carries about 57 events.
      - 16 words
      - the leading lane holds the lane offset, about 8 words at 30 M
        events/s, and the bursts of the traffic take it to 15 or 16 words
-       with an ideal merge (``make lane-occupancy``). The crossing adds
-       about one word (Lane crossing below), and the head register of each
-       buffer, which is counted outside the 16 words, takes one back
-   * - Metric ring
+       with an ideal merge (``make lane-occupancy``). The lane side learns
+       of a read 32 to 48 ns late, 1 to 1.5 words at 30 M events/s, and a
+       word reaches the merge's decision 3 core cycles after it is
+       sampled, about 0.7 words. Against that, the buffer's head register
+       and the merge's two head entries hold three words outside the 16.
+       The lane side's peak count with the arriving word is 15 or 16 at
+       seeds 1 to 25, and the ideal merge's is 15 or 16 (run record
+       "Lane-buffer margin")
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a
@@ -260,8 +264,8 @@ bit changes at its bound rate.
 
 The block as a whole fails about once in 2 x 10\ :sup:`9` years at the slow
 corner. The figure rests on one cell without layout parasitics, which
-raise the time constant. At 1.17 times the simulated constant the block
-still reaches 10\ :sup:`6` years. A third stage would add a core cycle to
+raise the time constant. Up to 1.16 times the simulated constant the
+block still reaches 10\ :sup:`6` years. A third stage would add a core cycle to
 every path of the table above and cost the buffer about a third of a word.
 
 Resets
@@ -274,12 +278,17 @@ lane side of each buffer resets through a synchronizer with asynchronous
 assertion, and the core side flushes on the synchronized edge. The flush
 flag and the pointers both cross in two stages, so a pointer that jumped or
 was half cleared under the asynchronous lane reset can reach the core side
-one cycle before the flush. Every output of the core side that depends on a
-pointer passes one more register and is masked with the flush, which is up
-by then. At the release the lane side leaves reset two lane clocks after
-the raw reset rises, later than the flush, which drops after two core
-cycles, so no new pointer can arrive while the core side still flushes. The minimum lengths and what each reset
-clears are in the interface specification.
+one cycle before the flush. Every valid bit that depends on a pointer
+passes one more register and is masked with the flush, which is up by
+then; the data beside them are not masked, since nothing uses them
+without their valid bit. At the release the first word can be written no
+earlier than 32 ns after the raw reset rises (two lane clocks of the lane
+side's reset synchronizer and one more), and its pointer needs two core
+cycles more. The flush drops at most 19.5 ns after a lane reset and 34.1 ns
+after a core reset (the 5.0 ns bound on the reset net, then two or four
+core cycles), so no new pointer arrives while the core side still
+flushes. The minimum lengths and what each reset clears are in the
+interface specification.
 
 Memories
 --------
@@ -381,6 +390,123 @@ Signals route on Metal1 to Metal5. The grid has Metal1 follow-pin rails,
 Metal5 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps that are the block's supply pins. TopMetal2
 belongs to the chip.
+
+Spare cells
+-----------
+
+The block carries spare gates and flip-flops so that a later functional
+fix can be made by a change of the metal and via layers alone. They are
+placed in clusters, one in each bin of a regular grid over the core, right
+after global placement (``flow/spare.tcl``), and every later stage keeps
+them.
+
+The number follows from the synthesized netlist, which holds 46,763 logic
+cells (49,680 standard cells less the 2,915 buffers that ABC inserts and
+the 2 tie cells). One percent of that is 468 cells, or 34 clusters of 14.
+On a core of 1.5:1, the grid whose bins come nearest to square is 7
+columns by 5 rows, so the block has 35 clusters and 490 spare cells (1.05%). A cluster
+holds the cells below, 190 um2, and three tie cells of 7.3 um2 each, so the
+spares and their ties add about 7,700 um2, a quarter of a point of
+utilization. The starting utilization is recorded before they are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In the block
+   * - ``nand2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``
+     - 2 + 1
+     - 105
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 70
+   * - ``inv``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 + 1
+     - 70
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 35
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - 35 each
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 35
+   * - ``xor2``, ``xnor2``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 35 each
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 35
+
+Each cell is named ``spare_<kind>_<n>``, numbered in cluster order for
+each kind, so cluster c holds ``spare_nand2_<3c>`` to
+``spare_nand2_<3c+2>`` and ``spare_flop_<c>``. The flow writes the place,
+the clock and the cells of every cluster to ``reports/spare_cells.rpt``,
+and records the rule on the block as the property ``spare_rule``.
+
+Placement
+~~~~~~~~~
+
+The core (2,169.12 x 1,447.74 um) is cut into 7 x 5 bins of 309.9 x
+289.5 um. A cluster is laid out in a block 24 um wide and four rows high,
+with its south-west corner on the site and row grid. It goes to the bin's
+centre when the block lies on rows and clear of every macro with its 10 um
+halo, both monitor fences and any placement blockage. Otherwise it takes
+the free place in the bin that is nearest the centre, searched on a 5 um
+grid. Every point of a bin lies within 300 um (Manhattan) of the bin's
+centre. Three bins have their centre on the LLR buffer, and one in the
+corner without rows east of the log table, so their clusters move by up to
+115 um. The cells of such a bin mostly lie nearer a neighbouring cluster.
+The clusters beside the ring banks and the north row move about 12 um, out
+of the halo. The check allows at most 350 um from any standard cell to the
+centre of the nearest cluster. Detailed placement legalizes the clusters
+with the other cells, and the check allows a cluster's cells to spread up
+to 50 um from its centre.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input is tied low by ``sg13g2_tielo``. A cluster's gates have
+24 inputs, which fill three tie cells to the fanout limit of 8, so the tie
+sharing of global placement leaves them as they are. The outputs are left
+open. The gates and their tie cells are ``dont_touch``, so that no repair
+step sizes, buffers or removes them. Because ``global_connect`` skips
+``dont_touch`` cells, the flow joins their supply pins itself when it
+creates them.
+
+The flip-flop is a scan flip-flop like every other one. Its data input is
+tied low and its reset high, each by a tie cell that the tie sharing may
+merge with its neighbours. Its clock pin is joined to the clock port of the
+nearest functional flip-flop, so a spare flip-flop among a lane buffer's
+flip-flops runs on that lane's clock and the others on ``core_clk``. The chain stitching then takes it into a chain of that
+domain like any other flip-flop. A spare flip-flop therefore has a clock
+pin on a built tree, a scan path that the shift simulation exercises, and
+no timing path of its own, and it needs no entry in the constraints. It is
+not ``dont_touch``, because the tree builder must move its clock pin to a
+leaf.
+
+To use a spare cell, clear its ``dont_touch`` first (``$inst
+setDoNotTouch 0``), since the database refuses to reconnect a
+``dont_touch`` cell (ODB-0369, ODB-0370). A flip-flop that a fix takes over
+stays in its chain.
+
+The floorplan check (``make check-floorplan``) counts the spares by kind
+and cluster, and fails when a gate input is not tied, a gate output has a
+load, a gate has lost its ``dont_touch``, a spare flip-flop is not tied,
+clocked from a port and on a chain, a spare lies in a macro halo or a
+fence, a cluster is spread over more than 50 um, or a standard cell lies
+more than 350 um from every cluster.
 
 Test
 ----

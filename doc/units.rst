@@ -308,12 +308,14 @@ request leaves its codebook free, so it still yields to a scorer read, and
 llr_output
 ----------
 
-Ports: ``clk``, ``rst_n``, ``core_rst_raw_n``; ``lw_*`` stream in;
-``llr_valid``, ``llr_ready``, ``llr_data[63:0]``.
+Ports: ``clk``, ``rst_n``, ``core_rst_raw_n``, ``test_mode``; ``lw_*``
+stream in; ``llr_valid``, ``llr_ready``, ``llr_data[63:0]``.
 
 Keeps the LLR buffer as a 256-entry FIFO, prefetches into a two-entry skid
-register, and expands a run word into ``count`` zero words. ``llr_valid`` is
-gated by ``core_rst_raw_n``.
+register, and expands a run word into ``count`` zero words. ``llr_valid``
+comes from a flip-flop of its own, ``port_valid_q``, which follows the
+output word's valid bit and which ``core_rst_raw_n`` (unless ``test_mode``)
+or ``rst_n`` clears asynchronously.
 
 reg_port
 --------
@@ -329,7 +331,9 @@ The ``reg_clk`` side samples the port, raises a request level that crosses
 to ``core_clk`` through ``sync_2ff`` with the address and data held, and
 waits for the acknowledge level back through ``sync_2ff``. It holds the
 read data and aborts a transfer on a core reset as the interface
-specification says.
+specification says. ``reg_ack`` is the flip-flop ``ack_q``, which the
+port reset and the core-running synchronizer ``u_core_running`` clear
+asynchronously, so it drops as soon as the core enters reset.
 
 The held direction, address and write data cross into ``core_clk`` capture
 registers (``capture_we_q``, ``capture_addr_q``, ``capture_wdata_q``, which

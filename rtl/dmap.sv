@@ -433,11 +433,12 @@ module dmap #(
         .perf_clear    (perf_clear)
     );
 
-    // Gate llr_valid with the raw reset
+    // Connect the LLR output, whose llr_valid the raw reset clears
     llr_output u_llr_output (
         .clk            (core_clk),
         .rst_n          (rst_n),
         .core_rst_raw_n (core_rst_n),
+        .test_mode      (test_mode),
         .lw_valid       (lw_valid),
         .lw_ready       (lw_ready),
         .lw_data        (lw_data),

@@ -4,6 +4,7 @@ module llr_output (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         core_rst_raw_n,
+    input  logic         test_mode,
 
     input  logic         lw_valid,
     output logic         lw_ready,
@@ -151,8 +152,28 @@ module llr_output (
         end
     end
 
-    // The raw reset blocks the port before the synchronized reset arrives.
-    assign llr_valid = out_valid_q && core_rst_raw_n;
+    // Drive llr_valid from a flip-flop of its own
+    //
+    // The raw reset clears it asynchronously, so the port is blocked before
+    // the synchronized reset arrives, and it is released with the
+    // synchronized reset, when its next state is 0. The timing model then has
+    // a single clock-to-output arc.
+    logic port_clear_n;
+    logic port_valid_q;
+
+    assign port_clear_n = (core_rst_raw_n | test_mode) & rst_n;
+
+    always_ff @(posedge clk or negedge port_clear_n) begin
+        if (!port_clear_n) begin
+            port_valid_q <= 1'b0;
+        end else if (load_out) begin
+            port_valid_q <= 1'b1;
+        end else if (out_done) begin
+            port_valid_q <= 1'b0;
+        end
+    end
+
+    assign llr_valid = port_valid_q;
     assign llr_data = out_data_q;
 
 endmodule

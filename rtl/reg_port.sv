@@ -92,7 +92,6 @@ module reg_port (
         if (!reg_side_rst_n) begin
             state_q <= PORT_RESET;
             req_q <= 1'b0;
-            ack_q <= 1'b0;
             ack_shown_q <= 1'b0;
             aborted_q <= 1'b0;
             rdata_q <= 16'h0;
@@ -112,7 +111,6 @@ module reg_port (
                         req_q <= 1'b0;
                         state_q <= PORT_ABORT;
                     end else if (ack_seen) begin
-                        ack_q <= 1'b1;
                         ack_shown_q <= 1'b0;
                         rdata_q <= core_rdata;
                         if (status_read) begin
@@ -130,7 +128,6 @@ module reg_port (
                         // the acknowledge for good, and the master may start
                         // its next request while the core is still in reset.
                         req_q <= 1'b0;
-                        ack_q <= 1'b0;
                         if (!ack_shown_q) begin
                             state_q <= PORT_ABORT;
                         end else if (!reg_req) begin
@@ -146,13 +143,11 @@ module reg_port (
                 end
                 PORT_RELEASE: begin
                     if (!ack_seen) begin
-                        ack_q <= 1'b0;
                         state_q <= PORT_IDLE;
                     end
                 end
                 PORT_ABORT: begin
                     if (core_running && !ack_seen) begin
-                        ack_q <= 1'b1;
                         ack_shown_q <= 1'b0;
                         aborted_q <= 1'b1;
                         rdata_q <= 16'h0;
@@ -177,7 +172,30 @@ module reg_port (
         end
     end
 
-    assign reg_ack = ack_q & core_running;
+    // Drive the acknowledge from one flip-flop
+    //
+    // The core reset clears it asynchronously through the core-running
+    // synchronizer, so reg_ack still drops at once when the core enters
+    // reset, and the timing model has a single clock-to-output arc.
+    logic ack_clear_n;
+    logic ack_set;
+    logic ack_drop;
+
+    assign ack_clear_n = reg_side_rst_n & core_running;
+    assign ack_set     = (state_q == PORT_WAIT && ack_seen) || (state_q == PORT_ABORT && !ack_seen);
+    assign ack_drop    = state_q == PORT_RELEASE && !ack_seen;
+
+    always_ff @(posedge reg_clk or negedge ack_clear_n) begin
+        if (!ack_clear_n) begin
+            ack_q <= 1'b0;
+        end else if (ack_set) begin
+            ack_q <= 1'b1;
+        end else if (ack_drop) begin
+            ack_q <= 1'b0;
+        end
+    end
+
+    assign reg_ack = ack_q;
     assign reg_rdata = rdata_q;
 
     // Bring the request and the port reset over to the core

@@ -35,7 +35,7 @@ fi
 
 # Run the checks that the command does not make
 if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
-    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 four-state workload-long \
+    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 model-check-views four-state workload-long \
             workload-long-netlist workload-seeds-netlist lane-occupancy lost-marker-seeds; do
         run "$target" make --no-print-directory "$target"
     done
@@ -44,7 +44,7 @@ fi
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
     for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest \
-            workload-long-selftest workload-seeds-selftest lane-occupancy-selftest; do
+            model-check-views-selftest workload-long-selftest workload-seeds-selftest lane-occupancy-selftest; do
         run "$target" make --no-print-directory "$target"
     done
 fi

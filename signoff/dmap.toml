@@ -40,8 +40,8 @@ reason = "the scan chains are stitched by location after global placement, and t
 
 # Registers that synthesis merged
 [[retimed]]
-registers = ["u_symbol_scorer.maximum_q", "u_symbol_scorer.difference_q", "u_symbol_scorer.e_index_q", "u_slot_accumulate.open_next_q", "u_slot_accumulate.update_slot_q", "u_lane_buffer*.write_binary_q", "u_lane_buffer*.read_gray_q", "u_flux_update.background_q", "tag_open_sel"]
-reason = "Yosys merges registers that always hold equal values: copies in the scorer's compare tree and the accumulator's pipeline, and the top bit of each lane buffer's binary and Gray pointers, so these RTL registers have no partner of their own in the netlist"
+registers = ["u_symbol_scorer.maximum_q", "u_symbol_scorer.difference_q", "u_symbol_scorer.e_index_q", "u_slot_accumulate.open_next_q", "u_slot_accumulate.update_slot_q", "u_lane_buffer*.write_binary_q", "u_flux_update.background_q", "tag_open_sel"]
+reason = "Yosys merges registers that always hold equal values: copies in the scorer's compare tree and the accumulator's pipeline, and the top bit of each lane buffer's binary and Gray write pointers, so these RTL registers have no partner of their own in the netlist"
 
 # Reserved input bits
 [[allow]]
@@ -81,8 +81,8 @@ reason = "the core holds the read data while the acknowledge is high, and reg_cl
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1_q", "u_lane_buffer*.u_flush_sync.stage*_q", "u_lane_buffer*.u_lane_reset.stage*_q", "u_reg_port.u_core_running.stage*_q"]
-reason = "core reset: synchronized on assertion and release in core_clk, and taken into each lane's reset and flush synchronizers and the register port's core-running synchronizer"
+to = ["u_core_reset.stage1_q", "u_lane_buffer*.u_flush_sync.stage*_q", "u_lane_buffer*.u_lane_reset.stage*_q", "u_reg_port.u_core_running.stage*_q", "u_llr_output.port_valid_q"]
+reason = "core reset: synchronized on assertion and release in core_clk, and taken into each lane's reset and flush synchronizers and the register port's core-running synchronizer; it also clears the llr_valid flip-flop at once, which is released with the synchronized core reset while its next state is 0"
 
 [[crossing]]
 scheme = "reset"
