@@ -275,6 +275,11 @@ lane-occupancy:
 lane-occupancy-selftest:
 	OCCUPANCY_SCRATCH=build/lane_occupancy_selftest bash scripts/lane_occupancy_selftest.sh $(WORKLOAD_DIR)/rtl
 
+# Synchronizer flip-flop metastability at the slow corner and the MTBF table of the plan (ngspice)
+.PHONY: sync-mtbf
+sync-mtbf:
+	bash scripts/sync_mtbf.sh
+
 # Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
 .PHONY: scorer-equivalence scorer-equivalence-selftest
 scorer-equivalence:

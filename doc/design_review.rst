@@ -5,8 +5,10 @@ Each row is a fault found by working a concrete case through the plan, with
 its fix and the test or run that shows it gone. Rows R1 to R12 come from the
 first review of the architecture plan, rows S1 to S6 from a second review of
 the plan, rows F1 to F8 from writing the specification, rows T1 and T2
-from timing closure on the first routed sign-off run, and row W1 from the
-long workload at other seeds than its own. Test names are
+from timing closure on the first routed sign-off run, rows W1 and W2 from
+the long workload at other seeds than its own, rows D1 to D7 from the
+review of the lane-crossing change that fixed W1, and rows M1 and M2 from
+comparing the timing models with flat timing. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -70,8 +72,10 @@ their script.
        word or a phantom marker into the merge.
      - moderate
      - The core side learns of the lane reset through a synchronizer and
-       flushes on its edge; pointers cross in three stages, so the flush
-       is never later than a pointer that changed under the reset.
+       flushes on its edge. Pointers and flush both cross in two stages,
+       so a pointer that changed under the reset can arrive one cycle
+       before the flush; every valid bit that depends on a pointer passes
+       one more register and is masked with the flush.
      - ``reset_lane``, ``reset_all``
    * - R8
      - A codebook select written under a backlog applies to older symbols,
@@ -246,14 +250,88 @@ their script.
      - ``regport``; sign-off crossings check on the synthesized netlist;
        Gray bus report on the next routed layout
    * - W1
-     - The long sustained workload overflowed lane 0 once at seeds 5, 7,
-       10 and 12 of 1 to 12, although it passes at its own seed. The
-       traffic alone takes the leading lane to 14 or 15 words, and the
-       pointer synchronizers, the merge window path and the lane side's
-       late full flag add three to five.
+     - The long sustained workload overflowed lane 0 at 13 of seeds 1 to 25
+       although it passed at its own seed, and ``lost_marker`` at bench
+       seeds 13 and 16. The traffic alone takes lane 0 to 15 or 16 words
+       with an ideal merge; the lane side counted one more, from its late
+       view of the read pointer after the merge's holds.
      - serious
-     - Open, no fix made. Every fix (two synchronizer stages, a shorter
-       window path, a second head refill per cycle, a deeper buffer)
-       changes the architecture that the specification fixes and needs
-       this review and a new closure of the layout.
-     - ``make workload-seeds`` (fails at four seeds)
+     - Pointer synchronizers of two stages, window and floor paths two
+       cycles shorter, and the buffer's head register counted outside the
+       16 words: the read pointer sent to the lane side counts a valid head
+       word as read (run record "Lane-buffer margin", four attempts).
+     - ``make workload-seeds-netlist`` (seeds 1 to 25, netlist at the three
+       worst), ``make lost-marker-seeds``, ``make lane-occupancy``
+   * - W2
+     - An expired winner left while an older word of another lane sat in
+       that lane's buffer, not yet in its head entries, and that word was
+       then late (seed 13 of release 1.2's RTL; seeds 16, 17 and 20 once
+       the window path was shortened).
+     - serious
+     - An expired winner still waits while another aligned lane has a
+       buffered word that it does not beat, so the window only covers words
+       still in a synchronizer.
+     - ``make workload-seeds`` (late events are a failure)
+   * - D1
+     - The plan's table of sizes and margins had a row with one cell and
+       did not render.
+     - minor
+     - Row mended; the documents parse without a warning.
+     - a docutils parse of ``doc/``
+   * - D2
+     - The plan claimed 10\ :sup:`6` years of MTBF at 1.17 times the
+       simulated time constant; its own inputs give 8 x 10\ :sup:`5`.
+     - minor
+     - The bound is stated at 1.16 times.
+     - arithmetic in the plan
+   * - D3
+     - The sign-off configuration still listed the lane buffers' Gray read
+       pointers as merged with the binary ones, which no longer holds, so
+       equivalence would have rested them on random runs.
+     - minor
+     - Removed from the list of merged registers.
+     - sign-off ``equiv`` and ``rtl``
+   * - D4
+     - The README and the pending list still described the old margin.
+     - minor
+     - Rewritten with the sweep's figures after the release run.
+     - ``make signoff`` own checks
+   * - D5
+     - The buffer-depth row named no figure in words for the crossing and
+       left out the merge's head entries.
+     - minor
+     - The row gives 1 to 1.5 words for the late read pointer and 0.7 for
+       the path latency against three words outside the array.
+     - ``make lane-occupancy``
+   * - D6
+     - The plan's reset ordering was argued from the wrong bound: after a
+       lane reset the lane side can leave reset before the flush drops.
+     - minor
+     - The plan states the real bounds: first write 32 ns or more after the
+       release, flush down by 19.5 ns (lane reset) or 34.1 ns (core
+       reset).
+     - ``reset_lane``, ``reset_core``
+   * - D7
+     - A word that a full buffer drops about two core cycles before a lane
+       reset is never counted (0.35 words per reset on a lane-buffer bench
+       held full through 400 resets, before and after the change).
+     - minor
+     - The interface specification states it.
+     - no bench run; a lane-buffer bench in the review's scratch copy
+   * - M1
+     - ``reg_ack`` came from ``ack_q`` and the core-running synchronizer
+       through two gates, so its timing model's single clock-to-output
+       value was 0.48 ns late for hold at the slow corner.
+     - moderate
+     - ``ack_q`` drives ``reg_ack`` alone and takes the core reset as an
+       asynchronous clear.
+     - ``regport``, ``reset_core``; ``make model-check-views``
+   * - M2
+     - ``llr_valid`` was ``out_valid_q`` gated by the raw reset, and the
+       gate's merged slews made the model 11 to 14 ps early for hold at
+       the slow corner.
+     - minor
+     - ``llr_valid`` is the flip-flop ``port_valid_q``, which a reset
+       synchronizer with asynchronous assertion from the raw reset clears at
+       once.
+     - ``reset_core``; ``make model-check-views``

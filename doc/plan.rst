@@ -231,7 +231,7 @@ allows.
 
 The synchronizer flip-flop (``sg13g2_sdfrbpq_1``) was simulated in ngspice
 from the kit's transistor netlist at the slow corner (1.08 V, 125 C, slow
-devices): its resolution time constant is about 108 ps and its
+devices, ``make sync-mtbf``): its resolution time constant is about 108 ps and its
 metastability window about 3 x 10\ :sup:`-11` s. The resolution time is
 the period less 0.40 ns of clock to output, 0.35 ns of setup, 0.10 ns of
 wire and the clock skew (0.49 ns on ``core_clk``, 0.16 ns on a lane clock,

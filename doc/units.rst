@@ -314,8 +314,9 @@ stream in; ``llr_valid``, ``llr_ready``, ``llr_data[63:0]``.
 Keeps the LLR buffer as a 256-entry FIFO, prefetches into a two-entry skid
 register, and expands a run word into ``count`` zero words. ``llr_valid``
 comes from a flip-flop of its own, ``port_valid_q``, which follows the
-output word's valid bit and which ``core_rst_raw_n`` (unless ``test_mode``)
-or ``rst_n`` clears asynchronously.
+output word's valid bit. ``rst_n`` and the reset synchronizer
+``u_port_reset`` (asynchronous assertion from ``core_rst_raw_n``) clear it
+asynchronously, so the port drops as soon as the raw reset falls.
 
 reg_port
 --------

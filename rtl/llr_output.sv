@@ -154,14 +154,24 @@ module llr_output (
 
     // Drive llr_valid from a flip-flop of its own
     //
-    // The raw reset clears it asynchronously, so the port is blocked before
-    // the synchronized reset arrives, and it is released with the
-    // synchronized reset, when its next state is 0. The timing model then has
-    // a single clock-to-output arc.
+    // A reset synchronizer with asynchronous assertion clears it as soon as
+    // the raw reset falls, so the port is blocked before the synchronized
+    // core reset arrives. The timing model then has a single clock-to-output
+    // arc.
+    logic port_reset_n;
     logic port_clear_n;
     logic port_valid_q;
 
-    assign port_clear_n = (core_rst_raw_n | test_mode) & rst_n;
+    reset_sync #(
+        .ASYNC_ASSERT (1'b1)
+    ) u_port_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_raw_n),
+        .test_mode (test_mode),
+        .rst_n_out (port_reset_n)
+    );
+
+    assign port_clear_n = port_reset_n & rst_n;
 
     always_ff @(posedge clk or negedge port_clear_n) begin
         if (!port_clear_n) begin

@@ -81,8 +81,8 @@ reason = "the core holds the read data while the acknowledge is high, and reg_cl
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1_q", "u_lane_buffer*.u_flush_sync.stage*_q", "u_lane_buffer*.u_lane_reset.stage*_q", "u_reg_port.u_core_running.stage*_q", "u_llr_output.port_valid_q"]
-reason = "core reset: synchronized on assertion and release in core_clk, and taken into each lane's reset and flush synchronizers and the register port's core-running synchronizer; it also clears the llr_valid flip-flop at once, which is released with the synchronized core reset while its next state is 0"
+to = ["u_core_reset.stage1_q", "u_lane_buffer*.u_flush_sync.stage*_q", "u_lane_buffer*.u_lane_reset.stage*_q", "u_reg_port.u_core_running.stage*_q", "u_llr_output.u_port_reset.stage*_q"]
+reason = "core reset: synchronized on assertion and release in core_clk, and taken into each lane's reset and flush synchronizers and the register port's core-running synchronizer and the LLR output's port reset synchronizer, which clears the llr_valid flip-flop at once"
 
 [[crossing]]
 scheme = "reset"
