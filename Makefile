@@ -289,3 +289,13 @@ scorer-equivalence-selftest:
 	if bash scripts/scorer_read_equivalence.sh --selftest --out build/scorer_read_equivalence_selftest; then \
 	  echo "FAIL: the proof passed with the read forced off"; exit 1; fi
 	echo "The proof fails with the read forced off, as it must"
+
+# Equivalence of the update engine with the log table's read enable held high (a mutant), and its self-test
+.PHONY: log-table-equivalence log-table-equivalence-selftest
+log-table-equivalence:
+	bash scripts/log_table_write_equivalence.sh --out build/log_table_write_equivalence
+
+log-table-equivalence-selftest:
+	if bash scripts/log_table_write_equivalence.sh --selftest --out build/log_table_write_equivalence_selftest; then \
+	  echo "FAIL: the proof passed with the read enable held low"; exit 1; fi
+	echo "The proof fails with the read enable held low, as it must"

@@ -259,7 +259,7 @@ test.
 The codebooks and the log table keep their contents through every reset.
 While a reset is asserted and until the logic behind a port has left reset,
 that port accepts no transfer. Lane words are dropped, ``reg_ack`` stays
-low, and ``llr_valid`` stays low (it is gated by the raw ``core_rst_n``).
+low, and ``llr_valid`` stays low (the raw ``core_rst_n`` clears it at once).
 
 Port budgets
 ------------

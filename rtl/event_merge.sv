@@ -619,21 +619,32 @@ module event_merge (
     end
 
     // Register the picked values and the limit
+    //
+    // Each lane's limit is formed beside the compares, so that the pick only
+    // selects it.
+    logic [3:0][23:0] lane_limit;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            lane_limit[j] = newest_time[j] - {8'd0, window};
+        end
+    end
+
     always_ff @(posedge clk) begin
         logic [23:0] floor_time;
-        logic [23:0] latest_time;
-        floor_time  = '0;
-        latest_time = '0;
+        logic [23:0] latest_limit;
+        floor_time   = '0;
+        latest_limit = '0;
         for (int j = 0; j < 4; j++) begin
             if (floor_match[j]) begin
                 floor_time = floor_time | newest_time[j];
             end
             if (latest_pick[j]) begin
-                latest_time = latest_time | newest_time[j];
+                latest_limit = latest_limit | lane_limit[j];
             end
         end
-        floor_q      <= floor_time;
-        limit_q      <= latest_time - {8'd0, window};
+        floor_q <= floor_time;
+        limit_q <= latest_limit;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
