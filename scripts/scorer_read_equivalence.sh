@@ -68,40 +68,7 @@ opt -fast
 async2sync
 opt_clean"
 
-# Check the first cycles from a start of zeros
-echo "-- base: every matched signal equal for 8 cycles from a start of zeros"
-start=$SECONDS
-if ! yosys -q -l "$out/base.log" -p "$read_design
-equiv_make -make_assert -blacklist $out/unmatched.txt ring_env_original ring_env_mutant equiv
-hierarchy -top equiv
-clean
-sat -verify -prove-asserts -seq 8 -set-init-zero equiv" > /dev/null 2>&1; then
-    if grep -q 'model found: FAIL' "$out/base.log"; then
-        echo "FAIL: the versions differ within 8 cycles of a start of zeros (see $out/base.log)"
-    else
-        echo "FAIL: the base check did not complete (see $out/base.log)"
-    fi
-    exit 1
-fi
-echo "   passed in $((SECONDS - start)) s"
-
-# Prove that equal cycles stay equal
-echo "-- induction: 6 equal cycles give an equal next cycle"
-start=$SECONDS
-if ! yosys -q -l "$log" -p "$read_design
-equiv_make -blacklist $out/unmatched.txt ring_env_original ring_env_mutant equiv
-hierarchy -top equiv
-clean
-equiv_simple -seq 5
-equiv_induct -seq 6
-equiv_status -assert" > /dev/null 2>&1; then
-    if grep -q 'unproven \$equiv cells in' "$log"; then
-        echo "FAIL: $(grep -o 'Found [0-9]* unproven .*' "$log" | tail -1) (see $log)"
-    else
-        echo "FAIL: the induction did not complete (see $log)"
-    fi
-    exit 1
-fi
-grep -o 'Of those cells [0-9]* are proven and 0 are unproven' "$log" | tail -1
-echo "   passed in $((SECONDS - start)) s"
+# Prove the versions equal
+source scripts/equivalence_steps.sh
+prove_equivalence ring_env_original ring_env_mutant 8 || exit 1
 echo "PASS: the versions give equal outputs apart from ring_a_read"
