@@ -527,19 +527,21 @@ synthesized netlist:
      - Chains
      - Flip-flops per chain
    * - ``core_clk``
-     - 7,074
+     - 7,042
      - 12
-     - 589 or 590
+     - 586 or 587
    * - ``lane_clk0`` to ``lane_clk3``
-     - 521 each
+     - 522 to 524
      - 1 each
-     - 521
+     - 522 to 524
    * - ``reg_clk``
      - 57
      - 1
      - 57
 
-Eleven ``core_clk`` chains would hold 643 flip-flops each, so the block has
+The counts are those of the development run of release 1.3, with the 35
+spare flip-flops in the chains of their clocks. Eleven ``core_clk`` chains
+would hold 640 flip-flops each, so the block has
 17 chains and 17 pairs of scan ports. The flow stitches them after global
 placement (``flow/stitch.tcl``). It orders each clock's flip-flops along
 horizontal strips 30 um high, west to east and back, and cuts that order

@@ -165,8 +165,9 @@ one beats the buffer head word of the other, compared a cycle ahead, so an
 aligned lane with empty head entries does not hold the winner back when a
 presented head 0 beats its buffer head. An expired winner still waits
 while another aligned lane has a buffered word that the winner does not
-beat. The window limit is the picked newest time stamp less ``window``, in
-one register. ``marker_pulse`` and
+beat. Each lane out of flush gives a window limit, its newest time stamp
+less ``window``, and a word has expired once it is not newer than any of
+them. ``marker_pulse`` and
 ``discard_pulse`` come one cycle after the word they count. Wrap-aware
 comparisons use the 24-bit rule of the interface specification.
 

@@ -88,8 +88,8 @@ module event_merge (
     logic [23:0] last_time_q;
 
     // Window and floor pipeline
-    logic [23:0]      limit_q;
-    logic             limit_ok_q;
+    logic [3:0][23:0] limit_q;
+    logic [3:0]       limit_ok_q;
     logic [23:0]      floor_q;
     logic             floor_ok_q;
     logic             floor_sure_q;
@@ -144,6 +144,7 @@ module event_merge (
     logic [3:0]      holding;
     logic [3:0]      buffer_later;
     logic [3:0]      released;
+    logic [3:0]      expiring;
     logic [3:0]      expired;
     logic [3:0]      send_event;
     logic [3:0]      send_marker;
@@ -184,7 +185,8 @@ module event_merge (
                                          & covered_q & winner_q[i] & head0_kept_q[i]));
                 end
             end
-            expired[i]     = expired_q[i] & head0_kept_q[i];
+            expiring[i]    = expired_q[i] & head0_kept_q[i];
+            expired[i]     = expiring[i];
             for (int k = 0; k < 4; k++) begin
                 if (k != i) begin
                     expired[i] = expired[i] & (~aligned_q[k] | head0_valid_q[k] | ~head_valid[k] | buffer_later[k]);
@@ -256,8 +258,10 @@ module event_merge (
     // head. Its markers wait while an expired marker is presented, because
     // the current epoch may change in that cycle. A marker cannot meet its
     // barrier while an unaligned lane is out of flush, so expiry is the only
-    // way the epoch can change. Any presented marker is taken rather than
-    // the winner, to keep the winner off this path.
+    // way the epoch can change. Any presented marker is taken rather than the
+    // winner, to keep the winner off this path. The wait takes a marker as
+    // expired before the check for older buffered words, which only makes it
+    // wait longer and keeps that check off the lane buffers' read path.
     logic [3:0] unaligned_pop;
     logic [3:0] unaligned_discard;
     logic [3:0] align_newer;
@@ -267,7 +271,7 @@ module event_merge (
     always_comb begin
         marker_expiring = 1'b0;
         for (int i = 0; i < 4; i++) begin
-            marker_expiring = marker_expiring | (presenting[i] & head0_q[i][MARKER] & expired[i]);
+            marker_expiring = marker_expiring | (presenting[i] & head0_q[i][MARKER] & expiring[i]);
         end
         for (int i = 0; i < 4; i++) begin
             logic [30:0] next_word;
@@ -490,7 +494,10 @@ module event_merge (
         late_q           <= ~check_word[MARKER] & older(check_word[23:0], last_time_q);
         covered_q        <= ~floor_ok_q | (floor_sure_q & ~negative(floor_q, winner_word[23:0]));
         for (int i = 0; i < 4; i++) begin
-            expired_q[i] <= limit_ok_q & ~negative(limit_q, head0_q[i][23:0]);
+            expired_q[i] <= |(limit_ok_q & {~negative(limit_q[3], head0_q[i][23:0]),
+                                            ~negative(limit_q[2], head0_q[i][23:0]),
+                                            ~negative(limit_q[1], head0_q[i][23:0]),
+                                            ~negative(limit_q[0], head0_q[i][23:0])});
         end
     end
 
@@ -561,12 +568,13 @@ module event_merge (
         end
     end
 
-    // Track the window limit and the floor of the aligned lanes
+    // Track the window limits and the floor of the aligned lanes
     //
-    // The limit is the newest time stamp of the lanes out of flush, less the
-    // window, and the floor is the oldest of the newest time stamps of the
-    // aligned lanes. Both lag the buffers, which only holds a word longer, because
-    // the time stamps of a lane never move back while it stays out of flush.
+    // Each lane out of flush gives a limit, its newest time stamp less the
+    // window, and a word has expired once it is not newer than any of them.
+    // The floor is the oldest of the newest time stamps of the aligned lanes.
+    // Both lag the buffers, which only holds a word longer, because the time
+    // stamps of a lane never move back while it stays out of flush.
     // floor_lanes_q follows the lanes that have stayed aligned since their
     // time stamp entered the floor, and only those can count as covered.
     logic [3:0]      live;
@@ -574,25 +582,17 @@ module event_merge (
     logic [3:0][3:0] not_newer;
     logic [3:0]      floor_match;
     logic            floor_sure;
-    logic [3:0]      latest_pick;
 
     assign live    = newest_valid & ~flush;
     assign counted = live & aligned_q;
 
-    // Pick the oldest counted and the newest live time stamp
+    // Pick the oldest counted time stamp
     //
     // Every pair of time stamps is compared once. The floor is the counted
     // lane that is older than every lower and not newer than every higher
     // counted lane. Only time stamps half the wrap apart can leave no such
-    // lane or several, and the floor then covers nothing. The limit is the
-    // winner of a two-round pick, which always names a live lane. That is
-    // enough even where the order is broken, because the newest time stamp
-    // of any lane may set the limit.
+    // lane or several, and the floor then covers nothing.
     always_comb begin
-        logic [1:0] pair_live;
-        logic [1:0] pair_upper;
-        logic       cross_not_newer;
-        logic       upper_half;
         for (int j = 0; j < 4; j++) begin
             for (int k = 0; k < 4; k++) begin
                 not_newer[j][k] = (k > j) & ~negative(newest_time[k], newest_time[j]);
@@ -609,52 +609,29 @@ module event_merge (
             end
         end
         floor_sure = (floor_match != '0) & ((floor_match & (floor_match - 4'd1)) == '0);
-        for (int p = 0; p < 2; p++) begin
-            pair_live[p]  = live[2*p] | live[2*p+1];
-            pair_upper[p] = live[2*p+1] & (~live[2*p] | not_newer[2*p][2*p+1]);
-        end
-        cross_not_newer = not_newer[{1'b0, pair_upper[0]}][{1'b1, pair_upper[1]}];
-        upper_half      = pair_live[1] & (~pair_live[0] | cross_not_newer);
-        latest_pick     = 4'b0001 << {upper_half, upper_half ? pair_upper[1] : pair_upper[0]};
     end
 
-    // Register the picked values and the limit
-    //
-    // Each lane's limit is formed beside the compares, so that the pick only
-    // selects it.
-    logic [3:0][23:0] lane_limit;
-
-    always_comb begin
-        for (int j = 0; j < 4; j++) begin
-            lane_limit[j] = newest_time[j] - {8'd0, window};
-        end
-    end
-
+    // Register the floor and the limits
     always_ff @(posedge clk) begin
         logic [23:0] floor_time;
-        logic [23:0] latest_limit;
-        floor_time   = '0;
-        latest_limit = '0;
+        floor_time = '0;
         for (int j = 0; j < 4; j++) begin
             if (floor_match[j]) begin
                 floor_time = floor_time | newest_time[j];
             end
-            if (latest_pick[j]) begin
-                latest_limit = latest_limit | lane_limit[j];
-            end
+            limit_q[j] <= newest_time[j] - {8'd0, window};
         end
         floor_q <= floor_time;
-        limit_q <= latest_limit;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            limit_ok_q    <= 1'b0;
+            limit_ok_q    <= '0;
             floor_ok_q    <= 1'b0;
             floor_sure_q  <= 1'b0;
             floor_lanes_q <= '0;
         end else begin
-            limit_ok_q       <= |live;
+            limit_ok_q       <= live;
             floor_ok_q       <= |counted;
             floor_sure_q     <= floor_sure;
             floor_lanes_q[0] <= counted;
