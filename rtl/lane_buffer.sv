@@ -214,18 +214,9 @@ module lane_buffer (
     // once the synchronized write pointer has passed it, and then held until
     // it is popped. The pointer sent to the lane side counts a valid head
     // word as read, so the lane may reuse its place in the array.
-    //
-    // Both candidate words are selected from registers alone, so that pop
-    // only picks between them.
-    logic [3:0] read_after;
-
-    assign read_after = read_binary_q[3:0] + 4'd1;
-
     always_ff @(posedge core_clk) begin
-        if (pop && head_valid) begin
-            head_q <= words[read_after];
-        end else if (!head_valid_q) begin
-            head_q <= words[read_binary_q[3:0]];
+        if (!head_valid_q || pop) begin
+            head_q <= words[read_next[3:0]];
         end
     end
 

@@ -111,8 +111,8 @@ names another run.
   `SIGNOFF PASS` signs the design off. The project writes no copy, wrapper or
   test of its checks.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-  Verilator 5, Icarus Verilog, Python 3, KLayout, and the IHP SG13G2 PDK in
-  `$PDK_ROOT`.
+  Verilator 5, Icarus Verilog, Python 3, KLayout, OpenSTA (`sta`), and the
+  IHP SG13G2 PDK in `$PDK_ROOT`. `make sync-mtbf` also needs ngspice.
 
 These come with the machine image; `.ci/run` checks for them and installs
 the Debian packages it needs (`make`, `python3`, `git`).
@@ -136,8 +136,11 @@ floorplan with port buffers, scan, grid, placement with chain stitching,
 clock trees, global and detailed routing, two rounds of timing ECO, final
 database), writes the hand-off views (`make views`), runs the sign-off
 command and then the project's own checks and their self-tests
-(`scripts/own_checks.sh`), the long sustained workload on the RTL and on the
-final netlist among them. Every stage runs on 8 threads (`NUM_CORES` is
+(`scripts/own_checks.sh`). Among them are the long sustained workload on
+the RTL and on the final netlist, the same workload at seeds 1 to 25 on the
+RTL and at the three worst of them on the final netlist, `lost_marker` at
+bench seeds 1 to 25, each seed's lane peaks against an ideal merge, and the
+comparison of every timing-model arc with flat timing at three corners. Every stage runs on 8 threads (`NUM_CORES` is
 fixed in the Makefile, so a run repeats exactly), and the stage times go to
 `build/dmap/logs/stage_times.txt`. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. After a final run, `make views-commit`
@@ -147,10 +150,13 @@ built.
 
 Other targets: `make place`, `make cases`, `make bench`,
 `make scorer-equivalence`, `make scorer-equivalence-selftest`,
+`make log-table-equivalence`, `make log-table-equivalence-selftest`,
 `make workload-long`, `make workload-long-netlist`, `make workload-seeds`,
-`make picture`,
-`make congestion-map`, `make own-checks`, `make own-checks-selftest`. Build
-results go to `build/`, which is not committed.
+`make workload-seeds-netlist`, `make lost-marker-seeds`,
+`make lane-occupancy`, `make model-check-views`, `make sync-mtbf`,
+`make picture`, `make congestion-map`, `make own-checks`,
+`make own-checks-selftest`. Build results go to `build/`, which is not
+committed.
 
 ## Layout of the repository
 
