@@ -432,7 +432,19 @@ timing models and the two tables into ``views/``, and the sign-off check
 
 Each timing model is written in an OpenROAD session that holds only its own
 corner. With several corners loaded, the fast model would get the slow
-corner's clock-to-output delays and hide hold misses.
+corner's clock-to-output delays and hide hold misses. The models are
+characterized with a 0.1 ns transition on every input and without the
+constraints' driving cell, derates or clock uncertainty, so that your
+timer adds your own drivers once. Each output pin carries the capacitance
+of the wire between the block's port buffer and the pin, and your timer
+adds it to the load you give it.
+
+``make model-check-views`` compares every port arc of the three models
+(setup and hold of each input, clock to output of each output, minimum and
+maximum, rise and fall) with flat timing of the block's netlist and the
+same corner's parasitics, at the same input transition and a 10 fF load.
+It fails when a model arc is optimistic by more than 10 ps or pessimistic
+by more than 0.1 ns.
 
 What was not checked
 --------------------

@@ -302,6 +302,60 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,235,650
      - Release with the held-field change
+   * - development run of the lane-crossing change
+     - 508545d
+     - clock tree, stopped for the single-flop outputs
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Release 1.3
+   * - development run with single-flop reg_ack and llr_valid
+     - daddc24
+     - detailed placement, stopped: crossings check on the placed database
+       failed on the raw reset into llr_valid's flip-flop
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Release 1.3
+   * - development run with llr_valid behind a reset synchronizer
+     - 60a7078
+     - detailed placement, stopped
+     - -0.124 after placement repair (u_event_merge.limit_q, 26 endpoints)
+     - -31.0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Release 1.3
+   * - development run with the limit formed beside the compares
+     - 1df644b
+     - global route, stopped
+     - 0.079 after the tree; -0.499 at global route
+       (u_lane_buffer0.head_word from lane 3's flush), -0.28 on limit_q
+     - -1.158 at global route
+     - 0.071 slow, 0.080 fast at global route
+     - 0
+     - not run
+     - not read
+     - Release 1.3
+   * - development run with per-lane limits and two-multiplexer head
+       registers
+     - 723cce7
+     - clock tree, stopped
+     - -0.819 after the tree (u_event_merge.second_beats_q from
+       u_lane_buffer1.head_word)
+     - -6.253
+     - 0.091 slow, 0.069 fast
+     - not run
+     - not run
+     - not read
+     - Release 1.3
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

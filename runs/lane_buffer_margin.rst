@@ -89,7 +89,10 @@ Result
 
 Attempt 4 at seeds 1 to 25 on the RTL of commit 58519d8
 (``WORKLOAD_JOBS=3 bash scripts/workload_seeds.sh rtl``, 910 s), with the
-ideal merge's peak from ``scripts/lane_occupancy.py`` on the same runs::
+ideal merge's peak from ``scripts/lane_occupancy.py`` on the same runs. The
+RTL of release 1.3 (commit ca37908, after the timing changes of the merge's
+window path and the single-flop outputs) gave the same table in the same
+sweep (974 s)::
 
     seed  ideal  demand  held   seed  ideal  demand  held
        1     15      15    14     14     15      15    14
@@ -111,7 +114,7 @@ peak count with the arriving word (17 would be a dropped word) and "held"
 the words in the 16-word array. The design adds at most one word to the
 traffic's own peak (seeds 13, 22 and 23) and none at the other seeds, and no
 seed overflows, discards a word or issues a late event. ``lost_marker``
-passes at bench seeds 1 to 25. The release run repeats both sweeps, and the
+passes at bench seeds 1 to 25 on both. The release run repeats both sweeps, and the
 netlist at the three worst seeds, as own checks of ``make signoff``.
 
 Not run: seeds beyond 25, other lane phases of the long workload (its lane

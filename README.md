@@ -176,22 +176,21 @@ committed.
 
 ## Known weaknesses
 
-- The `lost_marker` run passes with the bench's seed 1 but fails with seeds
-  13 and 16 (of 1 to 25), where lane 0's buffer overflows by one word in
-  epoch 8 and the lane is discarded until the next marker, as the interface
-  specification requires; eight LLR words then differ. The case's traffic
-  holds lane 0 at 15 or 16 of its 16 words there, so whether it overflows
-  depends on the clock phases. The case expects no overflow and has not
-  been changed. This was found by probing the bench with other seeds, and
-  it is the lack of lane-buffer margin of the next item.
-- The long sustained workload passes at its own seed but overflows lane 0
-  once at seeds 5, 7, 10 and 12 of 1 to 12 (`make workload-seeds`, which
-  fails), so the exit criterion of no overflow holds only at some seeds.
-  The traffic alone takes the leading lane to 14 or 15 of its 16 words, and
-  the pointer synchronizers, the merge window path and the lane side's late
-  full flag add three to five (run record `runs/workload_seed_sweep.rst`,
-  design review row W1). Every fix changes the architecture that the
-  specification fixes, and none has been made.
+- The lane buffers have no margin to spare at the stated workload. With an
+  ideal merge the traffic itself takes lane 0 to 15 words at 23 of seeds 1
+  to 25 and to 16 at two, and the design's peak count, with the arriving
+  word, is 16 at seeds 13, 22 and 23 (run record
+  `runs/lane_buffer_margin.rst`). No seed overflows, but a longer burst than
+  the long workload's would.
+- A word that a full buffer drops in the last two core cycles or so before
+  a lane reset goes uncounted (design review row D7). The interface
+  specification states it, and no bench run covers it.
+- The synchronizer MTBF in the plan rests on a simulation of one flip-flop
+  without layout parasitics (`make sync-mtbf`). The block keeps 10^6 years
+  only while the real time constant is less than 1.16 times the simulated
+  one.
+- The timing models cover the functional mode only, and their clock-tree
+  paths are not compared with flat timing.
 
 ## Status
 
