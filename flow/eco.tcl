@@ -108,13 +108,13 @@ global_route -start_incremental
 # rerouted nets come out longer than their estimates.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
-# Route the nets that the slew repair split before timing repair reads them
-# Setup repair stopped with RSZ-0074 on a net behind a buffer that repair_design had just
-# inserted, whose global route reached 1 of its 6 pins.
-global_route -end_incremental
-global_route -start_incremental
+# Time the repairs on placement parasitics
+# On the extracted ones, setup repair stopped with RSZ-0074 on an untouched net of a placement
+# buffer and six loads, whose global route it found to reach one pin. Each round starts from a
+# new extraction.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
 
