@@ -109,11 +109,13 @@ global_route -start_incremental
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
 
-# Time the repairs on placement parasitics
-# On the extracted ones, setup repair stopped with RSZ-0074 on an untouched net of a placement
-# buffer and six loads, whose global route it found to reach one pin. Each round starts from a
-# new extraction.
+# Estimate the nets that the repairs change from placement, and read the rest extracted
+# With global-route estimates for changed nets, setup repair stopped with RSZ-0074 on an
+# untouched net of a placement buffer and six loads, whose global route it found to reach one
+# pin. On placement parasitics alone it saw -0.24 ns where the extraction had -0.68 ns, and the
+# round left -0.62 ns.
 estimate_parasitics -placement
+read_corner_parasitics $report_dir/eco${round}_start.spef
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
