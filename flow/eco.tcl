@@ -99,6 +99,15 @@ puts "ECO: $strengthened clock buffers with diodes on their nets set to $clock_r
 # Take the fill out and open the incremental routing
 # The fill comes out first, so that new and resized cells find room beside their nets.
 remove_fillers
+
+# Route every net globally again before the repairs
+# Global routing's own repairs change nets outside its incremental mode, so their routes went
+# stale. Setup repair then stopped with RSZ-0074 on such a net: a placement buffer with six loads
+# whose global route reached one of them. The adjustments are those of global routing.
+foreach {layer adjustment} {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup, then hold
@@ -108,14 +117,6 @@ global_route -start_incremental
 # rerouted nets come out longer than their estimates.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
-
-# Estimate the nets that the repairs change from placement, and read the rest extracted
-# With global-route estimates for changed nets, setup repair stopped with RSZ-0074 on an
-# untouched net of a placement buffer and six loads, whose global route it found to reach one
-# pin. On placement parasitics alone it saw -0.24 ns where the extraction had -0.68 ns, and the
-# round left -0.62 ns.
-estimate_parasitics -placement
-read_corner_parasitics $report_dir/eco${round}_start.spef
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
