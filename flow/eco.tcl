@@ -99,15 +99,6 @@ puts "ECO: $strengthened clock buffers with diodes on their nets set to $clock_r
 # Take the fill out and open the incremental routing
 # The fill comes out first, so that new and resized cells find room beside their nets.
 remove_fillers
-
-# Route every net globally again before the repairs
-# Global routing's own repairs change nets outside its incremental mode, so their routes went
-# stale. Setup repair then stopped with RSZ-0074 on such a net: a placement buffer with six loads
-# whose global route reached one of them. The adjustments are those of global routing.
-foreach {layer adjustment} {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route
 global_route -start_incremental
 
 # Repair slew and capacitance, then setup, then hold
@@ -117,8 +108,21 @@ global_route -start_incremental
 # rerouted nets come out longer than their estimates.
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
+set eco_max_transition 0.75
+
+# Buffer the weak gates that drive long routed wires
+# An sg13g2_o21ai_1, which has no larger size, drove 80 fF of routed wire at a slew of 1.22 ns on
+# the scorer's worst path (-0.68 ns). The tighter transition holds in this session only.
+set_max_transition $eco_max_transition [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent
+
+# Repair setup, without buffering where the router's tree of a net can't be rebuilt
+# Setup repair stopped with RSZ-0074 on a net of a placement buffer and six loads, whose global
+# route it found to reach one of them, also after a fresh global route of every net.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent} message]} {
+    puts "ECO: setup repair stopped ($message), repairing again without buffering"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -skip_buffering
+}
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percent
 
 # Repair the slews that hold delay cells leave
