@@ -170,7 +170,10 @@ Each clock pin of the timing models carries the block's insertion delay as
 its minimum and maximum clock tree path. The same figures, with the mean
 arrival that the port budgets count from, are in ``views/dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
-SRAM clock pins alike, on extracted wires and without derates.
+SRAM clock pins alike, on extracted wires and without derates, with a
+0.1 ns transition at the clock pin and no driving cell, so your clock
+driver adds its own delay (development run of release 1.3, equal to the
+release run's).
 
 .. list-table::
    :header-rows: 1
@@ -180,36 +183,36 @@ SRAM clock pins alike, on extracted wires and without derates.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 2.070 / 2.262 / 2.570
-     - 1.454
-     - 1.007
+     - 1.826 / 2.038 / 2.365
+     - 1.339
+     - 0.951
    * - ``lane_clk0``
-     - 1.160 / 1.188 / 1.234
-     - 0.760
-     - 0.514
+     - 0.929 / 1.030 / 1.076
+     - 0.685
+     - 0.483
    * - ``lane_clk1``
-     - 1.376 / 1.445 / 1.506
-     - 0.925
-     - 0.630
+     - 0.989 / 1.037 / 1.085
+     - 0.689
+     - 0.485
    * - ``lane_clk2``
-     - 1.191 / 1.300 / 1.352
-     - 0.830
-     - 0.562
-   * - ``lane_clk3``
-     - 1.131 / 1.156 / 1.193
-     - 0.741
-     - 0.502
-   * - ``reg_clk``
-     - 1.047 / 1.062 / 1.133
+     - 0.992 / 1.022 / 1.065
      - 0.676
-     - 0.462
+     - 0.473
+   * - ``lane_clk3``
+     - 1.009 / 1.045 / 1.095
+     - 0.695
+     - 0.489
+   * - ``reg_clk``
+     - 0.915 / 0.932 / 1.017
+     - 0.630
+     - 0.458
 
 What your clock trees must provide:
 
 * ``core_clk``: your registers that exchange data with the block
   (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
   mean arrival, so the chip's tree must reach the ``core_clk`` pin about
-  2.3 ns at the slow corner ahead of those registers. The port budgets below
+  2.0 ns at the slow corner ahead of those registers. The port budgets below
   count from that mean.
 * ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
   against the lane clock at its own pin. Route each lane's clock and data
@@ -217,7 +220,7 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (1.06 ns at slow). The 16 ns budgets leave ample room. The
+  arrival (0.93 ns at slow). The 16 ns budgets leave ample room. The
   register port's held flops sit beside the register decode in the middle
   of the core, so its tree is deeper than its 57 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
@@ -344,25 +347,25 @@ enable. Both stages are on scan chains.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, against the ``core_clk`` pin
+   * - Figure, against the ``core_clk`` pin, every bit
      - Slow
      - Fast
-   * - ``mon_in`` setup at the pin (timing model)
-     - -1.24 to -0.23 ns
-     - -0.58 to -0.20 ns
-   * - ``mon_in`` hold at the pin (timing model)
-     - 0.31 to 1.31 ns
-     - 0.23 to 0.61 ns
-   * - ``mon_out`` clock to output at 10 fF (flat timing, no derates)
-     - 2.74 to 3.13 ns
-     - 1.21 to 1.33 ns
+   * - ``mon_in`` setup at the pin
+     - -0.95 to -0.56 ns
+     - -0.48 to -0.34 ns
+   * - ``mon_in`` hold at the pin
+     - 0.67 to 1.03 ns
+     - 0.38 to 0.51 ns
+   * - ``mon_out`` clock to output at 10 fF
+     - 2.55 to 2.87 ns
+     - 1.16 to 1.25 ns
 
+The figures are flat timing of the block's netlist with its parasitics, at a
+0.1 ns input transition, without derates or a driving cell (``make
+model-check-views`` on the development run of release 1.3, whose layout the
+release run built again), and the timing models give the same within 10 ps.
 The negative setup and the hold are the core tree's insertion delay seen
-from the pin. Two bits, ``mon_in[92]`` and ``mon_in[102]``, reach their
-first stage about 0.5 ns later than the rest at the slow corner and set the upper end of the
-setup range and the lower end of the hold range. The other 142 bits lie
-between -1.24 and -0.81 ns of setup and 0.89 and 1.31 ns of hold at the slow
-corner. A front-end register clocked at the block's mean arrival meets
+from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
 from ``mon_out`` gets the larger 4.0 ns budget. Note that this bus crosses
 the block's west-to-east data flow on the same layers inside the block, and
@@ -453,30 +456,13 @@ What was not checked
   kit's and was not checked again inside the block.
 * The block has no metal fill, and its DRC does not check density. Density
   is left to the chip's fill, which must cover the block.
-* The timing models leave out the wire between the last cell and each
-  output pin, because OpenROAD's model writer times the output net with the
-  table's load alone. Their clock-to-output delays are therefore short
-  against the flat timing of the block. Every port has a buffer of its own, placed in the floorplan (the scan ports get
-  theirs when the chains are stitched), so no register drives an output
-  wire directly, and the missing wire runs from that buffer to the pin. On the
-  closure run, against flat timing of the netlist with the same corner's
-  parasitics at 10 fF and no derates, the models are short by at most
-  0.16 ns on ``llr_data``, 0.14 ns on ``mon_out`` and on ``reg_ack`` and
-  ``reg_rdata``, and 0.01 ns on ``scan_out`` at the slow corner (0.06,
-  0.05 and 0.005 ns at fast). On ``llr_valid`` the model is 1.98 ns longer
-  than flat timing at slow (0.89 ns at fast). Add that margin when you time
-  the outputs from the models, or time them from the netlist and parasitics.
-  The typical corner and the input side of the models were not compared.
+* The timing models were compared with flat timing of the block, every
+  port arc at the slow, typical and fast corners (``make
+  model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
+  the development run of release 1.3, whose views the release run built
+  again byte for byte, every model arc lies within 2 ps of flat timing.
+  The arcs of ``scan_en`` and ``test_mode``, which are constant in the
+  functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
-* The block is signed off by the sign-off command at the release run
-  (``SIGNOFF PASS``), and every own check passes. The held register fields
-  have at most 0.384 ns of bit-to-bit skew at the slow corner against the
-  specification's 1.0 ns, and the ``core_clk`` tree has 2.614 ns of
-  insertion delay and 0.488 ns of skew at the slow corner against 2.7 and
-  0.6 ns (``make gray-bus-report`` and ``make clock-tree-report`` on the
-  final database).
-* The monitor-bus figures above and the timing models' shortfall against
-  flat timing were measured on the earlier closure run's layout, and were
-  not measured again on the release layout.
