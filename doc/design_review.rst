@@ -7,8 +7,10 @@ first review of the architecture plan, rows S1 to S6 from a second review of
 the plan, rows F1 to F8 from writing the specification, rows T1 and T2
 from timing closure on the first routed sign-off run, rows W1 and W2 from
 the long workload at other seeds than its own, rows D1 to D7 from the
-review of the lane-crossing change that fixed W1, and rows M1 and M2 from
-comparing the timing models with flat timing. Test names are
+review of the lane-crossing change that fixed W1, rows M1 and M2 from
+comparing the timing models with flat timing, and rows D8 to D11 from a
+second review of the later changes to the register port, the LLR output and
+the merge. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -335,3 +337,48 @@ their script.
        synchronizer with asynchronous assertion from the raw reset clears at
        once.
      - ``reset_core``; ``make model-check-views``
+   * - D8
+     - A word expires on the limit of a live lane whose newest time stamp
+       lags it by half the wrap less up to ``WINDOW``, where the reference
+       model holds it: all lanes send marker 1 at time 0, lane 3 stays
+       silent but live, lane 0 presents an event at 2\ :sup:`23` - 100
+       and lane 1 one at 2\ :sup:`23` - 150 a little later. The per-lane
+       limits issue the first before the second, which is then late. It
+       needs a lane without a word for about 8 ms, in the last ``WINDOW``
+       units of an epoch of nearly the longest length.
+     - minor
+     - Open in release 1.3. Proposed: a lane's limit counts only when its
+       newest time stamp is not older than the word (one more register per
+       lane); it passed the bench in the review's copy, and its timing was
+       not checked.
+     - none yet; a bench case with one silent lane near the end of a long
+       epoch is proposed
+   * - D9
+     - The specification's window rule itself fails with a lane that is
+       silent but not in reset for more than 2\ :sup:`23` time units: its
+       newest time stamp then counts as far ahead, every word passes the
+       window at once, and the reference model issues events out of order
+       (one late event in the review's case). The design does the same,
+       before and after the change.
+     - moderate
+     - Open: the specification should let a silent lane's newest time
+       stamp count only until a marker leaves without it, or require a word
+       on every lane at least every 2\ :sup:`23` - ``WINDOW`` units.
+     - none
+   * - D10
+     - The register port's state machine takes ``core_running``, which the
+       core reset asserts asynchronously, as data. A reset that falls inside
+       the setup window of a ``reg_clk`` edge in the wait state can split
+       the state bits, and the port may then start the same write again
+       after the reset. Found by reasoning, older than the change.
+     - minor
+     - Open: a copy of ``core_running`` that asserts synchronously for the
+       state machine, the asynchronous one for the clear of ``ack_q`` only.
+     - none; RTL simulation can't show it
+   * - D11
+     - The constraints' comments still name the ``llr_valid`` gate as the
+       end of the reset paths, which now end on the clears of
+       ``u_port_reset`` and ``u_core_running``.
+     - cosmetic
+     - Open; the constraints are unchanged since the release commit.
+     - none

@@ -191,6 +191,14 @@ committed.
   one.
 - The timing models cover the functional mode only, and their clock-tree
   paths are not compared with flat timing.
+- A lane that stays silent but out of reset for about 8 ms breaks the
+  window rule: near the end of the longest epochs the per-lane window limits
+  can expire a word that the reference model holds (design review row D8,
+  fix proposed, not made), and beyond 2^23 time units the specification's
+  rule itself issues events out of order (row D9).
+- A core reset that falls inside the setup window of a `reg_clk` edge while
+  a transfer waits can, by reasoning, make the register port repeat a write
+  (row D10). No test covers it.
 
 ## Status
 
