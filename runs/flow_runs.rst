@@ -356,6 +356,28 @@ give the cause and the fix.
      - not run
      - not read
      - Release 1.3
+   * - development run of the release flow, first ECO variants
+     - ca37908
+     - first ECO round, stopped four times (RSZ-0074 three times, then a
+       crash in the router's dirty-net callback)
+     - 0.159 after the tree; -0.029 at global route; -0.682 on the
+       extraction at the ECO's start (u_symbol_scorer.d_metric_b_q)
+     - -4.709 at the ECO's start
+     - 0.054 slow, 0.000 fast at the ECO's start
+     - 0
+     - not run
+     - not read
+     - Release 1.3
+   * - development run with the ECO's slew repair (views committed)
+     - ed81cfc (ca37908's database from detailed routing)
+     - GDS, views, full sign-off run and own checks (SIGNOFF FAIL: clocks)
+     - 0.055 slow (sign-off)
+     - 0
+     - 0.054 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,258,985
+     - Release 1.3
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -12,57 +12,49 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed design of release 1.2 (`make picture`, from
+The picture shows the routed design of release 1.3 (`make picture`, from
 the final database): macros in grey, standard cells shaded by density and
 coloured by unit (lane buffers red, merge orange, decode pale orange,
 weighting light blue, update engine blue, accumulator green, scorer purple,
 LLR output lilac, register port brown, control registers tan, monitor
-pipeline grey).
+pipeline grey), and the spare-cell clusters in yellow (490 cells in 35
+clusters, one in each bin of a 7 x 5 grid).
 
-## Not signed off against the first exit criterion
+## Release 1.3
 
-The design is not signed off against the first exit criterion of the
-requirements: at the stated workload (30 M events/s per lane, lane clocks
-at +300 and -300 ppm, lanes 8 words apart) lane 0's buffer overflows once
-at seeds 5, 7, 10 and 12 of 1 to 12 (`make workload-seeds`). The miss
-stands in `signoff/pending` as `workload_seeds` and in the design review
-as row W1. The sign-off verdicts below are true for the seed of the long
-workload alone.
+Release 1.3 is the commit of main that first carries this section. Its
+layout and figures come from one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 171ec7f,
+with `build/` linked to a folder under /var/cache, on 8 threads (run record
+`runs/release_1_3.rst`). The commits after 171ec7f change no design,
+constraint or flow file.
+
+RELEASE_VERDICT_PARAGRAPH
+
+Release 1.3 differs from release 1.2 in the lane crossing, which takes the
+long sustained workload from 13 failing seeds of 1 to 25 to none (run
+record `runs/lane_buffer_margin.rst`, design review rows W1 and W2), in
+`reg_ack` and `llr_valid`, which now come from flip-flops of their own so
+that the timing models have one arc each (rows M1 and M2), in the timing
+models, which no longer count the constraints' driving cell and match flat
+timing within 2 ps on every arc, in 490 spare cells for metal-only changes,
+and in an ECO that buffers weak gates on long routed wires.
 
 ## Release 1.2
 
-Release 1.2 is the commit of main that first carries this section. Its
-layout and figures come from one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f920e30,
-with `build/` linked to a folder under /var/cache, on 8 threads (run record
-`runs/release_1_2.rst`). The commits after f920e30 change no design,
-constraint or flow file: they add the run records, `runs/signoff.csv`, the
-pictures and these documents.
-
-The sign-off command ends
-`SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`
-(lock, frozen, levels and faults have nothing to judge in that run, and
-`--record` wrote `runs/signoff.csv` rather than comparing it). All 13 of
-the project's own checks and their self-tests pass, and `signoff/pending`
-is empty.
-
-Release 1.2 differs from release 1.1 (commit 507dd91) in two flow changes.
-Global placement now removes the placer's buffers between the register
-port's held and capture flops and moves every cell between them to the
-capture flop, which takes the held write data from 1.154 ns to 0.384 ns of
-skew at slow (run record `runs/closure_second_pass.rst`). The floorplan now
-adds the monitor fences' cells in the order found rather than by memory
-address, so that a run repeats exactly in any session. The development run
-that made the committed views and the release run wrote the same
-databases from synthesis to the clock tree and the same views.
+Release 1.2 (commit 9bca5b7, run record `runs/release_1_2.rst`) ended
+`SIGNOFF PASS` with every own check passing, but its long workload
+overflowed lane 0 at other seeds than its own, which release 1.3 fixes.
 
 ## RTL freeze
 
 The RTL was frozen at commit d8b1a22. Closure then changed it once, at
 commit fee0ca9, for two reports of the first full pass (design review rows
 T1 and T2): the scorer registers its codebook read request, and the
-register port captures the held fields on the synchronized request. The
-outline of the freeze is fixed in `flow/settings.tcl`; the plan derives it
+register port captures the held fields on the synchronized request.
+Release 1.3 changed it again for the lane-buffer margin (design review rows
+W1 and W2) and the single-flop `reg_ack` and `llr_valid` (rows M1 and M2),
+after the review of the changed plan. The outline of the freeze is fixed in `flow/settings.tcl`; the plan derives it
 from the cell area with scan flip-flops and the macros at 50% and 1.5:1:
 
 | Outline | Value |
@@ -70,40 +62,41 @@ from the cell area with scan flip-flops and the macros at 50% and 1.5:1:
 | Core | 2,169.12 x 1,447.74 um |
 | Die | 2,189.28 x 1,470.42 um (3,219,161 um2, goal at most 3,219,200) |
 | Aspect ratio | 1.498 |
-| Starting utilization | 49.9% (scan flip-flops counted) |
+| Starting utilization | 50.2% (scan flip-flops counted, RTL of release 1.3) |
 
 An RTL change needs a reason from a report, a review or a failing test, and
 coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run of release 1.2 (`runs/release_1_2.rst`) unless the row
-names another run.
+Figures from the release run of release 1.3 (`runs/release_1_3.rst`) unless
+the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | 10,402 symbols on the RTL and on the final netlist: every LLR equal to the model, no overflow, discard or late event, lane buffers at most 15 of 16 words (lane 0), slot ring at most 7 of 24. At seeds 1 to 12 on the RTL, lane 0 overflows once at seeds 5, 7, 10 and 12 (a known weakness below) | `make workload-long`, `make workload-long-netlist`, `make workload-seeds` |
-| Coverage, lines and branches | 90% | lines 100%, branches 99.06%, one exclusion with its reason | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`, whose self-test fails with the read forced off | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.099 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.053 ns, shift mode included | sign-off `slack` |
-| Flow's last slack against sign-off's | close | flow 0.099 ns, sign-off 0.099 ns (setup, slow) | `flow/final.tcl` and sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.366 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | at most 117.0 ps | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.614 ns, lanes at most 1.543 ns, reg 1.139 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.488 ns slow, 0.330 ns fast; lanes at most 0.162 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.52 ns of delay and 0.12 ns of skew; request and acknowledge 0.49 and 1.84 ns; held address 0.351 ns and held write data 0.384 ns of skew at slow (0.138 and 0.163 ns at fast) | `make gray-bus-report` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.091% on VDD, 0.107% on VSS (1.28 mV), at 1,247 feed points | sign-off `ir` |
-| Power at the workload | none | 103.9 mW at the typical corner | sign-off `power` |
-| Port buffers | a buffer at each port | every port (532 in the floorplan, 35 scan ports when stitched) | sign-off `electrical` |
-| Placed utilization | 50% starting | 49.9% starting, 57.9% final | `make utilization-check` |
-| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 590 or 591 on core_clk, 4 of 521 on the lane clocks, 57 on reg_clk; every chain shifts a 704-bit pattern through | `make scan-sim` |
-| Four-state reset simulation | no control output unknown after reset | none unknown (4,007 core and 729 reg_clk edges) | `make four-state` |
+| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
+| `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
+| Coverage, lines and branches | 90% | lines 100%, branches 98.92%, one exclusion with its reason | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; one mutant of the log table's read enable, set aside by the command, is proven equivalent by `make log-table-equivalence` | sign-off `mutants` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.055 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.054 ns, shift mode included | sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.467 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | 166.2 ps on two pins of the gated clock `u_symbol_scorer.maximum_clk` (not met, `signoff/pending`) | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.608 ns, lanes at most 1.316 ns, reg 1.219 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.535 ns slow, 0.342 ns fast; lanes at most 0.145 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.59 ns of delay and 0.20 ns of skew; request and acknowledge 0.95 and 1.82 ns; held address 0.283 ns and held write data 0.222 ns of skew at slow | `make gray-bus-report` |
+| Timing models against flat timing | within 10 ps optimistic, 0.1 ns pessimistic | every arc within 2 ps at slow, typical and fast | `make model-check-views` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.127% on VDD, 0.143% on VSS (1.72 mV) | sign-off `ir` |
+| Power at the workload | none | 105.3 mW at the typical corner | sign-off `power` |
+| Placed utilization | 50% starting | 50.2% starting, 58.6% final | `make utilization-check` |
+| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 586 or 587 on core_clk, 4 of 522 to 524 on the lane clocks, 57 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
+| Spare cells | about 1% of the logic cells | 490 in 35 clusters, every standard cell within 350 um of one | `make check-floorplan` |
+| Four-state reset simulation | no control output unknown after reset | none unknown | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Hand-off views equal the committed ones | equal | equal, 6 of 6 (committed from the development run of the same commit's flow, and built again byte for byte by the release run) | sign-off `rebuilt` |
+| Hand-off views equal the committed ones | equal | equal, 6 of 6 | sign-off `rebuilt` |
 
 ## Required tools
 
@@ -202,13 +195,15 @@ committed.
 
 ## Status
 
-Closed: specification, reference model, RTL at full size, testbench with the
-long sustained workload on the RTL and on the final netlist, coverage and
-mutant scores, constraints of both modes, the flow from synthesis to GDS
-with the timing ECO as stages of `make signoff`, the full sign-off run in
-both modes at the slow, typical and fast corners (`SIGNOFF PASS`), the own
-checks with their self-tests (all passing), the hand-off views with their
-committed abstract, timing models and pin order, and the integration notes.
+Closed: specification, reference model, RTL at full size with the lane
+crossing of release 1.3, testbench with the long sustained workload at seeds
+1 to 25, coverage and mutant scores, constraints of both modes, the flow
+from synthesis to GDS with spare cells and the timing ECO as stages of
+`make signoff`, the own checks with their self-tests, the hand-off views
+with models that match flat timing, and the integration notes.
 
-Open: the lane-buffer margin of the known weaknesses above (design review
-row W1), which needs a change to the architecture.
+Open: one clock-pin slew miss at the typical corner (166.2 ps against 150 ps
+on two pins, `signoff/pending`), so release 1.3 is not signed off. Its fix,
+which makes the flow move registers off the branch nets of gated clock
+trees too, is kept as `runs/gated_branch_sinks.diff` and has not been
+through a layout run. The later review's findings D8 to D11 are open.
