@@ -172,8 +172,7 @@ arrival that the port budgets count from, are in ``views/dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
 SRAM clock pins alike, on extracted wires and without derates, with a
 0.1 ns transition at the clock pin and no driving cell, so your clock
-driver adds its own delay (development run of release 1.3, equal to the
-release run's).
+driver adds its own delay (release run of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -183,29 +182,29 @@ release run's).
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.826 / 2.038 / 2.365
+     - 1.814 / 2.036 / 2.342
      - 1.339
-     - 0.951
+     - 0.950
    * - ``lane_clk0``
-     - 0.929 / 1.030 / 1.076
-     - 0.685
-     - 0.483
+     - 0.929 / 1.028 / 1.071
+     - 0.683
+     - 0.482
    * - ``lane_clk1``
-     - 0.989 / 1.037 / 1.085
-     - 0.689
-     - 0.485
+     - 0.994 / 1.041 / 1.091
+     - 0.691
+     - 0.486
    * - ``lane_clk2``
-     - 0.992 / 1.022 / 1.065
-     - 0.676
+     - 0.994 / 1.020 / 1.070
+     - 0.675
      - 0.473
    * - ``lane_clk3``
-     - 1.009 / 1.045 / 1.095
-     - 0.695
-     - 0.489
+     - 1.020 / 1.053 / 1.117
+     - 0.700
+     - 0.493
    * - ``reg_clk``
-     - 0.915 / 0.932 / 1.017
-     - 0.630
-     - 0.458
+     - 0.916 / 0.934 / 1.006
+     - 0.631
+     - 0.460
 
 What your clock trees must provide:
 

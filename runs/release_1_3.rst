@@ -79,3 +79,56 @@ to buffer. Five ECO variants were tried on that run's routed database, and the l
        retried without buffering if it stops with an error (commit ed81cfc)
      - 858 slew misses, 715 buffers in 506 nets; setup +0.057 ns and hold
        +0.044 / +0.035 ns on the extraction after the first round
+
+The development run of ed81cfc continued from that run's detailed routing
+to the GDS and the views: setup 0.055 ns and hold 0.055 / 0.054 ns in the
+flow's final report, and ``make model-check-views`` passed every arc. Its
+views were committed at 171ec7f. The sign-off command and the own checks
+then ran on that build (``make signoff NUM_CORES=6``, without
+``--record``)::
+
+    SIGNOFF FAIL dmap (not signed off): 28 passed; failed: clocks, record;
+    not applicable: lock, frozen, levels, faults
+    FAIL  clocks       38 of 40 items passed
+          fail slew/func/typ_1p20V_25C: 166.22 ps (at most 150),
+          u_symbol_scorer.maximum_q[0][62]$_DFF_P_/CLK; 2 of 9265 pins over
+
+``record`` failed only because ``runs/signoff.csv`` still held release
+1.2's figures. Every own check and self-test passed, the long workload at
+seeds 1 to 25 on the RTL and at seeds 13, 22 and 23 on the netlist among
+them.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 171ec7f,
+with ``build/`` under /var/cache and 8 threads. Synthesis, global and
+detailed placement wrote the same databases as the development run, byte
+for byte, but the clock tree stage did not. Its last detailed placement
+mirrored as many instances and ended at a different wire length::
+
+    development run   DPL-0020 Mirrored 28439 instances   DPL-0022 HPWL after 4194768.8 u
+    release run       DPL-0020 Mirrored 28439 instances   DPL-0022 HPWL after 4194754.9 u
+
+From there the layouts differ, and sign-off's ``rebuilt`` check failed on
+the three timing models and the clock table, which had come from the
+development run. The views of the release run are committed since, and
+``signoff/pending`` lists both misses. Why ``optimize_mirroring`` differs
+between two runs of the same database at the same thread count was not
+found; release 1.2's runs had repeated.
+
+The clock-pin miss
+------------------
+
+In the release run one pin, ``u_symbol_scorer.maximum_q[0][65]``, has
+175.0 ps at the typical corner. In the development run
+``u_symbol_scorer.maximum_q[0][62]`` (166.2 ps) hung on
+``clknet_4_3__leaf_u_symbol_scorer.maximum_clk``, a branch net of the gated clock's tree that
+runs 276 um from its buffer to four leaf buffers. The flow moves registers
+off branch nets onto the nearest leaf (``hang_branch_sinks_on_leaves`` in
+``flow/common.tcl``), but it recognizes branch nets by the name
+``clknet_L_N_M_ROOT`` and misses this form. Release 1.2's tree had no
+register there. A one-line fix of the name pattern is kept unapplied as
+``runs/gated_branch_sinks.diff``, because applying it changes the clock
+tree and so the layout that release 1.3 signed off; it has not been through
+a layout run.
