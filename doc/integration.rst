@@ -350,19 +350,19 @@ enable. Both stages are on scan chains.
      - Slow
      - Fast
    * - ``mon_in`` setup at the pin
-     - -0.95 to -0.56 ns
-     - -0.48 to -0.34 ns
+     - -0.96 to -0.52 ns
+     - -0.48 to -0.33 ns
    * - ``mon_in`` hold at the pin
-     - 0.67 to 1.03 ns
-     - 0.38 to 0.51 ns
+     - 0.61 to 1.04 ns
+     - 0.37 to 0.51 ns
    * - ``mon_out`` clock to output at 10 fF
-     - 2.55 to 2.87 ns
-     - 1.16 to 1.25 ns
+     - 2.52 to 2.85 ns
+     - 1.14 to 1.25 ns
 
 The figures are flat timing of the block's netlist with its parasitics, at a
 0.1 ns input transition, without derates or a driving cell (``make
-model-check-views`` on the development run of release 1.3, whose layout the
-release run built again), and the timing models give the same within 10 ps.
+model-check-views`` on the release run of release 1.3), and the timing
+models give the same within 2 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
@@ -458,10 +458,16 @@ What was not checked
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
   model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
-  the development run of release 1.3, whose views the release run built
-  again byte for byte, every model arc lies within 2 ps of flat timing.
+  the release run of release 1.3 every model arc lies within 2 ps of flat
+  timing.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
+* The block is not signed off. At the release run of release 1.3 one clock
+  pin of the gated clock ``u_symbol_scorer.maximum_clk`` had 175.0 ps of
+  slew at the typical corner against 150 ps, and the run's views differed
+  from the ones committed before it (``rebuilt``). Every other check of the
+  sign-off command passed, setup (0.061 ns at slow) and hold (0.053 ns at
+  fast) among them.

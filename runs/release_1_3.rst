@@ -113,7 +113,60 @@ mirrored as many instances and ended at a different wire length::
 From there the layouts differ, and sign-off's ``rebuilt`` check failed on
 the three timing models and the clock table, which had come from the
 development run. The views of the release run are committed since, and
-``signoff/pending`` lists both misses. Why ``optimize_mirroring`` differs
+``signoff/pending`` lists both misses.
+
+The sign-off command of the release run ended::
+
+    SIGNOFF FAIL dmap (not signed off): 27 passed; failed: clocks, rebuilt;
+    not applicable: lock, frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Development run
+   * - setup slack, slow
+     - 0.061 ns
+     - 0.055 ns
+   * - hold slack, fast
+     - 0.053 ns
+     - 0.054 ns
+   * - clock pin slew, typical (limit 150 ps)
+     - 175.0 ps, one pin
+     - 166.2 ps, two pins
+   * - SRAM input slew, slow (limit 0.595 ns)
+     - 0.497 ns
+     - 0.467 ns
+   * - power at the workload, typical
+     - 105.3 mW
+     - 105.3 mW
+   * - IR drop, VDD / VSS
+     - 0.128% / 0.146%
+     - 0.127% / 0.143%
+   * - cell area
+     - 1,259,397 um2
+     - 1,258,985 um2
+   * - core_clk insertion / skew, slow
+     - 2.580 / 0.523 ns
+     - 2.608 / 0.535 ns
+   * - held address / write data skew, slow
+     - 0.257 / 0.236 ns
+     - 0.283 / 0.222 ns
+   * - timing models against flat timing
+     - within 2 ps
+     - within 2 ps
+
+Stage times of the release run, on 8 threads while other runs shared the
+machine: synthesis 67 s, floorplan to grid 29 s, global placement 198 s,
+detailed placement 101 s, clock tree 294 s, global route 428 s, detailed
+route 2,086 s, ECO rounds 1,215 and 1,104 s, final 90 s, and 2,691 s for
+the sign-off command, most of it DRC.
+
+The gray-bus, clock-tree, utilization and model checks, and the seed sweep
+with the netlist at seeds 13, 22 and 23, ran on the release build while its
+sign-off command ran, from the same clone, and all passed; the release run
+then ran every own check again in ``make signoff``. Why ``optimize_mirroring`` differs
 between two runs of the same database at the same thread count was not
 found; release 1.2's runs had repeated.
 

@@ -27,9 +27,22 @@ layout and figures come from one uninterrupted
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 171ec7f,
 with `build/` linked to a folder under /var/cache, on 8 threads (run record
 `runs/release_1_3.rst`). The commits after 171ec7f change no design,
-constraint or flow file.
+constraint or flow file; they add the run records, the documents, the
+pending list and the release run's views.
 
-RELEASE_VERDICT_PARAGRAPH
+The sign-off command ended
+`SIGNOFF FAIL dmap (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: lock, frozen, levels, faults, record`.
+One clock pin of the gated clock `u_symbol_scorer.maximum_clk` has 175.0 ps
+of slew at the typical corner against 150 ps, and the run's clock tree
+stage did not repeat the development run whose views were committed, so
+`rebuilt` failed on the timing models and the clock table. Both stand in
+`signoff/pending` with their causes, and release 1.3 is not signed off.
+Setup (0.061 ns at slow) and hold (0.053 ns at fast), electrical, DRC, LVS,
+equivalence, crossings, the benches, coverage and mutants pass.
+`signoff run --release`, run on the development run's build, ended
+`SIGNOFF FAIL dmap (not signed off): 28 passed; failed: clocks, record`
+(its `record` compares with release 1.2's figures). The own checks of the
+release run are listed in the run record.
 
 Release 1.3 differs from release 1.2 in the lane crossing, which takes the
 long sustained workload from 13 failing seeds of 1 to 25 to none (run
@@ -80,15 +93,15 @@ the row names another run.
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
 | Coverage, lines and branches | 90% | lines 100%, branches 98.92%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; one mutant of the log table's read enable, set aside by the command, is proven equivalent by `make log-table-equivalence` | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.055 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.054 ns, shift mode included | sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.467 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | 166.2 ps on two pins of the gated clock `u_symbol_scorer.maximum_clk` (not met, `signoff/pending`) | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.608 ns, lanes at most 1.316 ns, reg 1.219 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.535 ns slow, 0.342 ns fast; lanes at most 0.145 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.59 ns of delay and 0.20 ns of skew; request and acknowledge 0.95 and 1.82 ns; held address 0.283 ns and held write data 0.222 ns of skew at slow | `make gray-bus-report` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.061 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.053 ns, shift mode included | sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.497 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | 175.0 ps on one pin of the gated clock `u_symbol_scorer.maximum_clk` (not met, `signoff/pending`) | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.580 ns, lanes at most 1.339 ns, reg 1.213 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.523 ns slow, 0.330 ns fast; lanes at most 0.141 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.59 ns of delay and 0.20 ns of skew; request and acknowledge 0.97 and 1.72 ns; held address 0.257 ns and held write data 0.236 ns of skew at slow | `make gray-bus-report` |
 | Timing models against flat timing | within 10 ps optimistic, 0.1 ns pessimistic | every arc within 2 ps at slow, typical and fast | `make model-check-views` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.127% on VDD, 0.143% on VSS (1.72 mV) | sign-off `ir` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.128% on VDD, 0.146% on VSS (1.75 mV) | sign-off `ir` |
 | Power at the workload | none | 105.3 mW at the typical corner | sign-off `power` |
 | Placed utilization | 50% starting | 50.2% starting, 58.6% final | `make utilization-check` |
 | Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 586 or 587 on core_clk, 4 of 522 to 524 on the lane clocks, 57 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
@@ -96,7 +109,7 @@ the row names another run.
 | Four-state reset simulation | no control output unknown after reset | none unknown | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Hand-off views equal the committed ones | equal | equal, 6 of 6 | sign-off `rebuilt` |
+| Hand-off views equal the committed ones | equal | 2 of 6: the timing models and the clock table of the development run differed from the release run's, whose clock tree stage did not repeat it (not met, `signoff/pending`); the release run's views are committed since | sign-off `rebuilt` |
 
 ## Required tools
 
@@ -189,6 +202,11 @@ committed.
   can expire a word that the reference model holds (design review row D8,
   fix proposed, not made), and beyond 2^23 time units the specification's
   rule itself issues events out of order (row D9).
+- The flow does not repeat exactly from the clock tree stage on: two runs
+  from the same detailed placement at 8 threads ended `optimize_mirroring`
+  14 um of wire length apart, and the layouts then differ slightly
+  (`runs/release_1_3.rst`). A new `make signoff` may therefore fail
+  `rebuilt` against the committed views. Release 1.2's runs had repeated.
 - A core reset that falls inside the setup window of a `reg_clk` edge while
   a transfer waits can, by reasoning, make the register port repeat a write
   (row D10). No test covers it.
@@ -202,8 +220,9 @@ from synthesis to GDS with spare cells and the timing ECO as stages of
 `make signoff`, the own checks with their self-tests, the hand-off views
 with models that match flat timing, and the integration notes.
 
-Open: one clock-pin slew miss at the typical corner (166.2 ps against 150 ps
-on two pins, `signoff/pending`), so release 1.3 is not signed off. Its fix,
+Open: one clock-pin slew miss at the typical corner (175.0 ps against 150 ps
+on one pin) and the unrepeated clock tree stage that failed `rebuilt`
+(both in `signoff/pending`), so release 1.3 is not signed off. Its fix,
 which makes the flow move registers off the branch nets of gated clock
 trees too, is kept as `runs/gated_branch_sinks.diff` and has not been
 through a layout run. The later review's findings D8 to D11 are open.
