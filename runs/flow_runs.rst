@@ -378,6 +378,16 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,258,985
      - Release 1.3
+   * - release run of release 1.3
+     - 171ec7f
+     - GDS, views, full sign-off run (SIGNOFF FAIL: clocks, rebuilt)
+     - 0.061 slow (sign-off)
+     - 0
+     - 0.053 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,259,397
+     - Release 1.3
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
