@@ -165,8 +165,14 @@ the sign-off command, most of it DRC.
 
 The gray-bus, clock-tree, utilization and model checks, and the seed sweep
 with the netlist at seeds 13, 22 and 23, ran on the release build while its
-sign-off command ran, from the same clone, and all passed; the release run
-then ran every own check again in ``make signoff``. Why ``optimize_mirroring`` differs
+sign-off command ran, from the same clone, and all passed. In
+``make signoff`` itself the own checks up to the long workload on the
+netlist passed (scan shift, gray bus, clock tree, utilization, TopMetal2,
+model check, four-state, long workload on the RTL and the netlist). The
+seed sweep then failed when the machine's disk filled up with the session's
+other runs (no space left on device), and every check after it failed at
+once for the same reason. Those checks and all self-tests passed on the
+development run's build; on the release build they were not repeated. Why ``optimize_mirroring`` differs
 between two runs of the same database at the same thread count was not
 found; release 1.2's runs had repeated.
 

@@ -41,8 +41,12 @@ Setup (0.061 ns at slow) and hold (0.053 ns at fast), electrical, DRC, LVS,
 equivalence, crossings, the benches, coverage and mutants pass.
 `signoff run --release`, run on the development run's build, ended
 `SIGNOFF FAIL dmap (not signed off): 28 passed; failed: clocks, record`
-(its `record` compares with release 1.2's figures). The own checks of the
-release run are listed in the run record.
+(its `record` compares with release 1.2's figures). In the release run the
+own checks up to the long workload on the netlist passed; the seed sweep
+and every check after it failed when the machine's disk filled up. The seed
+sweep with the netlist at seeds 13, 22 and 23 had passed on the release
+build earlier, and all own checks and self-tests passed on the development
+run's build (`runs/release_1_3.rst`).
 
 Release 1.3 differs from release 1.2 in the lane crossing, which takes the
 long sustained workload from 13 failing seeds of 1 to 25 to none (run
