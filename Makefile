@@ -63,7 +63,8 @@ $(eval $(call stage,4_grid,3_scan,grid))
 $(eval $(call stage,5_global_place,4_grid,global_place))
 $(BUILD_DIR)/5_global_place.odb: flow/spare.tcl
 $(eval $(call stage,6_detail_place,5_global_place,detail_place))
-$(eval $(call stage,7_cts,6_detail_place,cts))
+$(eval $(call stage,7_1_cts,6_detail_place,cts))
+$(eval $(call stage,7_cts,7_1_cts,cts_mirror))
 $(eval $(call stage,8_global_route,7_cts,global_route))
 $(eval $(call stage,9_detail_route,8_global_route,detail_route))
 

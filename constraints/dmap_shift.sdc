@@ -77,8 +77,9 @@ for {set chain 0} {$chain < 17} {incr chain} {
 }
 
 # Asynchronous resets
-# The reset pins are asynchronous to the test clock. Their paths end on reset synchronizers, on the
-# flush synchronizers of the lane buffers and on the llr_valid gate, so bound them and drop hold.
+# The reset pins are asynchronous to the test clock. Their paths end on reset synchronizers (the
+# register port's core-running flag and the LLR output's port reset among them) and on the flush
+# synchronizers of the lane buffers, so bound them and drop hold.
 foreach reset [concat core_rst_n reg_rst_n [lmap lane $lanes {set reset lane_rst_n$lane}]] {
     set_max_delay 5.0 -ignore_clock_latency -from [get_ports $reset]
     set_false_path -hold -from [get_ports $reset]

@@ -368,6 +368,8 @@ proc pull_macro_input_drivers {} {
 }
 
 # Hang each register that the tree builder left on a branch net onto a leaf of its clock
+# The branch nets of a gated clock's tree are named clknet_L_N__leaf_ROOT, and one register on
+# such a net (u_symbol_scorer.maximum_clk) saw 166 ps at the typical corner.
 # The tree builder left ten registers on branch nets that drive leaf buffers, and one of them,
 # 530 um from the branch buffer, saw 241 ps of clock slew at the typical corner against the
 # 150 ps limit (the closure run record). Each such register joins the nearest leaf net of the same
@@ -396,7 +398,7 @@ proc hang_branch_sinks_on_leaves {} {
     }
     set moved 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> root] ||
+        if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_(?:\d+_|_leaf_)(.+)$} [$net getName] -> root] ||
             ![dict exists $leaves $root]} {
             continue
         }

@@ -97,12 +97,12 @@ pull_macro_input_drivers
 join_fences
 
 # Legalize the repairs
+# The mirroring of cells to shorten their wires runs in a stage of its own (cts_mirror.tcl), from a
+# database read afresh: run here, after the tree and the repairs in the same session, it ended
+# 14 um of HPWL apart in two runs from the same placement at the same thread count, while it gave
+# the same result in every run from a database just read (the run record of release 1.4).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
-report_clock_trees cts
-report_corner_slacks cts
 
 # Check the supplies of the new cells
 global_connect
@@ -111,6 +111,6 @@ if {$floating} {
     error "$floating floating supply pins"
 }
 
-# Save the clock tree
-write_db $build_dir/7_cts.odb
-puts "Wrote $build_dir/7_cts.odb"
+# Save the legalized clock tree
+write_db $build_dir/7_1_cts.odb
+puts "Wrote $build_dir/7_1_cts.odb"
