@@ -27,10 +27,15 @@ run() {
     fi
 }
 
-# Run the signoff command first for a full sign-off
+# Start the signoff command for a full sign-off; the own checks run beside it
+# The command takes SIGNOFF_JOBS threads (7) and the own checks up to 8, within the machine's 15 cores.
 if [ "$mode" = signoff ]; then
-    run signoff_command bash -c "signoff run signoff/dmap.toml -j ${NUM_CORES:-8} ${SIGNOFF_FLAGS:-} --out build/signoff/dmap | tee $logs/signoff_verdict.txt; \
-        [ \${PIPESTATUS[0]} -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $logs/signoff_verdict.txt"
+    signoff_log="$logs/check_signoff_command.log"
+    signoff_start=$SECONDS
+    echo "== signoff_command: signoff run signoff/dmap.toml, in the background"
+    bash -c "signoff run signoff/dmap.toml -j ${SIGNOFF_JOBS:-7} ${SIGNOFF_FLAGS:-} --out build/signoff/dmap | tee $logs/signoff_verdict.txt; \
+        [ \${PIPESTATUS[0]} -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $logs/signoff_verdict.txt" > "$signoff_log" 2>&1 &
+    signoff_pid=$!
 fi
 
 # Run the checks that the command does not make
@@ -47,6 +52,17 @@ if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
             model-check-views-selftest workload-long-selftest workload-seeds-selftest lane-occupancy-selftest; do
         run "$target" make --no-print-directory "$target"
     done
+fi
+
+# Wait for the signoff command
+if [ "$mode" = signoff ]; then
+    if wait "$signoff_pid"; then
+        echo "signoff_command passed in $((SECONDS - signoff_start)) s" | tee -a "$summary"
+    else
+        echo "signoff_command FAILED in $((SECONDS - signoff_start)) s, see $signoff_log" | tee -a "$summary"
+        tail -5 "$signoff_log" | sed 's/^/   | /'
+        failed=1
+    fi
 fi
 
 echo "Summary in $summary"

@@ -144,9 +144,9 @@ with the floorplan and scan-chain check and its failing self-test, and runs
 `make signoff` builds the layout from a clean checkout to GDS (synthesis,
 floorplan with port buffers, scan, grid, placement with chain stitching,
 clock trees, global and detailed routing, two rounds of timing ECO, final
-database), writes the hand-off views (`make views`), runs the sign-off
-command and then the project's own checks and their self-tests
-(`scripts/own_checks.sh`). Among them are the long sustained workload on
+database), writes the hand-off views (`make views`), and runs the sign-off
+command on 7 threads while the project's own checks and their self-tests
+run beside it (`scripts/own_checks.sh`). Among them are the long sustained workload on
 the RTL and on the final netlist, the same workload at seeds 1 to 25 on the
 RTL and at the three worst of them on the final netlist, `lost_marker` at
 bench seeds 1 to 25, each seed's lane peaks against an ideal merge, and the
