@@ -380,5 +380,7 @@ their script.
        end of the reset paths, which now end on the clears of
        ``u_port_reset`` and ``u_core_running``.
      - cosmetic
-     - Open; the constraints are unchanged since the release commit.
-     - none
+     - Fixed in release 1.4: both constraint files name the reset
+       synchronizers, ``u_core_running`` and ``u_port_reset`` among them,
+       and the flush synchronizers as the ends of the reset paths.
+     - none; comments only

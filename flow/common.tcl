@@ -61,6 +61,15 @@ proc set_layer_parasitics {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Read a database of a stage after the clock tree at both corners, timed on the built tree
+proc read_tree_database {odb} {
+    global project_dir
+    read_corner_libraries
+    read_db $odb
+    set ::clock_tree_built 1
+    read_constraints $project_dir/constraints/dmap_func.sdc
+}
+
 # Read an SDC, failing on any object query that finds nothing
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

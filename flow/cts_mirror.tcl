@@ -6,10 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the legalized tree at both corners
-read_corner_libraries
-read_db $build_dir/7_1_cts.odb
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
+read_tree_database $build_dir/7_1_cts.odb
 free_test_controls
 set_layer_parasitics
 

@@ -3,10 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the global routing
-read_corner_libraries
-read_db $build_dir/8_global_route.odb
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
+read_tree_database $build_dir/8_global_route.odb
 set_layer_parasitics
 set block [ord::get_db_block]
 

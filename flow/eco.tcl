@@ -8,10 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 set round $::env(ECO_ROUND)
 set eco_in [expr {$round == 1 ? "9_detail_route" : "9_[expr {$round - 1}]_eco"}]
 set eco_out 9_${round}_eco
-read_corner_libraries
-read_db $build_dir/$eco_in.odb
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
+read_tree_database $build_dir/$eco_in.odb
 free_test_controls
 set_layer_parasitics
 set block [ord::get_db_block]

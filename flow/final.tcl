@@ -3,10 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the routed design after the timing ECO
-read_corner_libraries
-read_db $build_dir/9_2_eco.odb
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
+read_tree_database $build_dir/9_2_eco.odb
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -3,10 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the clock tree at both corners
-read_corner_libraries
-read_db $build_dir/7_cts.odb
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/dmap_func.sdc
+read_tree_database $build_dir/7_cts.odb
 free_test_controls
 set_layer_parasitics
 set block [ord::get_db_block]
