@@ -347,10 +347,10 @@ their script.
        needs a lane without a word for about 8 ms, in the last ``WINDOW``
        units of an epoch of nearly the longest length.
      - minor
-     - Open in release 1.3. Proposed: a lane's limit counts only when its
-       newest time stamp is not older than the word (one more register per
-       lane); it passed the bench in the review's copy, and its timing was
-       not checked.
+     - Open in releases 1.3 and 1.4. Proposed: a lane's limit counts only
+       when its newest time stamp is not older than the word (one more
+       register per lane); it passed the bench in the review's copy, and its
+       timing was not checked.
      - none yet; a bench case with one silent lane near the end of a long
        epoch is proposed
    * - D9

@@ -172,7 +172,7 @@ arrival that the port budgets count from, are in ``views/dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
 SRAM clock pins alike, on extracted wires and without derates, with a
 0.1 ns transition at the clock pin and no driving cell, so your clock
-driver adds its own delay (release run of release 1.3).
+driver adds its own delay (release run of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -182,29 +182,29 @@ driver adds its own delay (release run of release 1.3).
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.814 / 2.036 / 2.342
-     - 1.339
-     - 0.950
+     - 1.834 / 2.028 / 2.303
+     - 1.332
+     - 0.945
    * - ``lane_clk0``
-     - 0.929 / 1.028 / 1.071
-     - 0.683
-     - 0.482
+     - 0.931 / 1.030 / 1.076
+     - 0.685
+     - 0.483
    * - ``lane_clk1``
-     - 0.994 / 1.041 / 1.091
-     - 0.691
-     - 0.486
+     - 0.991 / 1.034 / 1.072
+     - 0.686
+     - 0.483
    * - ``lane_clk2``
-     - 0.994 / 1.020 / 1.070
-     - 0.675
-     - 0.473
+     - 0.987 / 1.019 / 1.068
+     - 0.674
+     - 0.472
    * - ``lane_clk3``
-     - 1.020 / 1.053 / 1.117
-     - 0.700
-     - 0.493
+     - 1.015 / 1.048 / 1.114
+     - 0.697
+     - 0.491
    * - ``reg_clk``
-     - 0.916 / 0.934 / 1.006
-     - 0.631
-     - 0.460
+     - 0.917 / 0.931 / 0.997
+     - 0.629
+     - 0.458
 
 What your clock trees must provide:
 
@@ -350,18 +350,18 @@ enable. Both stages are on scan chains.
      - Slow
      - Fast
    * - ``mon_in`` setup at the pin
-     - -0.96 to -0.52 ns
-     - -0.48 to -0.33 ns
+     - -0.95 to -0.54 ns
+     - -0.48 to -0.34 ns
    * - ``mon_in`` hold at the pin
-     - 0.61 to 1.04 ns
+     - 0.65 to 1.02 ns
      - 0.37 to 0.51 ns
    * - ``mon_out`` clock to output at 10 fF
-     - 2.52 to 2.85 ns
-     - 1.14 to 1.25 ns
+     - 2.52 to 2.84 ns
+     - 1.14 to 1.24 ns
 
 The figures are flat timing of the block's netlist with its parasitics, at a
 0.1 ns input transition, without derates or a driving cell (``make
-model-check-views`` on the release run of release 1.3), and the timing
+model-check-views`` on the release run of release 1.4), and the timing
 models give the same within 2 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
@@ -458,16 +458,16 @@ What was not checked
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
   model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
-  the release run of release 1.3 every model arc lies within 2 ps of flat
+  the release run of release 1.4 every model arc lies within 2 ps of flat
   timing.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
-* The block is not signed off. At the release run of release 1.3 one clock
-  pin of the gated clock ``u_symbol_scorer.maximum_clk`` had 175.0 ps of
-  slew at the typical corner against 150 ps, and the run's views differed
-  from the ones committed before it (``rebuilt``). Every other check of the
-  sign-off command passed, setup (0.061 ns at slow) and hold (0.053 ns at
-  fast) among them.
+* The block is signed off by the release run of release 1.4 (``SIGNOFF
+  PASS``, setup 0.058 ns at slow, hold 0.050 ns at fast). Design review
+  findings D8 to D10 are open with proposed fixes: the first two concern a
+  lane that is silent but out of reset for about 8 ms or longer, the third a
+  core reset inside a setup window of the register port. If the chip can
+  leave a lane so, see the design review before relying on event order.

@@ -388,6 +388,40 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,259,397
      - Release 1.3
+   * - two runs of release 1.3's clock tree stage from its detailed
+       placement, side by side
+     - 171ec7f
+     - clock tree, to find why the stage did not repeat
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Release 1.4
+   * - development run with gated branch sinks on leaves and the mirroring
+       in its own stage (views committed)
+     - 0e2d6f9 (release 1.3's databases to detailed placement)
+     - GDS, views, sign-off command and own checks (SIGNOFF FAIL: clocks on
+       the stale pending row alone; rebuilt against release 1.3's views)
+     - 0.058 slow (sign-off)
+     - 0
+     - 0.050 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,258,954
+     - Release 1.4
+   * - release run of release 1.4
+     - 65125c3
+     - GDS, views, full sign-off run and own checks (SIGNOFF PASS, every own
+       check passed)
+     - 0.058 slow (sign-off)
+     - 0
+     - 0.050 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,258,954
+     - Release 1.4
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -190,4 +190,5 @@ off branch nets onto the nearest leaf (``hang_branch_sinks_on_leaves`` in
 register there. A one-line fix of the name pattern is kept unapplied as
 ``runs/gated_branch_sinks.diff``, because applying it changes the clock
 tree and so the layout that release 1.3 signed off; it has not been through
-a layout run.
+a layout run. (Release 1.4 applied it, and the file was removed; run record
+"Release 1.4".)

@@ -12,7 +12,7 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed design of release 1.3 (`make picture`, from
+The picture shows the routed design of release 1.4 (`make picture`, from
 the final database): macros in grey, standard cells shaded by density and
 coloured by unit (lane buffers red, merge orange, decode pale orange,
 weighting light blue, update engine blue, accumulator green, scorer purple,
@@ -20,42 +20,41 @@ LLR output lilac, register port brown, control registers tan, monitor
 pipeline grey), and the spare-cell clusters in yellow (490 cells in 35
 clusters, one in each bin of a 7 x 5 grid).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the commit of main that first carries this section. Its
+Release 1.4 is the commit of main that first carries this section. Its
 layout and figures come from one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 171ec7f,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 65125c3,
 with `build/` linked to a folder under /var/cache, on 8 threads (run record
-`runs/release_1_3.rst`). The commits after 171ec7f change no design,
+`runs/release_1_4.rst`). The commits after 65125c3 change no design,
 constraint or flow file; they add the run records, the documents, the
-pending list and the release run's views.
+release run's `runs/signoff.csv`, the picture and the congestion map.
 
 The sign-off command ended
-`SIGNOFF FAIL dmap (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: lock, frozen, levels, faults, record`.
-One clock pin of the gated clock `u_symbol_scorer.maximum_clk` has 175.0 ps
-of slew at the typical corner against 150 ps, and the run's clock tree
-stage did not repeat the development run whose views were committed, so
-`rebuilt` failed on the timing models and the clock table. Both stand in
-`signoff/pending` with their causes, and release 1.3 is not signed off.
-Setup (0.061 ns at slow) and hold (0.053 ns at fast), electrical, DRC, LVS,
-equivalence, crossings, the benches, coverage and mutants pass.
-`signoff run --release`, run on the development run's build, ended
-`SIGNOFF FAIL dmap (not signed off): 28 passed; failed: clocks, record`
-(its `record` compares with release 1.2's figures). In the release run the
-own checks up to the long workload on the netlist passed; the seed sweep
-and every check after it failed when the machine's disk filled up. The seed
-sweep with the netlist at seeds 13, 22 and 23 had passed on the release
-build earlier, and all own checks and self-tests passed on the development
-run's build (`runs/release_1_3.rst`).
+`SIGNOFF PASS dmap: 29 passed; not applicable: lock, frozen, levels, faults, record`,
+and every own check and self-test of `make signoff` passed, the long
+workload at seeds 1 to 25 on the RTL and at seeds 13, 22 and 23 on the
+final netlist, `lost_marker` at bench seeds 1 to 25 and the comparison of
+the timing models with flat timing among them. `signoff/pending` is empty.
+Setup is 0.058 ns at slow and hold 0.050 ns at fast.
 
-Release 1.3 differs from release 1.2 in the lane crossing, which takes the
-long sustained workload from 13 failing seeds of 1 to 25 to none (run
-record `runs/lane_buffer_margin.rst`, design review rows W1 and W2), in
-`reg_ack` and `llr_valid`, which now come from flip-flops of their own so
-that the timing models have one arc each (rows M1 and M2), in the timing
-models, which no longer count the constraints' driving cell and match flat
-timing within 2 ps on every arc, in 490 spare cells for metal-only changes,
-and in an ECO that buffers weak gates on long routed wires.
+Release 1.4 differs from release 1.3 in the flow only. Registers that the
+clock tree builder leaves on a branch net of a gated clock's tree now move
+onto a leaf, as those of the free trees already did, which takes the worst
+clock pin at the typical corner from 175.0 ps to 98.7 ps. The clock tree
+stage's cell mirroring runs in a stage of its own from a database read
+afresh, since in the tree stage's session it did not repeat; the release
+run then wrote the same databases as the development run at every stage,
+and the same views. The constraints changed in comments only.
+
+## Release 1.3
+
+Release 1.3 (commit 171ec7f, run record `runs/release_1_3.rst`) took the
+lane-crossing change that fixed the lane-buffer margin (design review rows
+W1 and W2), the single-flop `reg_ack` and `llr_valid` (rows M1 and M2),
+timing models that match flat timing and 490 spare cells to layout. It
+ended `SIGNOFF FAIL` on one clock pin's slew and on a clock tree stage that
+did not repeat, which release 1.4 fixes.
 
 ## Release 1.2
 
@@ -86,7 +85,7 @@ coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run of release 1.3 (`runs/release_1_3.rst`) unless
+Figures from the release run of release 1.4 (`runs/release_1_4.rst`) unless
 the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -97,15 +96,15 @@ the row names another run.
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
 | Coverage, lines and branches | 90% | lines 100%, branches 98.92%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; one mutant of the log table's read enable, set aside by the command, is proven equivalent by `make log-table-equivalence` | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.061 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.053 ns, shift mode included | sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.497 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | 175.0 ps on one pin of the gated clock `u_symbol_scorer.maximum_clk` (not met, `signoff/pending`) | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.580 ns, lanes at most 1.339 ns, reg 1.213 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.523 ns slow, 0.330 ns fast; lanes at most 0.141 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.59 ns of delay and 0.20 ns of skew; request and acknowledge 0.97 and 1.72 ns; held address 0.257 ns and held write data 0.236 ns of skew at slow | `make gray-bus-report` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.058 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.050 ns, shift mode included | sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.446 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | at most 98.7 ps | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.542 ns, lanes at most 1.335 ns, reg 1.202 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.461 ns slow, 0.317 ns fast; lanes at most 0.144 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.58 ns of delay and 0.20 ns of skew; request and acknowledge 1.04 and 1.80 ns; held address 0.285 ns and held write data 0.234 ns of skew at slow | `make gray-bus-report` |
 | Timing models against flat timing | within 10 ps optimistic, 0.1 ns pessimistic | every arc within 2 ps at slow, typical and fast | `make model-check-views` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.128% on VDD, 0.146% on VSS (1.75 mV) | sign-off `ir` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.142% on VDD, 0.145% on VSS (1.74 mV) | sign-off `ir` |
 | Power at the workload | none | 105.3 mW at the typical corner | sign-off `power` |
 | Placed utilization | 50% starting | 50.2% starting, 58.6% final | `make utilization-check` |
 | Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 586 or 587 on core_clk, 4 of 522 to 524 on the lane clocks, 57 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
@@ -113,7 +112,7 @@ the row names another run.
 | Four-state reset simulation | no control output unknown after reset | none unknown | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| Hand-off views equal the committed ones | equal | 2 of 6: the timing models and the clock table of the development run differed from the release run's, whose clock tree stage did not repeat it (not met, `signoff/pending`); the release run's views are committed since | sign-off `rebuilt` |
+| Hand-off views equal the committed ones | equal | 6 of 6 | sign-off `rebuilt` |
 
 ## Required tools
 
@@ -206,11 +205,11 @@ committed.
   can expire a word that the reference model holds (design review row D8,
   fix proposed, not made), and beyond 2^23 time units the specification's
   rule itself issues events out of order (row D9).
-- The flow does not repeat exactly from the clock tree stage on: two runs
-  from the same detailed placement at 8 threads ended `optimize_mirroring`
-  14 um of wire length apart, and the layouts then differ slightly
-  (`runs/release_1_3.rst`). A new `make signoff` may therefore fail
-  `rebuilt` against the committed views. Release 1.2's runs had repeated.
+- The flow repeats exactly only because the clock tree stage's cell
+  mirroring runs in a session of its own: in the tree stage's session it
+  ended differently in two runs of the same database, for a cause inside the
+  tool that was not found (`runs/release_1_4.rst`). Another step of the flow
+  could behave the same way under other inputs.
 - A core reset that falls inside the setup window of a `reg_clk` edge while
   a transfer waits can, by reasoning, make the register port repeat a write
   (row D10). No test covers it.
@@ -221,12 +220,13 @@ Closed: specification, reference model, RTL at full size with the lane
 crossing of release 1.3, testbench with the long sustained workload at seeds
 1 to 25, coverage and mutant scores, constraints of both modes, the flow
 from synthesis to GDS with spare cells and the timing ECO as stages of
-`make signoff`, the own checks with their self-tests, the hand-off views
-with models that match flat timing, and the integration notes.
+`make signoff`, repeating exactly from a clean checkout, the own checks with
+their self-tests, the hand-off views with models that match flat timing,
+and the integration notes.
+Release 1.4 is signed off (`SIGNOFF PASS`, `signoff/pending` empty).
 
-Open: one clock-pin slew miss at the typical corner (175.0 ps against 150 ps
-on one pin) and the unrepeated clock tree stage that failed `rebuilt`
-(both in `signoff/pending`), so release 1.3 is not signed off. Its fix,
-which makes the flow move registers off the branch nets of gated clock
-trees too, is kept as `runs/gated_branch_sinks.diff` and has not been
-through a layout run. The later review's findings D8 to D11 are open.
+Open: design review findings D8 (per-lane window limits against the
+reference model for a lane silent for about 8 ms), D9 (the specification's
+window rule for a lane silent beyond 2^23 time units) and D10 (a repeated
+register write on a core reset inside a setup window, by reasoning). Each
+has a proposed fix that is not made; D11 is fixed.
