@@ -403,7 +403,8 @@ give the cause and the fix.
        in its own stage (views committed)
      - 0e2d6f9 (release 1.3's databases to detailed placement)
      - GDS, views, sign-off command and own checks (SIGNOFF FAIL: clocks on
-       the stale pending row alone; rebuilt against release 1.3's views)
+       the stale pending row alone; rebuilt open, against release 1.3's
+       views)
      - 0.058 slow (sign-off)
      - 0
      - 0.050 fast (sign-off)

@@ -171,3 +171,10 @@ floorplan to grid 52 s, global placement 222 s, detailed placement 88 s,
 clock tree 401 s, mirroring 59 s, global route 512 s, detailed route
 1,815 s, ECO rounds 1,915 and 614 s, final 102 s. The sign-off command took
 2,820 s, most of it DRC, while the own checks ran beside it.
+
+``signoff run signoff/dmap.toml --release -j 14``, run afterwards on the
+release run's build with its own output folder and the run's renewed
+``runs/signoff.csv``, took 871 s (CI ran beside it for part of that time)
+and ended::
+
+    SIGNOFF PASS dmap: 30 passed; not applicable: lock, frozen, levels, faults

@@ -36,7 +36,10 @@ and every own check and self-test of `make signoff` passed, the long
 workload at seeds 1 to 25 on the RTL and at seeds 13, 22 and 23 on the
 final netlist, `lost_marker` at bench seeds 1 to 25 and the comparison of
 the timing models with flat timing among them. `signoff/pending` is empty.
-Setup is 0.058 ns at slow and hold 0.050 ns at fast.
+Setup is 0.058 ns at slow and hold 0.050 ns at fast. `signoff run --release`,
+run afterwards on the release run's build with its own output folder and
+the renewed `runs/signoff.csv`, ended
+`SIGNOFF PASS dmap: 30 passed; not applicable: lock, frozen, levels, faults`.
 
 Release 1.4 differs from release 1.3 in the flow only. Registers that the
 clock tree builder leaves on a branch net of a gated clock's tree now move
