@@ -8,9 +8,10 @@ the plan, rows F1 to F8 from writing the specification, rows T1 and T2
 from timing closure on the first routed sign-off run, rows W1 and W2 from
 the long workload at other seeds than its own, rows D1 to D7 from the
 review of the lane-crossing change that fixed W1, rows M1 and M2 from
-comparing the timing models with flat timing, and rows D8 to D11 from a
+comparing the timing models with flat timing, rows D8 to D11 from a
 second review of the later changes to the register port, the LLR output and
-the merge. Test names are
+the merge, and rows E1 to E9 from a review of the specification and plan of
+release 1.5's functional ECO, made before its RTL. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -347,24 +348,28 @@ their script.
        needs a lane without a word for about 8 ms, in the last ``WINDOW``
        units of an epoch of nearly the longest length.
      - minor
-     - Open in releases 1.3 and 1.4. Proposed: a lane's limit counts only
-       when its newest time stamp is not older than the word (one more
-       register per lane); it passed the bench in the review's copy, and its
-       timing was not checked.
-     - none yet; a bench case with one silent lane near the end of a long
-       epoch is proposed
+     - Fixed in release 1.5 by ECO: a lane's limit takes a head word only
+       when the head is also less than half the wrap older than the lane's
+       newest time stamp. A lane whose time stamp moved by half the wrap or
+       more since its limit was formed counts for nothing in that cycle.
+       Open in releases 1.3 and 1.4.
+     - ``window_wrap`` (in the ``dark_lane`` run; fails on release 1.4 with
+       ``DISCARD_COUNT`` 12); ``eco/checks/expiry_window.sh`` (every lag near
+       the wrap at four ``WINDOW`` values)
    * - D9
      - The specification's window rule itself fails with a lane that is
        silent but not in reset for more than 2\ :sup:`23` time units: its
        newest time stamp then counts as far ahead, every word passes the
        window at once, and the reference model issues events out of order
-       (one late event in the review's case). The design does the same,
-       before and after the change.
+       (one late event in the review's case). The design does the same.
      - moderate
-     - Open: the specification should let a silent lane's newest time
-       stamp count only until a marker leaves without it, or require a word
-       on every lane at least every 2\ :sup:`23` - ``WINDOW`` units.
-     - none
+     - Fixed in release 1.5 by ECO: a marker issued while a lane out of
+       reset does not present it clears the lane's newest time stamp until
+       the lane's next word (interface specification, Merge and alignment).
+       The specification, the reference model and the RTL changed together.
+     - ``silent_lane`` (in the ``dark_lane`` run; fails on release 1.4 with
+       ``LATE_COUNT`` 15); model check ``test_silent_lane_stamp_is_cleared``
+       (fails on the model of release 1.4)
    * - D10
      - The register port's state machine takes ``core_running``, which the
        core reset asserts asynchronously, as data. A reset that falls inside
@@ -372,9 +377,13 @@ their script.
        the state bits, and the port may then start the same write again
        after the reset. Found by reasoning, older than the change.
      - minor
-     - Open: a copy of ``core_running`` that asserts synchronously for the
-       state machine, the asynchronous one for the clear of ``ack_q`` only.
-     - none; RTL simulation can't show it
+     - Fixed in release 1.5 by ECO: every state bit takes
+       ``core_running_q``, a ``reg_clk`` flip-flop behind the synchronizer.
+       ``core_running`` clears only ``ack_q``. The acknowledge state now
+       lets the master tell whether it saw an acknowledge that the reset
+       cleared (interface specification, Resets).
+     - ``scripts/reg_port_reset.sh`` (every mix of old and new state bits at
+       each ``reg_clk`` edge of a write; release 1.4 fails 71 of 142 trials)
    * - D11
      - The constraints' comments still name the ``llr_valid`` gate as the
        end of the reset paths, which now end on the clears of
@@ -384,3 +393,96 @@ their script.
        synchronizers, ``u_core_running`` and ``u_port_reset`` among them,
        and the flush synchronizers as the ends of the reset paths.
      - none; comments only
+   * - E1
+     - A closing marker 2\ :sup:`23` or more units after the marker before
+       leaves at once when a lane has been silent since that marker, and a
+       lagging lane's last events of the old epoch are discarded (lanes 0
+       to 2 live with lags of 0, 150 and 100 units, lane 3 silent after
+       marker 1 at 1000, marker 2 at 1000 + 2\ :sup:`23` + 20). Release 1.4
+       does the same. The new text claimed the rule held for any length of
+       silence.
+     - minor
+     - Fixed in the specification: the marker spacing of 0 to
+       2\ :sup:`23` - 1 units, which release 1.4 already needed, is stated
+       as a demand on the front end with the outcome of a later marker, and
+       the claim is limited to it.
+     - none; the stream lies outside the specification
+   * - E2
+     - The plan said that a cleared time stamp leaves the floor, which would
+       let an aligned lane without a time stamp release the winner: lane 1
+       loses marker 2 and presents marker 3, loses its time stamp when
+       marker 2 leaves by the window, realigns at marker 3, and its event at
+       1810 is then late behind lane 0's at 1830.
+     - moderate
+     - Fixed in the plan and the unit description. In the RTL an aligned
+       lane without a time stamp is not in the floor, so it holds the
+       winner until the window passes, as the specification says.
+     - ``aligned_no_stamp``
+   * - E3
+     - The clear also removes a fresh time stamp from a live lane that only
+       lost the marker, so the next marker can wait for that lane's next
+       word. In ``lost_marker`` marker 32 now leaves 960 units later in the
+       model, and the case might stop reaching the rejoin at the current
+       epoch's marker that it was built for (row S1).
+     - moderate
+     - The rule is kept: the wait costs latency only after a lost marker.
+       Case generation fails when ``lost_marker`` no longer makes a lane
+       rejoin at a marker of the current epoch.
+     - ``model/gen_cases.py`` (the check in ``lost_marker``)
+   * - E4
+     - The patch does not fit the spare cells, and it cannot be a change of
+       the metal layers alone: the 16 sign compares of 24 bits alone take
+       about 1,000 cells, and the block has 455 spare gates, about 52 of
+       them near the merge. New flip-flops need clock sinks and scan places.
+     - serious
+     - Fixed in the plan (Functional ECO): the patch is placed in free sites
+       beside its logic on every layer, spare cells are used where they lie
+       near, and new flip-flops join a leaf of their clock tree and a scan
+       chain of their domain.
+     - the functional ECO's run record; sign-off ``frozen``; ``scan-sim``
+   * - E5
+     - The copied cones load the merge's nets beside the old cones, which
+       stay, on paths that were critical in earlier runs. Resynthesis could
+       merge registers differently, so a cone could end at a register that
+       the database does not hold.
+     - moderate
+     - The ECO script stops when a cone's boundary register is not in the
+       database. Setup and hold are closed on the extracted ECO layout.
+     - sign-off ``timing`` and ``equiv`` of release 1.5
+   * - E6
+     - Dropping a lane from the expiry for the cycle after its time stamp
+       moved holds every word that leaves by expiry. With a live lane silent
+       and 30 M events/s on the others, lane 0 overflowed twice in
+       ``window_wrap`` on the first RTL of the change.
+     - moderate
+     - Fixed in the RTL: the lane keeps counting with its new time stamp and
+       old limit, which can only hold a head a cycle, and counts for
+       nothing only after a move of half the wrap or more.
+     - ``window_wrap``; ``make workload-seeds`` and ``lane-occupancy``
+   * - E7
+     - If the write indication came from the raw synchronized pointer, a
+       pointer that jumps under a lane reset could bring back a cleared
+       time stamp for one cycle.
+     - minor
+     - The indication is a change of the pointer's parity, and the time
+       stamp's valid bit is masked with ``flush``, which is up when the
+       jump arrives (lane_buffer).
+     - ``eco/checks/stale_stamp.sh``
+   * - E8
+     - A second synchronizer of the core reset for the state machine could
+       release before the clear of ``ack_q``, so that the set of ``ack_q``
+       is lost and the handshake hangs. At assertion, a request raised in
+       the cycles between the two copies is started and later aborted.
+     - moderate
+     - The state machine's copy is one ``reg_clk`` flip-flop behind
+       ``u_core_running``, so it rises after the clear of ``ack_q`` is
+       released. The outcomes at assertion are stated in the interface
+       specification (Resets).
+     - ``scripts/reg_port_reset.sh``; ``regport``
+   * - E9
+     - The unit description still gave the old expiry and no port for the
+       clear, and rows D8 to D10 named no test.
+     - minor
+     - Fixed: the unit description gives release 1.5's RTL, and rows D8 to
+       D10 name their tests.
+     - none; documents only

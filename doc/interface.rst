@@ -178,9 +178,14 @@ event at time ``t`` in the epoch that started at ``s`` has the offset ``d =
 ``d div 320`` of the epoch and to slot ``(d mod 320) div 8``. An event whose
 offset is 2\ :sup:`23` or more lies before its epoch's start, and is dropped
 and counted as late, without counting in the hit counts. An epoch can
-therefore last at most 26,214 symbols. An event at exactly a marker's time
-counts in the epoch before that marker, so the front end must not send one
-on a lane whose marker may be lost.
+therefore last at most 26,214 symbols, and the front end must send each
+marker 0 to 2\ :sup:`23` - 1 time units after the one before. Against a
+later marker, the time stamp of a lane that has been silent since the marker
+before counts as newer, so the later marker can leave at once without the
+lanes that would present it within ``WINDOW``, and their events from the
+last ``WINDOW`` units of the old epoch are then discarded. An event at
+exactly a marker's time counts in the epoch before that marker, so the front
+end must not send one on a lane whose marker may be lost.
 
 The epoch sequence number counts modulo 64. Epoch ``e`` is newer than epoch
 ``c`` when ``(e - c) mod 64`` lies in 1 to 31.
@@ -217,7 +222,19 @@ Because each lane's words arrive in time order, an aligned lane whose newest
 time stamp is not older than the winner can send no older word. The
 newest time stamp of a lane is that of the last word written into its buffer
 since the lane was last flushed, whether or not the merge has read it yet,
-and whether or not the lane is aligned. A lane in reset has none.
+and whether or not the lane is aligned. A lane in reset has none, and a
+marker that is issued while a lane out of reset does not present it clears
+the lane's newest time stamp. Such a lane has none until its next word is
+written into its buffer.
+
+The clear keeps the window rule valid for a lane that stays out of reset and
+silent for any length of time, for example a quadrant off the spot, as long
+as the markers keep the spacing above. A time stamp that counts then belongs
+to a lane that presented the current epoch's marker, or to a word written
+since that marker was issued, so a silent lane's time stamp never outlives
+the epoch after its last word. An aligned lane without a time stamp holds
+the winner until the window passes, like a lane whose newest time stamp is
+older.
 
 A marker word that wins leaves only together with the same marker of every
 other lane that is not in reset, aligned or not: it waits until each such
@@ -629,12 +646,20 @@ ends that transfer without performing it again: the ``reg_clk`` side
 withdraws the request, and once the core has left reset it completes the
 transfer with ``reg_ack`` and ``reg_rdata`` = 0 and sets
 ``STATUS.reg_aborted``. A write may or may not have taken effect before the
-reset; it never takes effect twice.
+reset; it never takes effect twice. The ``reg_clk`` side learns of the core
+reset through a flip-flop of its own, one or two ``reg_clk`` edges after
+``reg_ack`` has been cleared, so:
+
+* a request that rises within those edges is passed to the core and then
+  completed as aborted once the core has left reset;
+* when the core reset clears a raised ``reg_ack``, the transfer is complete
+  if the master lowers ``reg_req`` before the core runs again. A master that
+  still holds ``reg_req`` then gets the transfer completed as aborted.
 
 After the core reset ends, the lanes stay unaligned until the initialization
 sweep has ended (at most 2,000 ``core_clk`` cycles), and then align at the
-next marker. The register port accepts transfers as soon as the core has
-left reset.
+next marker. The register port accepts transfers one ``reg_clk`` cycle after
+the core has left reset.
 
 Scan test
 ---------

@@ -547,3 +547,37 @@ placement (``flow/stitch.tcl``). It orders each clock's flip-flops along
 horizontal strips 30 um high, west to east and back, and cuts that order
 into equal chains. Where a chain would end on a synchronizer's first stage,
 the nearest flip-flop before it that is not one moves to the end.
+
+Functional ECO
+--------------
+
+Release 1.5 corrects three faults of function found after release 1.4 was
+signed off (design review rows D8 to D10). The chip takes the correction as
+an ECO on release 1.4's routed layout, so that its closure, clock trees,
+spares and views carry over. The RTL, flow and tests of release 1.4 stay in
+the tree, so that ``make`` still rebuilds that layout. The changed RTL,
+reference model and bench are one patch, ``eco/function.patch``, which
+``make`` applies to a copy of the tree.
+
+Change of function
+~~~~~~~~~~~~~~~~~~
+
+The merge's window rule now clears the newest time stamp of every lane out
+of reset that does not present a marker when the marker is issued (interface
+specification, Merge and alignment). The lane buffer already tells the merge
+when a word has been written, through its synchronized write pointer, so
+each lane needs one more flag that the merge clears at such a marker and a
+write sets again. The window limits, the floor and the expiry of the head
+words are formed a cycle or two ahead of their use, so the clear also
+removes the lane from them in those cycles.
+
+The expiry of a head word by a lane's window limit now also requires that
+the lane's newest time stamp is not older than the word. With the limit
+test alone, a time stamp that lags the word by between half the wrap less
+``WINDOW`` and half the wrap makes the word expire, which the rule does not
+allow. The extra term is one 24-bit sign compare for each pair of a head
+word and a lane, 16 in all, beside the 16 compares of the limits.
+
+The register port's state machine now takes a copy of ``core_running`` that
+falls on ``reg_clk`` through flip-flops of its own. The copy that
+the core reset clears asynchronously clears only the acknowledge flag.

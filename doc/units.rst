@@ -2,7 +2,9 @@ Ledsham-DMAP units
 ==================
 
 This document gives the ports and the behaviour of each unit of ``dmap``,
-as the RTL implements them. What is visible at the block's ports is in the
+as the RTL of release 1.5 implements them. That RTL is the tree's ``rtl/``,
+which stays as in release 1.4, with ``eco/function.patch`` applied (plan,
+Functional ECO). What is visible at the block's ports is in the
 interface specification; the floorplan, clocking and sizes are in the plan.
 
 Conventions
@@ -105,8 +107,8 @@ lane_buffer
 Ports, lane side: ``lane_clk``, ``lane_rst_n`` (raw), ``lane_valid``,
 ``lane_data[31:0]``. Core side: ``core_clk``, ``core_rst_raw_n`` (raw
 ``core_rst_n``), ``rst_n`` (synchronized core reset), ``test_mode``,
-``pop``; outputs ``head_word[30:0]``, ``head_valid``, ``newest_time[23:0]``,
-``newest_valid``, ``flush``, ``drop_pulse``.
+``pop``, ``newest_clear``; outputs ``head_word[30:0]``, ``head_valid``,
+``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse``.
 
 The lane side resets through ``reset_sync`` (asynchronous assertion) on
 ``lane_clk`` from ``lane_rst_n & core_rst_raw_n``. It stores
@@ -135,8 +137,11 @@ path. ``head_word`` already holds a new word, stable, in the cycle before
 qualified by the lane reset, so no stored word changes while the core side
 can read it. ``newest_time`` is the time field of the word at
 ``write pointer - 1``; ``newest_valid`` is 1 once a word has been written
-since the last flush; it is read straight from the synchronized write
-pointer. ``drop_pulse`` is 1 for one cycle for each step of the
+since the last flush, and ``newest_clear`` from the merge sets it to 0 until
+the next word. A new word shows as a change of the synchronized write
+pointer's parity against the cycle before (``newest_parity_q``), because the
+core clock is more than twice the lane clock and each write moves the
+pointer by one. A word in the cycle of a clear wins. ``drop_pulse`` is 1 for one cycle for each step of the
 synchronized drop counter. The read pointer goes back to the lane side
 through ``sync_2ff`` in Gray code, and it counts a valid word in the head
 register as read, so the head register is a place outside the 16 words.
@@ -146,7 +151,7 @@ event_merge
 
 Ports: ``clk``, ``rst_n``; per lane ``head_word[30:0]``, ``head_valid``,
 ``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse`` in,
-``pop`` out (as arrays ``[3:0]``); ``window[15:0]``, ``init_done`` in;
+``pop``, ``newest_clear`` out (as arrays ``[3:0]``); ``window[15:0]``, ``init_done`` in;
 ``ev_valid``, ``ev_ready`` in, ``ev_marker``, ``ev_pixel[7:0]``,
 ``ev_time[23:0]`` out (for a marker ``ev_pixel`` is ``{2'b00, epoch}``);
 ``marker_pulse``, ``discard_pulse`` (count of words discarded this cycle,
@@ -166,8 +171,19 @@ aligned lane with empty head entries does not hold the winner back when a
 presented head 0 beats its buffer head. An expired winner still waits
 while another aligned lane has a buffered word that the winner does not
 beat. Each lane out of flush gives a window limit, its newest time stamp
-less ``window``, and a word has expired once it is not newer than any of
-them. ``marker_pulse`` and
+less ``window``. A head word has expired once, for some lane, it is not
+newer than the limit and less than half the wrap older than the lane's
+newest time stamp, which is exactly the window rule. The limit is a cycle
+older than the time stamp, so a lane whose time stamp has moved by half the
+wrap or more since its limit was formed counts for nothing in that cycle
+(read from the top four bits of the difference).
+
+In the cycle after a marker was issued, ``newest_clear`` is 1 for every
+lane that is unaligned, which are the lanes that did not present it. The
+lane's limit, its flag in the expiry and the floor's cover leave out the
+cleared time stamp from that cycle on. An aligned lane without a time stamp
+is not in the floor, so it holds the winner until the window passes.
+``marker_pulse`` and
 ``discard_pulse`` come one cycle after the word they count. Wrap-aware
 comparisons use the 24-bit rule of the interface specification.
 
@@ -335,7 +351,11 @@ waits for the acknowledge level back through ``sync_2ff``. It holds the
 read data and aborts a transfer on a core reset as the interface
 specification says. ``reg_ack`` is the flip-flop ``ack_q``, which the
 port reset and the core-running synchronizer ``u_core_running`` clear
-asynchronously, so it drops as soon as the core enters reset.
+asynchronously, so it drops as soon as the core enters reset. Every state
+bit and the start of a transfer take ``core_running_q`` instead, a
+flip-flop on ``reg_clk`` behind ``u_core_running``, which has a whole cycle
+to settle when the reset falls near an edge. ``ack_q`` is set only while
+``core_running_q`` is 1.
 
 The held direction, address and write data cross into ``core_clk`` capture
 registers (``capture_we_q``, ``capture_addr_q``, ``capture_wdata_q``, which
