@@ -5,6 +5,15 @@ cd "$(dirname "$0")/.."
 
 mode=${1:-own-checks}
 build=${BUILD_DIR:-build/dmap}
+config=${SIGNOFF_CONFIG:-signoff/dmap.toml}
+config_name=$(basename "$config" .toml)
+# Hold make off the stages before the final database of a build that another flow made (the ECO)
+keep_final=()
+if [ "$mode" = eco ] || [ "$mode" = eco-early ]; then
+    eco_build=$(mkdir -p "$build" && cd "$build" && pwd)
+    final=$eco_build/final
+    keep_final=(-o "$final/6_final.odb" -o "$final/6_final.gds" -o "$eco_build/views/dmap_pins.txt")
+fi
 logs="$build/logs"
 mkdir -p "$logs"
 summary="$logs/own_checks_$mode.txt"
@@ -29,11 +38,11 @@ run() {
 
 # Start the signoff command for a full sign-off; the own checks run beside it
 # The command takes SIGNOFF_JOBS threads (7) and the own checks up to 8, within the machine's 15 cores.
-if [ "$mode" = signoff ]; then
+if [ "$mode" = signoff ] || [ "$mode" = eco ]; then
     signoff_log="$logs/check_signoff_command.log"
     signoff_start=$SECONDS
-    echo "== signoff_command: signoff run signoff/dmap.toml, in the background"
-    bash -c "signoff run signoff/dmap.toml -j ${SIGNOFF_JOBS:-7} ${SIGNOFF_FLAGS:-} --out build/signoff/dmap | tee $logs/signoff_verdict.txt; \
+    echo "== signoff_command: signoff run $config, in the background"
+    bash -c "signoff run $config -j ${SIGNOFF_JOBS:-7} ${SIGNOFF_FLAGS:-} --out build/signoff/$config_name | tee $logs/signoff_verdict.txt; \
         [ \${PIPESTATUS[0]} -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $logs/signoff_verdict.txt" > "$signoff_log" 2>&1 &
     signoff_pid=$!
 fi
@@ -46,6 +55,33 @@ if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
     done
 fi
 
+# Check the ECO inside the patched copy of the tree
+eco_make() {
+    make --no-print-directory -C "$eco_build/src" BUILD_DIR="$eco_build" "${keep_final[@]}" "$@"
+}
+
+# Check the patched RTL while the layout is built
+if [ "$mode" = eco-early ]; then
+    for target in four-state workload-long lost-marker-seeds four-state-selftest workload-long-selftest \
+            workload-seeds-selftest; do
+        run "$target" eco_make "$target"
+    done
+    run eco-checks make --no-print-directory BUILD_DIR=build/dmap eco-checks
+    run eco-checks-selftest make --no-print-directory BUILD_DIR=build/dmap eco-checks-selftest
+fi
+
+# Check the ECO's layout and netlist
+if [ "$mode" = eco ]; then
+    for target in scan-sim gray-bus-report clock-tree-report no-topmetal2 model-check-views workload-long-netlist \
+            workload-seeds-netlist lane-occupancy scan-sim-selftest layout-checks-selftest model-check-views-selftest \
+            lane-occupancy-selftest; do
+        run "$target" eco_make "$target"
+    done
+    run utilization-check env LAYOUT_ODB="$final/6_final.odb" \
+        openroad -no_init -threads "${NUM_CORES:-8}" -exit scripts/utilization_check.tcl
+    run check-floorplan-selftest make --no-print-directory BUILD_DIR=build/dmap check-floorplan-selftest
+fi
+
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
     for target in scan-sim-selftest layout-checks-selftest four-state-selftest check-floorplan-selftest \
@@ -55,7 +91,7 @@ if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
 fi
 
 # Wait for the signoff command
-if [ "$mode" = signoff ]; then
+if [ "$mode" = signoff ] || [ "$mode" = eco ]; then
     if wait "$signoff_pid"; then
         echo "signoff_command passed in $((SECONDS - signoff_start)) s" | tee -a "$summary"
     else
