@@ -406,7 +406,7 @@ $(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/eco_1_place.odb eco/route.tcl $(ECO_TCL) 
 
 # Two rounds of timing repair on the new logic, the second from the first one's result
 $(ECO_DIR)/eco_3_timing.odb $(ECO_DIR)/eco_4_timing.odb: $(ECO_DIR)/eco_%_timing.odb: eco/timing.tcl flow/extract.tcl $(ECO_TCL) $(SDC)
-	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) ECO_ROUND=$$(( $* - 2 )) ECO_IN=$< ECO_OUT=$@ \
+	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) ECO_ROUND=$$(( $* - 2 )) ECO_IN=$(filter %.odb,$^) ECO_OUT=$@ \
 	    $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_timing.log; \
 	echo "eco_$*_timing $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
 $(ECO_DIR)/eco_3_timing.odb: $(ECO_DIR)/eco_2_route.odb

@@ -564,20 +564,35 @@ Change of function
 
 The merge's window rule now clears the newest time stamp of every lane out
 of reset that does not present a marker when the marker is issued (interface
-specification, Merge and alignment). The lane buffer already tells the merge
-when a word has been written, through its synchronized write pointer, so
-each lane needs one more flag that the merge clears at such a marker and a
-write sets again. The window limits, the floor and the expiry of the head
-words are formed a cycle or two ahead of their use, so the clear also
-removes the lane from them in those cycles.
+specification, Merge and alignment). In the cycle after the issue the merge
+raises ``newest_clear`` for every unaligned lane, which are exactly the lanes
+that did not present the marker, and the lane buffer drops ``newest_valid``
+until its next word. A new word shows as a change of the parity of the
+synchronized write pointer (``newest_parity_q``, one flip-flop a lane), and a
+word in the cycle of the clear wins. The window limits and the expiry of the
+head words are formed a cycle or two ahead of their use, so the clear also
+takes the lane out of the expiry in those cycles and the floor covers nothing
+in the cycle after a marker. An aligned lane without a time stamp is not in
+the floor, so it holds the winner until the window passes, as the
+specification requires.
 
 The expiry of a head word by a lane's window limit now also requires that
-the lane's newest time stamp is not older than the word. With the limit
-test alone, a time stamp that lags the word by between half the wrap less
-``WINDOW`` and half the wrap makes the word expire, which the rule does not
-allow. The extra term is one 24-bit sign compare for each pair of a head
-word and a lane, 16 in all, beside the 16 compares of the limits.
+the word is less than half the wrap older than the lane's newest time stamp.
+With the limit test alone, a time stamp that lags the word by between half
+the wrap less ``WINDOW`` and half the wrap makes the word expire, which the
+rule does not allow. The extra term is one 24-bit sign compare for each pair
+of a head word and a lane, 16 in all, beside the 16 compares of the limits.
+The limit is a cycle older than the time stamp. A lane whose time stamp has
+moved on by less than half the wrap less ``WINDOW`` still counts, since the
+pair then takes only a head that the rule takes for both time stamps. A
+larger move, read from the top four bits of the time stamp less the limit,
+takes the lane out for that cycle. Dropping the lane in every cycle after its
+time stamp moved held so many words that lane 0 overflowed in the bench case
+``window_wrap`` (design review row E6).
 
-The register port's state machine now takes a copy of ``core_running`` that
-falls on ``reg_clk`` through flip-flops of its own. The copy that
-the core reset clears asynchronously clears only the acknowledge flag.
+The register port's state machine now takes ``core_running_q``, one
+``reg_clk`` flip-flop behind the synchronizer ``u_core_running``. It has a
+whole cycle to settle when the core reset falls near an edge, and it rises a
+cycle after the clear of ``reg_ack`` is released. ``core_running`` itself
+clears only ``ack_q``.
+
