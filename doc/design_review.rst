@@ -417,7 +417,7 @@ their script.
      - Fixed in the plan and the unit description. In the RTL an aligned
        lane without a time stamp is not in the floor, so it holds the
        winner until the window passes, as the specification says.
-     - ``aligned_no_stamp``
+     - ``aligned_no_stamp``, and ``aligned_no_stamp_lane2`` for lane 2
    * - E3
      - The clear also removes a fresh time stamp from a live lane that only
        lost the marker, so the next marker can wait for that lane's next
