@@ -14,7 +14,7 @@ clean clone of commit 507dd91, except where a figure names the earlier
 closure run. Clock, pin and port timing figures are read from the hand-off
 views of the release run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
 ``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``, as committed
-in ``views/``), and the scan chains from its final database. Power and IR
+in ``views/release_1_4/``), and the scan chains from its final database. Power and IR
 drop are the figures of its sign-off report. ``make views`` writes every
 figure that comes from the views again on each run.
 
@@ -37,7 +37,7 @@ Outline
    * - Free for the chip
      - TopMetal2, over the whole block
 
-The abstract (``views/dmap.lef``) obstructs Metal1 to TopMetal1 over the
+The abstract (``views/release_1_4/dmap.lef``) obstructs Metal1 to TopMetal1 over the
 whole outline, so the chip routes over the block on TopMetal2 only and
 reaches the block through its edge pins and through TopVia2 onto the
 supply pins.
@@ -88,7 +88,7 @@ on the west and east edges and along x on the north and south edges.
      - 367.5 to 394.8
      - ``llr_data``, ``llr_ready``, ``llr_valid``
 
-``views/dmap_pins.txt`` lists every pin with its direction, edge, order
+``views/release_1_4/dmap_pins.txt`` lists every pin with its direction, edge, order
 along the edge, offset, layer and width, in whitespace-separated columns
 that a floorplan script can read. It is written by ``scripts/pin_order.tcl``
 from the final database, so it always matches the abstract.
@@ -168,7 +168,7 @@ so the six clock pins need not be balanced against each other in shift.
 
 Each clock pin of the timing models carries the block's insertion delay as
 its minimum and maximum clock tree path. The same figures, with the mean
-arrival that the port budgets count from, are in ``views/dmap_clocks.txt``.
+arrival that the port budgets count from, are in ``views/release_1_4/dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
 SRAM clock pins alike, on extracted wires and without derates, with a
 0.1 ns transition at the clock pin and no driving cell, so your clock
@@ -262,6 +262,17 @@ The codebooks and the log table keep their contents through every reset.
 While a reset is asserted and until the logic behind a port has left reset,
 that port accepts no transfer. Lane words are dropped, ``reg_ack`` stays
 low, and ``llr_valid`` stays low (the raw ``core_rst_n`` clears it at once).
+
+Release 1.5 changes what the register port does around a core reset
+(interface specification, Resets). A request that rises within a
+``reg_clk`` cycle or two after ``core_rst_n`` falls is passed to the core
+and completed as aborted after the reset. When the reset clears a raised
+``reg_ack``, the transfer is complete if the master lowers ``reg_req``
+before the core runs again, and is otherwise completed as aborted. The port
+accepts transfers one ``reg_clk`` cycle later after the core reset ends.
+The window rule of the merge changes too (interface specification, Merge
+and alignment), and the front end must send each marker 0 to 2\ :sup:`23` - 1
+time units after the one before, as release 1.4 already needed.
 
 Port budgets
 ------------
@@ -403,9 +414,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/dmap/views/``. ``make views-commit`` copies the abstract, the
-timing models and the two tables into ``views/``, and the sign-off check
-``rebuilt`` holds the committed copies equal to those just built.
+``build/dmap/views/``. Release 1.4's views are committed in
+``views/release_1_4/``, and the sign-off check ``rebuilt`` holds them equal
+to those that a rebuild of release 1.4 writes. The views of release 1.5
+will go to ``views/`` (``make eco-views``, then ``make views-commit`` with
+``BUILD_DIR`` set to the ECO's build folder).
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +479,10 @@ What was not checked
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
 * The block is signed off by the release run of release 1.4 (``SIGNOFF
-  PASS``, setup 0.058 ns at slow, hold 0.050 ns at fast). Design review
-  findings D8 to D10 are open with proposed fixes: the first two concern a
-  lane that is silent but out of reset for about 8 ms or longer, the third a
-  core reset inside a setup window of the register port. If the chip can
+  PASS``, setup 0.058 ns at slow, hold 0.050 ns at fast). Layouts of
+  release 1.4 carry design review findings D8 to D10: the first two concern
+  a lane that is silent but out of reset for about 8 ms or longer, the third
+  a core reset inside a setup window of the register port. If the chip can
   leave a lane so, see the design review before relying on event order.
+  Release 1.5 fixes them as a functional ECO on release 1.4's layout. It is
+  not signed off yet, and no view of it is committed.

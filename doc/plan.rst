@@ -596,3 +596,142 @@ whole cycle to settle when the core reset falls near an edge, and it rises a
 cycle after the clear of ``reg_ack`` is released. ``core_running`` itself
 clears only ``ack_q``.
 
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Result
+   * - ``make eco-src``
+     - copies the tree's sources, scripts and settings, applies the patch
+       with ``patch -p1`` and writes the cases again with
+       ``model/gen_cases.py``; ``eco/design_json.py`` writes
+       ``design_eco.json``, which points the design's sources, bench and
+       cases at the copy for the sign-off command
+     - ``build/eco/src``
+   * - ``make eco-synth``
+     - ORFS synthesis of the copy with ``flow/config.mk`` and
+       ``flow/synth.tcl``, in its own work folder
+     - ``build/eco/synth/1_2_yosys.v``
+   * - ``make eco-extract``
+     - finds the endpoints whose function changed and the cells to copy
+       (``eco/patch_extract.py``)
+     - ``build/eco/patch/patch.tcl``
+   * - ``make eco-route``
+     - copies the cells into the base database, uses spares, clocks and
+       chains the new flip-flops and legalizes the new cells with every old
+       cell locked (``eco/insert.tcl``), then routes the touched nets
+       (``eco/route.tcl``)
+     - ``eco_1_place.odb``, ``eco_2_route.odb``
+   * - ``make eco-timing``
+     - two rounds of timing repair on the new cells only, each on
+       extracted parasitics at both corners (``eco/timing.tcl``)
+     - ``eco_3_timing.odb``, ``eco_4_timing.odb``
+   * - ``make eco``
+     - the flow's own final stage and stream rule on the ECO's build folder
+     - ``build/eco/final``
+   * - ``make eco-views``, ``make eco-signoff``
+     - hand-off views of the ECO layout, then ``signoff run
+       signoff/dmap_eco.toml`` and the own checks of the layout
+     - ``build/eco/views``, ``build/signoff/dmap_eco``
+
+The copy, its synthesis and the extraction hash their inputs, so they are
+redone when their content changes and not when only their dates do.
+``make signoff`` rebuilds release 1.4, compares its views with those
+committed in ``views/release_1_4/``, and runs the ECO and its sign-off,
+while the checks of the patched RTL run beside the base flow.
+
+The ECO starts from the final database rather than from the routed one
+before the final stage, because the final stage only joins supplies and
+writes views, and the ``[frozen]`` check compares the result with that same
+database.
+
+Patch extraction
+~~~~~~~~~~~~~~~~
+
+Synthesis maps the flat design as a whole, so a change in one unit moves
+the cell mix of the whole netlist although the function of almost every
+register stays the same. The extraction therefore compares functions, not
+cells. An endpoint is the data, reset or clock input of a flip-flop, an
+input of a clock gate or macro, or an output port. Its cone is the logic
+back to flip-flop outputs, clock gates, macro outputs and input ports,
+which are matched between the two netlists by their names.
+
+#. Cones of the same structure are equal.
+#. The rest are proved by Yosys (``equiv_simple``), first with both sides
+   cut at the nets that have the same structure in both netlists, and then,
+   for what that leaves, on whole cones. A cut can only hide an equality,
+   so an endpoint that fails the second proof has changed.
+#. The cells of the changed endpoints' cones and of the new registers are
+   copied from the new netlist and named ``eco_<n>``, their nets
+   ``eco_net_<n>``. Where a net of the new netlist has the same structure
+   as a net that the base's final netlist still carries, the copy stops
+   there and uses the base net.
+
+New registers keep the instance and output-net names of the new netlist
+(for example ``u_lane_buffer0.newest_parity_q``), which the equivalence check
+matches. A register that the patch changes keeps its instance, and only its
+data pin moves to the new cone. The old cone stays in place without a load,
+because no cell of release 1.4 is removed.
+
+The patch
+~~~~~~~~~
+
+Synthesis of the patched RTL gives 51,305 cells and 9,235 registers against
+51,032 and 9,230 for release 1.4. The extraction finds 4,415 endpoints whose
+cones differ in structure and proves all but 58 of them equal. The 58 are
+the data inputs of the registers that the RTL change names: the register
+port's held fields, state, request, acknowledge and read data (49), the
+merge's ``expired_q`` and ``covered_q`` (5) and each lane buffer's
+``newest_seen_q`` (4). The five new flip-flops (``newest_parity_q`` of each
+lane buffer and ``u_reg_port.core_running_q``) add 15 endpoints.
+
+The copied cones hold 2,186 cells, most of them the 16 new sign compares
+and the 16 limit compares of the expiry, which the cones of ``expired_q``
+hold again beside the old ones. The development run placed 2,171 new cells
+and took over 20 spare gates at 13 to 58 um. No spare flip-flop lies within
+150 um of a new register, so the five are new scan flip-flops in chains 9,
+10 (``core_clk``, 595 and 596 flip-flops) and 4 (``reg_clk``, 58).
+All layers change, so ``frozen`` keeps the ports, placement, pins, pin order
+and outline, and not the base layers.
+
+Placement, spares and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed at the mean position of the pins on its nets,
+repeated until the places settle, and legalized with every cell of release
+1.4 locked. Before that, a new gate takes a spare gate of the same function
+(``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``, ``mux2``, ``xor2``,
+``xnor2``, ``buf``) that lies within 60 um of its place, and a new register
+takes an unused spare flip-flop of its clock within 150 um. A spare keeps
+its place, loses its tie connections and its ``dont_touch``, and a spare
+flip-flop keeps its place in its chain, its output net taking the
+register's name.
+
+Every other new register is a scan flip-flop (``sg13g2_sdfrbpq_1``). Its
+clock pin joins the nearest leaf net of its own clock tree that has fewer
+than eight sinks, so the tree keeps its fanout limit and no tree cell is
+added. It is spliced into a chain of its clock in front of the nearest
+chained flip-flop whose chain has room, never in front of a chain's first,
+and the chain report (``build/eco/reports/scan_chains.rpt``) takes the new
+lengths.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+The placement stage lists every net whose pins changed. The routing stage
+removes their wires, opens the incremental global routing on the saved
+database, marks each listed net for it by taking one load pin off and back
+on, and lets the detailed router route them with the fill put back. Every
+other net keeps its wires. Antenna violations of the rerouted nets get
+diodes in up to two more rounds. The timing rounds extract the routed layout, hold every
+cell of release 1.4 and every net that such a cell drives, and repair
+slew, setup and hold as the flow's own timing ECO does. Before the first
+repair, the new loads of a base net that took two or more go behind a
+buffer of their own at the driver, because the copied cones can load a weak
+base driver many times over and repair may not change a held net. Only hold
+repair may put a delay on a new load of a base net. Each stage checks that every
+cell of release 1.4 keeps its master, place and orientation.

@@ -20,6 +20,39 @@ LLR output lilac, register port brown, control registers tan, monitor
 pipeline grey), and the spare-cell clusters in yellow (490 cells in 35
 clusters, one in each bin of a 7 x 5 grid).
 
+## Release 1.5, in progress
+
+Release 1.5 corrects design review rows D8 to D10 as a functional ECO on
+release 1.4's layout (plan, Functional ECO). It is not made yet: release 1.4
+is the signed-off release, and its layouts carry D8 to D10.
+
+What is done. The window rule of the interface specification now clears the
+newest time stamp of a lane that does not present an issued marker (D9), the
+merge's expiry equals the rule across the wrap (D8), and the register port's
+state machine takes a synchronously falling copy of `core_running` (D10).
+The changed RTL, reference model and bench are one patch,
+`eco/function.patch`, which `make` applies to a copy of the tree, so
+`rtl/`, `model/`, `tb/` and `flow/` still rebuild release 1.4. Rows E1 to E9
+of the design review come from a review of the changed specification and
+plan made before the RTL. The bench cases `window_wrap`, `silent_lane`,
+`aligned_no_stamp`, `aligned_no_stamp_lane2` and `silent_reset`, the
+re-timed `lost_marker` and the register port's reset bench
+(`scripts/reg_port_reset.sh`) cover them, and the first two and the reset
+bench fail on release 1.4's RTL. The proofs in `eco/checks/` hold the
+expiry to the rule and show that no event leaves on a cleared time stamp;
+both fail on release 1.4's merge. On the patched RTL every bench run, the
+long workload at seeds 1 to 25, `lost_marker` at seeds 1 to 25, coverage
+and the mutant draw pass (29 of 30 and 19 of 20, the survivors being the
+mutants of the project's own equivalence proofs).
+
+The ECO's scripted stages (`make eco`) ran once in development (run record
+`runs/functional_eco_development.rst`): the patch's 2,186 cells were placed
+beside their logic with no base cell moved, 20 spares were used, the five
+new flip-flops joined chains of their domains, and the 3,122 touched nets
+were routed without violations. Its timing is not closed (see the run
+record). The views, the sign-off of `signoff/dmap_eco.toml` and the release
+run are still to come.
+
 ## Release 1.4
 
 Release 1.4 is the commit of main that first carries this section. Its
@@ -138,12 +171,23 @@ The test command is
 It runs the reference model's self-check, checks that the committed cases
 equal a fresh run of the generator, runs `signoff run signoff/dmap.toml
 --only lock,design,bench,coverage,mutants`, runs the four-state simulation
-and its self-test, takes the flow from synthesis through global placement
+and its self-test, makes the patched copy of the functional ECO
+(`make eco-src`) and runs its model check, the same sign-off groups on
+`signoff/dmap_eco.toml`, and the checks of the patched RTL with their
+failure on release 1.4's RTL (`make eco-checks eco-checks-selftest`), takes
+the flow from synthesis through global placement
 with the floorplan and scan-chain check and its failing self-test, and runs
 `signoff run --early` on the placed database. It ends with a line
 `N passed, N failed`.
 
-`make signoff` builds the layout from a clean checkout to GDS (synthesis,
+`make signoff` is the release run of the functional ECO. It rebuilds
+release 1.4 as below, compares the rebuilt views with those in
+`views/release_1_4/` (`make views-check`), runs the ECO on its final
+database (`make eco`), writes the ECO's views (`make eco-views`), and runs
+the sign-off command on `signoff/dmap_eco.toml` beside the own checks of the
+ECO inside the patched copy (`make eco-signoff`). The checks of the patched
+RTL run beside the base flow. `make signoff-base` is the sign-off of release
+1.4 alone: it builds the layout from a clean checkout to GDS (synthesis,
 floorplan with port buffers, scan, grid, placement with chain stitching,
 clock trees, global and detailed routing, two rounds of timing ECO, final
 database), writes the hand-off views (`make views`), and runs the sign-off
@@ -167,7 +211,10 @@ Other targets: `make place`, `make cases`, `make bench`,
 `make workload-seeds-netlist`, `make lost-marker-seeds`,
 `make lane-occupancy`, `make model-check-views`, `make sync-mtbf`,
 `make picture`, `make congestion-map`, `make own-checks`,
-`make own-checks-selftest`. Build results go to `build/`, which is not
+`make own-checks-selftest`, and for the ECO `make eco-src`, `eco-synth`,
+`eco-extract`, `eco-route`, `eco-timing`, `eco`, `eco-views`,
+`eco-signoff`, `eco-checks` and `eco-checks-selftest`. The base flow's timing
+ECO stage is `make timing-eco`. Build results go to `build/`, which is not
 committed.
 
 ## Layout of the repository
@@ -182,7 +229,8 @@ committed.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks, their self-tests and the test runner |
 | `signoff/` | sign-off configuration, locked limits, feed points and the pending list |
-| `views/` | hand-off abstract, timing models at three corners, clock and pin tables (generated by `make views`) |
+| `views/` | hand-off abstract, timing models at three corners, clock and pin tables (generated by `make views`); release 1.4's in `views/release_1_4/` |
+| `eco/` | the functional ECO: the patch of RTL, model and bench, its stages and extraction scripts, and the checks of the patched RTL |
 | `doc/` | interface specification, plan, unit description, design review, integration notes |
 | `runs/` | run table, the record of each run that decided something, `signoff.csv` |
 
@@ -203,19 +251,28 @@ committed.
   one.
 - The timing models cover the functional mode only, and their clock-tree
   paths are not compared with flat timing.
-- A lane that stays silent but out of reset for about 8 ms breaks the
-  window rule: near the end of the longest epochs the per-lane window limits
-  can expire a word that the reference model holds (design review row D8,
-  fix proposed, not made), and beyond 2^23 time units the specification's
-  rule itself issues events out of order (row D9).
+- Release 1.4's layout carries design review rows D8 to D10: a lane that
+  stays silent but out of reset for about 8 ms can make the merge issue a
+  word out of order, and a core reset inside a setup window of the register
+  port can repeat a write. The fix is in `eco/function.patch` but in no
+  signed-off layout yet.
+- The ECO's timing is not closed in its development run, and its routing of
+  the touched nets took 79 minutes on a loaded machine.
+- The bench runs take 55 s in all on the patched RTL under load, over the
+  40 s that the sign-off command advises for its gate-level and mutant runs.
+- The re-timed `lost_marker` reaches the rejoin at the current epoch's marker
+  (row S1) with about 25 ns of margin in the RTL, and the bench checks no
+  discard count in that case, so a timing change could lose the path
+  without a failure. `silent_reset` does not produce the pointer-before-flush
+  order of row E7 in simulation; the proof `eco/checks/stale_stamp.sh`
+  covers the merge side only.
 - The flow repeats exactly only because the clock tree stage's cell
   mirroring runs in a session of its own: in the tree stage's session it
   ended differently in two runs of the same database, for a cause inside the
   tool that was not found (`runs/release_1_4.rst`). Another step of the flow
   could behave the same way under other inputs.
-- A core reset that falls inside the setup window of a `reg_clk` edge while
-  a transfer waits can, by reasoning, make the register port repeat a write
-  (row D10). No test covers it.
+- The register port's new copy of `core_running` is one flip-flop, which
+  settles for a whole `reg_clk` cycle, not a two-stage synchronizer (row E8).
 
 ## Status
 
@@ -228,8 +285,10 @@ their self-tests, the hand-off views with models that match flat timing,
 and the integration notes.
 Release 1.4 is signed off (`SIGNOFF PASS`, `signoff/pending` empty).
 
-Open: design review findings D8 (per-lane window limits against the
-reference model for a lane silent for about 8 ms), D9 (the specification's
-window rule for a lane silent beyond 2^23 time units) and D10 (a repeated
-register write on a core reset inside a setup window, by reasoning). Each
-has a proposed fix that is not made; D11 is fixed.
+Closed in the functional ECO's patch, not yet in a signed-off layout:
+design review rows D8 to D10 and E1 to E9, with the specification, model,
+RTL, bench cases and proofs described under Release 1.5.
+
+Open: the ECO's timing closure, its views and sign-off, and the release run
+of release 1.5 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone,
+about three hours with the base rebuild).
