@@ -70,6 +70,47 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Put the new loads of a base net behind a buffer of their own
+# A copied cone can load a weak base driver many times over (a nor2 with 24 loads and a 2.6 ns slew
+# in the first development run), and repair may not buffer a net whose driver and loads are held.
+# The buffer sits at the driver, so the base net gains one pin, and repair sizes and buffers the
+# new side freely.
+set isolation_master [[ord::get_db] findMaster sg13g2_buf_4]
+set isolated 0
+dict for {name flag} $held_nets {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && ![dict exists $held_cells [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $new_loads] < 2} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$isolated]
+    set buffered [odb::dbNet_create $block eco_isolation_net_$isolated]
+    $net setDoNotTouch 0
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $net setDoNotTouch 1
+    lassign [inst_centre [$driver getInst]] x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr isolated
+}
+puts "ECO: $isolated base nets give their new loads a buffer of their own"
+
 # Repair slew and capacitance, then setup, then hold, as the flow's timing ECO does
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
