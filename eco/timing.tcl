@@ -77,6 +77,7 @@ global_route -start_incremental
 # new side freely.
 set isolation_master [[ord::get_db] findMaster sg13g2_buf_4]
 set isolated 0
+set serial 0
 dict for {name flag} $held_nets {
     set net [$block findNet $name]
     if {[llength [$net getBTerms]]} {
@@ -87,15 +88,19 @@ dict for {name flag} $held_nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[$iterm isInputSignal] && ![dict exists $held_cells [[$iterm getInst] getName]]} {
+        } elseif {[$iterm isInputSignal] && ![dict exists $held_cells [[$iterm getInst] getName]]
+                  && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
             lappend new_loads $iterm
         }
     }
     if {$driver eq "" || [llength $new_loads] < 2} {
         continue
     }
-    set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$isolated]
-    set buffered [odb::dbNet_create $block eco_isolation_net_$isolated]
+    while {[$block findInst eco_isolation_$serial] ne "NULL"} {
+        incr serial
+    }
+    set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$serial]
+    set buffered [odb::dbNet_create $block eco_isolation_net_$serial]
     $net setDoNotTouch 0
     foreach iterm $new_loads {
         $iterm disconnect
