@@ -447,8 +447,12 @@ their script.
        the database does not hold.
      - moderate
      - The ECO script stops when a cone's boundary register is not in the
-       database. Setup and hold are closed on the extracted ECO layout.
-     - sign-off ``timing`` and ``equiv`` of release 1.5
+       database, and the new loads of a base net that took two or more go
+       behind a buffer at the driver. Open: the development run's timing
+       rests on unrouted nets, and ``equiv`` found one changed register
+       that the extraction missed (run record "Functional ECO, first
+       development run").
+     - sign-off ``slack`` and ``equiv`` of release 1.5
    * - E6
      - Dropping a lane from the expiry for the cycle after its time stamp
        moved holds every word that leaves by expiry. With a live lane silent

@@ -733,5 +733,10 @@ slew, setup and hold as the flow's own timing ECO does. Before the first
 repair, the new loads of a base net that took two or more go behind a
 buffer of their own at the driver, because the copied cones can load a weak
 base driver many times over and repair may not change a held net. Only hold
-repair may put a delay on a new load of a base net. Each stage checks that every
+repair may put a delay on a new load of a base net.
+
+The first development run shows that this routing is not yet right: the
+detailed router left 2,183 nets of the patch without wires, because their
+global-routing guides were missing (run record "Functional ECO, first
+development run"). Each stage checks that every
 cell of release 1.4 keeps its master, place and orientation.

@@ -423,6 +423,18 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,258,954
      - Release 1.4
+   * - Functional ECO, first development run (8 threads, on release 1.4's
+       final database)
+     - release 1.4 with ``eco/function.patch``
+     - ECO final database and stream; sign-off of frozen, placement,
+       antenna, slack, electrical, routing and equiv
+     - 0.058 (sign-off, on unrouted patch nets)
+     - 0.000
+     - 0.050 (sign-off)
+     - not measured
+     - 0 router violations; sign-off routing: 2,183 open nets
+     - 1,288,800 (sign-off)
+     - ``functional_eco_development.rst``
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

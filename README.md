@@ -46,12 +46,16 @@ and the mutant draw pass (29 of 30 and 19 of 20, the survivors being the
 mutants of the project's own equivalence proofs).
 
 The ECO's scripted stages (`make eco`) ran once in development (run record
-`runs/functional_eco_development.rst`): the patch's 2,186 cells were placed
-beside their logic with no base cell moved, 20 spares were used, the five
-new flip-flops joined chains of their domains, and the 3,122 touched nets
-were routed without violations. Its timing is not closed (see the run
-record). The views, the sign-off of `signoff/dmap_eco.toml` and the release
-run are still to come.
+`runs/functional_eco_development.rst`). The patch's 2,186 cells were placed
+beside their logic with no base cell moved (sign-off's `frozen` passed), 20
+spares were used, and the five new flip-flops joined chains of their
+domains. The layout is not usable yet: sign-off's `routing` check found
+2,183 nets of the patch open, which the detailed router had left without
+wires while reporting no violation; `electrical` found 64 base drivers one
+load over the fanout limit; and `equiv` found that the extraction missed
+`u_reg_port.aborted_q`. The run record gives the causes found so far and
+the next steps. The views, the full sign-off of `signoff/dmap_eco.toml` and
+the release run are still to come.
 
 ## Release 1.4
 
@@ -256,8 +260,10 @@ committed.
   word out of order, and a core reset inside a setup window of the register
   port can repeat a write. The fix is in `eco/function.patch` but in no
   signed-off layout yet.
-- The ECO's timing is not closed in its development run, and its routing of
-  the touched nets took 79 minutes on a loaded machine.
+- The ECO's development run left 2,183 nets of the patch unrouted, one
+  register out of the patch and 64 base drivers over the fanout limit (run
+  record `runs/functional_eco_development.rst`), and its routing of the
+  touched nets took 79 minutes on a loaded machine.
 - The bench runs take 55 s in all on the patched RTL under load, over the
   40 s that the sign-off command advises for its gate-level and mutant runs.
 - The re-timed `lost_marker` reaches the rejoin at the current epoch's marker
@@ -289,6 +295,7 @@ Closed in the functional ECO's patch, not yet in a signed-off layout:
 design review rows D8 to D10 and E1 to E9, with the specification, model,
 RTL, bench cases and proofs described under Release 1.5.
 
-Open: the ECO's timing closure, its views and sign-off, and the release run
+Open: the ECO's routing of the patch's nets, the missed register and the
+fanout limit, then its timing, views and sign-off, and the release run
 of release 1.5 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone,
 about three hours with the base rebuild).
