@@ -48,13 +48,13 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_lane",
+      "+test=reset_lane,silent_reset",
       "+test=reset_reg",
       "+test=reset_all",
       "+test=regport",
-      "+test=dark_lane",
+      "+test=dark_lane,window_wrap,silent_lane",
       "+test=empty_runs",
-      "+test=lost_marker",
+      "+test=lost_marker,aligned_no_stamp,aligned_no_stamp_lane2",
       "+test=codebook_switch",
       "+test=stall_recovery",
       "+test=update_engine"

@@ -247,6 +247,7 @@ class Merge:
         self.core = core
         self.window = window
         self.discard_count = 0
+        self.current_rejoins = 0
         self.issued = []
         self.reset()
 
@@ -286,6 +287,7 @@ class Merge:
                 elif self.current_epoch is None or is_newer_epoch(field, self.current_epoch):
                     self.aligned[lane] = True
                 elif field == self.current_epoch:
+                    self.current_rejoins += 1
                     buffer.popleft()
                     self.aligned[lane] = True
                     self.drop_older[lane] = True
@@ -309,6 +311,11 @@ class Merge:
                 best = (lane, marker, time)
         return best
 
+    def _holds(self, lane, time):
+        # An aligned lane with no word holds the winner while its newest word is older or it has none
+        newest = self.newest[lane]
+        return newest is None or is_older(newest, time)
+
     def _window_passed(self, time):
         for lane in range(LANES):
             newest = self.newest[lane]
@@ -325,9 +332,7 @@ class Merge:
         if not presenting:
             return False
         lane, marker, time = self._winner(presenting)
-        # An aligned lane with no word holds the winner only while its newest word is older
-        caught_up = [n for n in aligned if n not in presenting
-                     and self.newest[n] is not None and not is_older(self.newest[n], time)]
+        caught_up = [n for n in aligned if n not in presenting and not self._holds(n, time)]
         everyone = len(presenting) + len(caught_up) == len(aligned)
         if not marker:
             if not (everyone or self._window_passed(time)):
@@ -348,6 +353,12 @@ class Merge:
                 self.buffers[n].popleft()
             else:
                 self.aligned[n] = False
+
+        # Forget the stamp of every live lane that missed the marker, so that a silent lane's old stamp never
+        # comes to count as far ahead once the time has moved on by half the wrap
+        for n in barrier:
+            if n not in holders:
+                self.newest[n] = None
         self.current_epoch = epoch
         self.issued.append(("marker", epoch, time))
         self.core.marker(epoch, time)
@@ -365,9 +376,9 @@ def window_reset(p):
     return {4: 208, 5: 256, 6: 320}[p]
 
 
-def run_stream(core, lanes, window=320, actions=()):
+def run_stream(core, lanes, window=320, actions=(), merge_type=Merge):
     # lanes: four lists of (arrival, word) in send order; actions: (time, name, argument)
-    merge = Merge(core, window)
+    merge = merge_type(core, window)
     arrivals = []
     for lane, words in enumerate(lanes):
         for order, (arrival, word) in enumerate(words):

@@ -194,6 +194,87 @@ def test_event_wins_tie_with_marker():
     assert len(core.segments[0][2]) == 3
 
 
+def test_window_across_half_wrap():
+    # Lane 3 sends only the markers, so its stamp lags the two events by nearly half the wrap
+    half = model.TIME_HALF
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    lanes[0].append((START + half - 100, model.event_word(12, START + half - 100)))
+    lanes[1].append((START + half, model.event_word(13, START + half - 196)))
+    lanes[2].append((START + half - 300, model.event_word(14, START + half - 300)))
+    for lane in lanes:
+        lane.append((START + half + 100, model.marker_word(2, START + half - 40)))
+    core, merge = run_lanes(lanes)
+    events = [(item[3], item[1]) for item in merge.issued if item[0] == "event"]
+    assert events == [(START + half - 300, 2), (START + half - 196, 1), (START + half - 100, 0)], events
+    assert core.late_count == 0 and merge.discard_count == 0
+    assert len(core.llr) == half // 320 + 1
+
+    # Check the window against a stamp on either side of half the wrap
+    window = model.Merge(core, 208)
+    window.newest = [START, None, None, None]
+    for lag in (208, half - 1):
+        assert window._window_passed((START - lag) % model.TIME_MODULUS), lag
+    for lag in (207, half, half + 1, half + 100, half + 207):
+        assert not window._window_passed((START - lag) % model.TIME_MODULUS), lag
+
+
+def test_silent_lane_stamp_is_cleared():
+    # Lane 3 stops after marker 1; markers 2 to 4 leave without it on the window of the events after them
+    epoch = 3000000
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    for number in range(1, 4):
+        at = START + number * epoch
+        for lane in range(3):
+            lanes[lane].append(markers_everywhere(number + 1, at))
+            lanes[lane].append((at + 400, model.event_word(lane, at + 400)))
+    last = START + 3 * epoch
+    assert last - START > model.TIME_HALF
+
+    # Send an event just before a symbol boundary on lane 2, which arrives after one just after it on lane 0
+    lanes[2].append((last + 1800, model.event_word(20, last + 1598)))
+    lanes[0].append((last + 1602, model.event_word(21, last + 1602)))
+    for lane in range(4):
+        lanes[lane].append(markers_everywhere(5, last + 3200))
+    core, merge = run_lanes(lanes)
+    events = [item[3] for item in merge.issued if item[0] == "event"]
+    assert events == sorted(events), events
+    assert core.late_count == 0 and merge.discard_count == 0, (core.late_count, merge.discard_count)
+    assert [item[1] for item in merge.issued if item[0] == "marker"] == [1, 2, 3, 4, 5]
+    assert merge.aligned == [True] * 4
+
+
+class StampFreeMerge(model.Merge):
+    # Faulty on purpose: an aligned lane without a time stamp does not hold the winner
+
+    def _holds(self, lane, time):
+        return self.newest[lane] is not None and model.is_older(self.newest[lane], time)
+
+
+def test_aligned_lane_without_stamp_holds():
+    # Lane 1 lacks marker 2 and lags by 150, so marker 2 leaves on the window while lane 1 presents marker 3
+    lanes = [[markers_everywhere(epoch, START + at) for epoch, at in ((1, 0), (2, 400), (3, 500))] for _ in range(3)]
+    del lanes[1][1]
+    lanes[0].append((START + 830, model.event_word(5, START + 830)))
+    lanes[1].append((START + 810, model.event_word(7, START + 810)))
+    lanes[2].append((START + 900, model.event_word(9, START + 900)))
+    for lane in lanes:
+        lane.append(markers_everywhere(4, START + 1300))
+    lags = [0, 150, 0]
+    timed = [[(at + lags[lane], word) for at, word in words] for lane, words in enumerate(lanes)] + [[]]
+    words = model.encode_codebook(lonely_codebook(), 6)
+
+    # Hold lane 3 in reset throughout
+    results = []
+    for merge_type in (model.Merge, StampFreeMerge):
+        core = model.Core(6, [words, words], model.log_table(), 4)
+        merge = model.run_stream(core, timed, 320, [(0, "lane_reset", (3, 10 ** 6))], merge_type)
+        results.append((core.late_count, [item[3] - START for item in merge.issued if item[0] == "event"]))
+        assert [item[1] for item in merge.issued if item[0] == "marker"] == [1, 2, 3, 4]
+        assert merge.discard_count == 0 and merge.aligned == [True, True, True, False]
+    assert results[0] == (0, [810, 830, 900]), results[0]
+    assert results[1] == (1, [830, 810, 900]), results[1]
+
+
 # Checking the check
 
 def test_wrong_expectation_is_reported():

@@ -53,6 +53,7 @@ module dmap #(
     logic [3:0]       head_valid;
     logic [3:0][23:0] newest_time;
     logic [3:0]       newest_valid;
+    logic [3:0]       newest_clear;
     logic [3:0]       flush;
     logic [3:0]       drop_pulse;
     logic [3:0]       pop;
@@ -180,6 +181,7 @@ module dmap #(
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .pop            (pop[0]),
+        .newest_clear   (newest_clear[0]),
         .head_word      (head_word[0]),
         .head_valid     (head_valid[0]),
         .newest_time    (newest_time[0]),
@@ -198,6 +200,7 @@ module dmap #(
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .pop            (pop[1]),
+        .newest_clear   (newest_clear[1]),
         .head_word      (head_word[1]),
         .head_valid     (head_valid[1]),
         .newest_time    (newest_time[1]),
@@ -216,6 +219,7 @@ module dmap #(
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .pop            (pop[2]),
+        .newest_clear   (newest_clear[2]),
         .head_word      (head_word[2]),
         .head_valid     (head_valid[2]),
         .newest_time    (newest_time[2]),
@@ -234,6 +238,7 @@ module dmap #(
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .pop            (pop[3]),
+        .newest_clear   (newest_clear[3]),
         .head_word      (head_word[3]),
         .head_valid     (head_valid[3]),
         .newest_time    (newest_time[3]),
@@ -250,6 +255,7 @@ module dmap #(
         .head_valid    (head_valid),
         .newest_time   (newest_time),
         .newest_valid  (newest_valid),
+        .newest_clear  (newest_clear),
         .flush         (flush),
         .drop_pulse    (drop_pulse),
         .pop           (pop),

@@ -8,6 +8,7 @@ module event_merge (
     input  logic [3:0]       head_valid,
     input  logic [3:0][23:0] newest_time,
     input  logic [3:0]       newest_valid,
+    output logic [3:0]       newest_clear,
     input  logic [3:0]       flush,
     input  logic [3:0]       drop_pulse,
     output logic [3:0]       pop,
@@ -90,6 +91,7 @@ module event_merge (
     // Window and floor pipeline
     logic [3:0][23:0] limit_q;
     logic [3:0]       limit_ok_q;
+    logic [3:0][3:0]  past_window;
     logic [23:0]      floor_q;
     logic             floor_ok_q;
     logic             floor_sure_q;
@@ -492,12 +494,9 @@ module event_merge (
         second_beats_q   <= second_beats_next;
         back_beats_q     <= back_beats_next;
         late_q           <= ~check_word[MARKER] & older(check_word[23:0], last_time_q);
-        covered_q        <= ~floor_ok_q | (floor_sure_q & ~negative(floor_q, winner_word[23:0]));
+        covered_q        <= ~marker_pulse_q & (~floor_ok_q | (floor_sure_q & ~negative(floor_q, winner_word[23:0])));
         for (int i = 0; i < 4; i++) begin
-            expired_q[i] <= |(limit_ok_q & {~negative(limit_q[3], head0_q[i][23:0]),
-                                            ~negative(limit_q[2], head0_q[i][23:0]),
-                                            ~negative(limit_q[1], head0_q[i][23:0]),
-                                            ~negative(limit_q[0], head0_q[i][23:0])});
+            expired_q[i] <= |(limit_ok_q & past_window[i]);
         end
     end
 
@@ -571,20 +570,56 @@ module event_merge (
     // Track the window limits and the floor of the aligned lanes
     //
     // Each lane out of flush gives a limit, its newest time stamp less the
-    // window, and a word has expired once it is not newer than any of them.
-    // The floor is the oldest of the newest time stamps of the aligned lanes.
-    // Both lag the buffers, which only holds a word longer, because the time
-    // stamps of a lane never move back while it stays out of flush.
+    // window. A word has expired once, for some lane, it is not newer than
+    // the limit and less than half the wrap older than the time stamp that
+    // the limit was formed from. The floor is the oldest of the newest time
+    // stamps of the aligned lanes. Both lag the buffers, which only holds a
+    // word longer, because the time stamps of a lane never move back while it
+    // stays out of flush, and a cleared one is left out until it returns.
     // floor_lanes_q follows the lanes that have stayed aligned since their
     // time stamp entered the floor, and only those can count as covered.
     logic [3:0]      live;
     logic [3:0]      counted;
+    logic [3:0]      steady;
     logic [3:0][3:0] not_newer;
     logic [3:0]      floor_match;
     logic            floor_sure;
 
     assign live    = newest_valid & ~flush;
     assign counted = live & aligned_q;
+
+    // Clear the time stamps that a marker left behind
+    //
+    // Every lane that did not present the issued marker is unaligned in the
+    // next cycle, and its buffer drops its time stamp one cycle later. A lane
+    // that presented it but dropped a word at the same time is cleared too,
+    // which only holds words longer. The floor formed in the cycle after a
+    // marker may still hold a cleared stamp, so it covers nothing.
+    assign newest_clear = {4{marker_pulse_q}} & ~aligned_q;
+
+    // Find the heads past the window of each lane
+    //
+    // A head is past the window of a lane when it is not newer than the
+    // lane's limit and less than half the wrap older than the lane's time
+    // stamp. The limit test alone also takes heads up to the window beyond
+    // half the wrap. The limit was formed from the stamp of the cycle before.
+    // After a move of less than half the wrap less the window, the pair still
+    // takes a head only when the rule holds for the old and the new stamp, so
+    // a stamp that replaced a cleared one may use the old limit. A larger
+    // move, which the top bits show, and a cleared stamp count for nothing.
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            steady[j] = live[j] & ~newest_clear[j]
+                      & ~1'((newest_time[j][23:20] - limit_q[j][23:20]) >> 3);
+        end
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                past_window[i][j] = steady[j]
+                                  & ~negative(limit_q[j], head0_q[i][23:0])
+                                  & ~negative(newest_time[j], head0_q[i][23:0]);
+            end
+        end
+    end
 
     // Pick the oldest counted time stamp
     //

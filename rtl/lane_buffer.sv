@@ -11,6 +11,7 @@ module lane_buffer (
     input  logic        rst_n,
     input  logic        test_mode,
     input  logic        pop,
+    input  logic        newest_clear,
     output logic [30:0] head_word,
     output logic        head_valid,
     output logic [23:0] newest_time,
@@ -171,6 +172,8 @@ module lane_buffer (
     logic        newest_valid_q;
     logic [3:0]  drop_reference_q;
     logic        drop_pulse_q;
+    logic        newest_parity_q;
+    logic        arrived;
 
     assign read_next      = read_binary_q + {4'd0, pop & head_valid};
     assign read_gray_next = read_next ^ (read_next >> 1);
@@ -182,6 +185,15 @@ module lane_buffer (
             write_binary_core[i] = ^(write_gray_core >> i);
         end
     end
+
+    // Detect a new word by the parity of the synchronized Gray pointer
+    //
+    // Each write flips exactly one pointer bit, and the core clock is more
+    // than twice the lane clock, so no two writes fall between two samples.
+    // No pointer arrives while the core side flushes. A marker that the
+    // merge issues without this lane clears the time stamp until the next
+    // word, and a word in the same cycle keeps it.
+    assign arrived = write_binary_core[0] ^ newest_parity_q;
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,7 +214,7 @@ module lane_buffer (
             read_binary_q    <= read_next;
             read_gray_q      <= freed_next ^ (freed_next >> 1);
             head_valid_q     <= head_next;
-            newest_valid_q   <= newest_valid_q | (write_gray_core != '0);
+            newest_valid_q   <= (newest_valid_q & ~newest_clear) | arrived;
             drop_reference_q <= drop_gray_core;
             drop_pulse_q     <= drop_gray_core != drop_reference_q;
         end
@@ -231,9 +243,11 @@ module lane_buffer (
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            newest_seen_q <= 1'b0;
+            newest_seen_q   <= 1'b0;
+            newest_parity_q <= 1'b0;
         end else begin
-            newest_seen_q <= (newest_valid_q | (write_gray_core != '0)) & ~flush;
+            newest_seen_q   <= ((newest_valid_q & ~newest_clear) | arrived) & ~flush;
+            newest_parity_q <= write_binary_core[0];
         end
     end
 

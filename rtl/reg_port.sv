@@ -39,6 +39,7 @@ module reg_port (
 
     logic        reg_side_rst_n;
     logic        core_running;
+    logic        core_running_q;
     logic        ack_seen;
     logic        req_q;
     logic        ack_q;
@@ -74,6 +75,19 @@ module reg_port (
         .rst_n_out (core_running)
     );
 
+    // Take the core reset into the state machine on a reg_clk edge
+    //
+    // core_running falls at any time, so every state bit takes this copy,
+    // which has a whole cycle to settle first. Only ack_q is cleared by
+    // core_running itself.
+    always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+        if (!reg_side_rst_n) begin
+            core_running_q <= 1'b0;
+        end else begin
+            core_running_q <= core_running;
+        end
+    end
+
     // Bring the core acknowledge over
     sync_2ff #(
         .WIDTH (1)
@@ -85,7 +99,7 @@ module reg_port (
     );
 
     assign status_read = ~held_we_q & (held_addr_q == ADDR_STATUS);
-    assign start = reg_req & core_running & ~ack_seen;
+    assign start = reg_req & core_running_q & ~ack_seen;
 
     // Run the four-phase transfer on reg_clk
     always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
@@ -107,11 +121,11 @@ module reg_port (
                     end
                 end
                 PORT_WAIT: begin
-                    if (!core_running) begin
+                    if (!core_running_q) begin
                         req_q <= 1'b0;
                         state_q <= PORT_ABORT;
                     end else if (ack_seen) begin
-                        ack_shown_q <= 1'b0;
+                        ack_shown_q <= 1'b1;
                         rdata_q <= core_rdata;
                         if (status_read) begin
                             rdata_q[STATUS_ABORTED_BIT] <= core_rdata[STATUS_ABORTED_BIT] | aborted_q;
@@ -121,24 +135,23 @@ module reg_port (
                     end
                 end
                 PORT_ACK: begin
-                    if (!core_running) begin
-                        // A core reset before the master could sample the
-                        // acknowledge turns the transfer into an aborted one.
-                        // After that, the transfer is complete: the reset ends
-                        // the acknowledge for good, and the master may start
-                        // its next request while the core is still in reset.
+                    if (!core_running_q) begin
+                        // The core reset has cleared ack_q, at a moment that
+                        // core_running_q may see a cycle later than the
+                        // master. A master that saw the acknowledge lowers
+                        // reg_req before the core runs again, and the transfer
+                        // is then complete. One that still holds reg_req then
+                        // gets the transfer completed as an aborted one.
                         req_q <= 1'b0;
-                        if (!ack_shown_q) begin
-                            state_q <= PORT_ABORT;
-                        end else if (!reg_req) begin
-                            state_q <= PORT_RELEASE;
-                        end
-                    end else begin
-                        ack_shown_q <= 1'b1;
+                        ack_shown_q <= 1'b0;
                         if (!reg_req) begin
-                            req_q <= 1'b0;
                             state_q <= PORT_RELEASE;
                         end
+                    end else if (!reg_req) begin
+                        req_q <= 1'b0;
+                        state_q <= PORT_RELEASE;
+                    end else if (!ack_shown_q) begin
+                        state_q <= PORT_ABORT;
                     end
                 end
                 PORT_RELEASE: begin
@@ -147,8 +160,8 @@ module reg_port (
                     end
                 end
                 PORT_ABORT: begin
-                    if (core_running && !ack_seen) begin
-                        ack_shown_q <= 1'b0;
+                    if (core_running_q && !ack_seen) begin
+                        ack_shown_q <= 1'b1;
                         aborted_q <= 1'b1;
                         rdata_q <= 16'h0;
                         state_q <= PORT_ACK;
@@ -176,13 +189,14 @@ module reg_port (
     //
     // The core reset clears it asynchronously through the core-running
     // synchronizer, so reg_ack still drops at once when the core enters
-    // reset, and the timing model has a single clock-to-output arc.
+    // reset, and the timing model has a single clock-to-output arc. It is
+    // set only with core_running_q, as the state enters PORT_ACK.
     logic ack_clear_n;
     logic ack_set;
     logic ack_drop;
 
     assign ack_clear_n = reg_side_rst_n & core_running;
-    assign ack_set     = (state_q == PORT_WAIT && ack_seen) || (state_q == PORT_ABORT && !ack_seen);
+    assign ack_set     = core_running_q && ((state_q == PORT_WAIT && ack_seen) || (state_q == PORT_ABORT && !ack_seen));
     assign ack_drop    = state_q == PORT_RELEASE && !ack_seen;
 
     always_ff @(posedge reg_clk or negedge ack_clear_n) begin

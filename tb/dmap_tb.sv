@@ -52,6 +52,9 @@ module dmap_tb;
   // Run state
   string test_name;
   string case_dir;
+  string case_root;
+  string case_names [$];
+  int case_index = 0;
   int unsigned seed = 0;
   int error_count = 0;
   bit run_finished = 0;
@@ -150,19 +153,36 @@ module dmap_tb;
     $finish;
   endtask
 
+  // Split a list of cases such as +test=dark_lane,window_wrap, which run one after the other
+  function automatic void read_case_names(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first)
+          case_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   // Clock set-up
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    read_case_names(list);
+    if (case_names.size() == 0)
+      case_names.push_back("workload");
+    test_name = case_names[0];
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     for (int i = 0; i < test_name.len(); i++)
       seed = seed * 31 + test_name[i];
     void'($urandom(seed));
-    if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = "tests/cases";
-    case_dir = {case_dir, "/", test_name};
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    case_dir = {case_root, "/", test_name};
     lane_period_ns[0] = 15.995;
     lane_period_ns[1] = 16.005;
     lane_period_ns[2] = 15.995;

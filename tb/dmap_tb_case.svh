@@ -59,7 +59,9 @@
     longint units;
     int index;
     string names [9];
+    int errors_before;
 
+    errors_before = error_count;
     names = '{"meta.hex", "lane0.hex", "lane1.hex", "lane2.hex", "lane3.hex", "expect.hex",
               "epochs.hex", "check.hex", "schedule.hex"};
     all_ok = 1'b1;
@@ -108,7 +110,7 @@
     for (int n = 0; n < 4; n++)
       if (lane_count[n] < 1 || lane_count[n] > MAX_LANE_WORDS)
         fail($sformatf("lane %0d has %0d words", n, lane_count[n]));
-    if (error_count > 0)
+    if (error_count > errors_before)
       finish_run();
 
     // Read lane words
@@ -185,7 +187,7 @@
     note($sformatf("case %s: P %0d, lanes %0d/%0d/%0d/%0d words, %0d LLR words in %0d epochs, %0d actions",
                    case_dir, codewords_per_cycle, lane_count[0], lane_count[1], lane_count[2], lane_count[3],
                    expect_count, epoch_count, action_count));
-    if (error_count > 0)
+    if (error_count > errors_before)
       finish_run();
   endtask
 

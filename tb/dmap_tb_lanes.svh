@@ -42,35 +42,40 @@
       logic [31:0] word;
       lane_valid[n] = 1'b0;
       lane_data[n] = 32'($urandom);
-      wait (traffic_enabled);
-      k = 0;
-      while (k < lane_count[n]) begin
-        @(posedge lane_clk[n]);
-        edge_ns = $realtime;
-        #(lane_drive_ns[n]);
-        target_ns = word_target_ns(n, k);
-        if ((hold_at_ns == 0.0 || target_ns < hold_at_ns) && edge_ns + lane_period_ns[n] >= target_ns - 0.001) begin
-          word = lane_word[n][k];
-          word[30] = 1'($urandom);
-          lane_valid[n] = 1'b1;
-          lane_data[n] = word;
-          k++;
-          lane_sent[n] = k;
-          if (!word[31]) begin
-            if (lane_events[n] == 0)
-              lane_first_event_ns[n] = edge_ns;
-            lane_last_event_ns[n] = edge_ns;
-            lane_events[n]++;
+      forever begin
+        wait (traffic_enabled);
+        k = 0;
+        while (k < lane_count[n]) begin
+          @(posedge lane_clk[n]);
+          edge_ns = $realtime;
+          #(lane_drive_ns[n]);
+          target_ns = word_target_ns(n, k);
+          if ((hold_at_ns == 0.0 || target_ns < hold_at_ns) && edge_ns + lane_period_ns[n] >= target_ns - 0.001) begin
+            word = lane_word[n][k];
+            word[30] = 1'($urandom);
+            lane_valid[n] = 1'b1;
+            lane_data[n] = word;
+            k++;
+            lane_sent[n] = k;
+            if (!word[31]) begin
+              if (lane_events[n] == 0)
+                lane_first_event_ns[n] = edge_ns;
+              lane_last_event_ns[n] = edge_ns;
+              lane_events[n]++;
+            end
+          end else begin
+            lane_valid[n] = 1'b0;
+            lane_data[n] = 32'($urandom);
           end
-        end else begin
-          lane_valid[n] = 1'b0;
-          lane_data[n] = 32'($urandom);
         end
+        @(posedge lane_clk[n]);
+        #(lane_drive_ns[n]);
+        lane_valid[n] = 1'b0;
+        lane_done[n] = 1'b1;
+
+        // Wait for the next case of the run
+        wait (!traffic_enabled);
       end
-      @(posedge lane_clk[n]);
-      #(lane_drive_ns[n]);
-      lane_valid[n] = 1'b0;
-      lane_done[n] = 1'b1;
     end
   end
 

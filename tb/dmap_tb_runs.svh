@@ -8,6 +8,7 @@
   bit log_table_loaded = 0;
   bit status_clear_scheduled = 0;
   logic [15:0] table_data2_value = '0;
+  int set_up_first_transfer = 0;
 
   task automatic wait_until(input real at_ns);
     if (at_ns > $realtime)
@@ -191,7 +192,7 @@
     end else begin
       load_log_sample();
     end
-    note($sformatf("set-up done after %0d register transfers, log table %0s", reg_transfers,
+    note($sformatf("set-up done after %0d register transfers, log table %0s", reg_transfers - set_up_first_transfer,
                    log_table_loaded ? "loaded" : "sampled"));
   endtask
 
@@ -1042,7 +1043,8 @@
     previous = -1;
     forever begin
       #500000.0;
-      progress = longint'(lane_sent[0] + lane_sent[1] + lane_sent[2] + lane_sent[3] + received_words + reg_transfers);
+      progress = longint'(lane_sent[0] + lane_sent[1] + lane_sent[2] + lane_sent[3] + received_words + reg_transfers)
+                 + (longint'(case_index) << 40);
       if (progress == previous) begin
         fail("watchdog: no lane word, LLR word or register transfer for 500 us");
         finish_run();
@@ -1055,11 +1057,48 @@
     end
   end
 
-  // Run selection
-  initial begin
-    wait (clocks_configured);
-    note($sformatf("seed %0d, core_clk %0.3f ns, lane_clk %0.3f/%0.3f/%0.3f/%0.3f ns", seed, core_period_ns,
-                   lane_period_ns[0], lane_period_ns[1], lane_period_ns[2], lane_period_ns[3]));
+  // Clear the state of the case before and start the next one from a power-on reset
+  task automatic begin_next_case(input string name);
+    traffic_enabled = 1'b0;
+    case_index++;
+    test_name = name;
+    case_dir = {case_root, "/", name};
+    hold_total_ns = 0.0;
+    hold_at_ns = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      lane_sent[n] = 0;
+      lane_done[n] = 1'b0;
+      lane_events[n] = 0;
+      lane_first_event_ns[n] = 0.0;
+      lane_last_event_ns[n] = 0.0;
+    end
+    ready_percent = 100;
+    ready_burst_on = 0;
+    ready_burst_off = 0;
+    ready_burst_phase = 0;
+    stall_until_ns = 0.0;
+    expect_pointer = 0;
+    current_epoch = 0;
+    received_words = 0;
+    compared_words = 0;
+    mismatch_count = 0;
+    last_llr_ns = 0.0;
+    schedule_done = 1'b0;
+    reset_actions = 0;
+    register_reset_position = 0;
+    core_resets = 0;
+    log_table_loaded = 1'b0;
+    status_clear_scheduled = 1'b0;
+    table_data2_value = '0;
+    all_reset_total = 0;
+    all_reset_index = 0;
+    set_up_first_transfer = reg_transfers;
+    for (int i = 0; i < 4; i++)
+      table_data_known[i] = 1'b0;
+    note("next case of the run");
+  endtask
+
+  task automatic run_case();
     load_case();
     case (test_name)
       "workload": ready_percent = 70;
@@ -1110,5 +1149,17 @@
       check_log_sample("after the resets");
     end
     check_outputs_known("at the end");
+  endtask
+
+  // Run selection
+  initial begin
+    wait (clocks_configured);
+    note($sformatf("seed %0d, core_clk %0.3f ns, lane_clk %0.3f/%0.3f/%0.3f/%0.3f ns", seed, core_period_ns,
+                   lane_period_ns[0], lane_period_ns[1], lane_period_ns[2], lane_period_ns[3]));
+    foreach (case_names[c]) begin
+      if (c > 0)
+        begin_next_case(case_names[c]);
+      run_case();
+    end
     finish_run();
   end
