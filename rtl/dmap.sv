@@ -56,6 +56,7 @@ module dmap #(
     logic [3:0]       newest_clear;
     logic [3:0]       flush;
     logic [3:0]       drop_pulse;
+    logic [3:0]       head_stale;
     logic [3:0]       pop;
 
     logic          ev_valid;
@@ -187,7 +188,8 @@ module dmap #(
         .newest_time    (newest_time[0]),
         .newest_valid   (newest_valid[0]),
         .flush          (flush[0]),
-        .drop_pulse     (drop_pulse[0])
+        .drop_pulse     (drop_pulse[0]),
+        .head_stale     (head_stale[0])
     );
 
     lane_buffer u_lane_buffer1 (
@@ -206,7 +208,8 @@ module dmap #(
         .newest_time    (newest_time[1]),
         .newest_valid   (newest_valid[1]),
         .flush          (flush[1]),
-        .drop_pulse     (drop_pulse[1])
+        .drop_pulse     (drop_pulse[1]),
+        .head_stale     (head_stale[1])
     );
 
     lane_buffer u_lane_buffer2 (
@@ -225,7 +228,8 @@ module dmap #(
         .newest_time    (newest_time[2]),
         .newest_valid   (newest_valid[2]),
         .flush          (flush[2]),
-        .drop_pulse     (drop_pulse[2])
+        .drop_pulse     (drop_pulse[2]),
+        .head_stale     (head_stale[2])
     );
 
     lane_buffer u_lane_buffer3 (
@@ -244,7 +248,8 @@ module dmap #(
         .newest_time    (newest_time[3]),
         .newest_valid   (newest_valid[3]),
         .flush          (flush[3]),
-        .drop_pulse     (drop_pulse[3])
+        .drop_pulse     (drop_pulse[3]),
+        .head_stale     (head_stale[3])
     );
 
     // Merge, decode, weight and accumulate the events
@@ -258,6 +263,7 @@ module dmap #(
         .newest_clear  (newest_clear),
         .flush         (flush),
         .drop_pulse    (drop_pulse),
+        .head_stale    (head_stale),
         .pop           (pop),
         .window        (window),
         .init_done     (init_done),

@@ -11,6 +11,7 @@ module event_merge (
     output logic [3:0]       newest_clear,
     input  logic [3:0]       flush,
     input  logic [3:0]       drop_pulse,
+    input  logic [3:0]       head_stale,
     output logic [3:0]       pop,
 
     input  logic [15:0]      window,
@@ -83,6 +84,7 @@ module event_merge (
     logic [3:0]  catchup_q;
     logic [3:0]  presenting_q;
     logic [3:0]  check_lane_q;
+    logic [3:0]  entries_stale_q;
     logic        late_q;
     logic [5:0]  epoch_q;
     logic        epoch_valid_q;
@@ -264,6 +266,9 @@ module event_merge (
     // winner, to keep the winner off this path. The wait takes a marker as
     // expired before the check for older buffered words, which only makes it
     // wait longer and keeps that check off the lane buffers' read path.
+    // After a drop every word that the lane took before it is stale, in the
+    // head entries and in the buffer, and is discarded even if a marker, so
+    // that the lane aligns only at a marker taken after the drop.
     logic [3:0] unaligned_pop;
     logic [3:0] unaligned_discard;
     logic [3:0] align_newer;
@@ -280,12 +285,14 @@ module event_merge (
             logic        has_word;
             logic        blocked;
             logic        may_align;
+            logic        stale;
             logic [5:0]  epoch_distance;
             logic        newer_or_equal;
             logic        equal;
             next_word      = head0_valid_q[i] ? head0_q[i] : head_word[i];
+            stale          = head0_valid_q[i] ? entries_stale_q[i] : head_stale[i];
             has_word       = ~aligned_q[i] & (head0_valid_q[i] | head_valid[i]);
-            blocked        = flush[i] | drop_pulse[i] | ~init_done;
+            blocked        = flush[i] | drop_pulse[i] | ~init_done | stale;
             may_align      = has_word & ~blocked & next_word[MARKER] & ~marker_expiring;
             epoch_distance = next_word[29:24] - epoch_q;
             newer_or_equal = ~epoch_valid_q | ~epoch_distance[5];
@@ -502,19 +509,21 @@ module event_merge (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head0_valid_q <= '0;
-            head1_valid_q <= '0;
-            head0_kept_q  <= '0;
-            check_lane_q  <= '0;
-            winner_q      <= '0;
-            grant_q       <= '0;
+            head0_valid_q   <= '0;
+            head1_valid_q   <= '0;
+            head0_kept_q    <= '0;
+            check_lane_q    <= '0;
+            entries_stale_q <= '0;
+            winner_q        <= '0;
+            grant_q         <= '0;
         end else begin
-            grant_q       <= grant_next;
-            head0_valid_q <= head0_valid_next;
-            head1_valid_q <= head1_valid_next;
-            head0_kept_q  <= head0_valid_q & ~front_pop & ~front_from_incoming;
-            check_lane_q  <= check_select;
-            winner_q      <= winner;
+            grant_q         <= grant_next;
+            head0_valid_q   <= head0_valid_next;
+            head1_valid_q   <= head1_valid_next;
+            head0_kept_q    <= head0_valid_q & ~front_pop & ~front_from_incoming;
+            check_lane_q    <= check_select;
+            entries_stale_q <= (entries_stale_q | drop_pulse) & head0_valid_next;
+            winner_q        <= winner;
         end
     end
 

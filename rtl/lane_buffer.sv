@@ -17,7 +17,8 @@ module lane_buffer (
     output logic [23:0] newest_time,
     output logic        newest_valid,
     output logic        flush,
-    output logic        drop_pulse
+    output logic        drop_pulse,
+    output logic        head_stale
 );
 
     logic buffer_rst_raw_n;
@@ -168,10 +169,13 @@ module lane_buffer (
     logic [4:0]  freed_next;
     logic [30:0] head_q;
     logic        head_valid_q;
-    logic [3:0]  write_binary_core;
+    logic [4:0]  write_binary_core;
     logic        newest_valid_q;
     logic [3:0]  drop_reference_q;
+    logic        drop_seen;
     logic        drop_pulse_q;
+    logic [4:0]  stale_end_q;
+    logic        stale_q;
     logic        newest_parity_q;
     logic        arrived;
 
@@ -181,10 +185,12 @@ module lane_buffer (
     assign freed_next     = read_next + {4'd0, head_next};
 
     always_comb begin
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 5; i++) begin
             write_binary_core[i] = ^(write_gray_core >> i);
         end
     end
+
+    assign drop_seen = drop_gray_core != drop_reference_q;
 
     // Detect a new word by the parity of the synchronized Gray pointer
     //
@@ -216,7 +222,31 @@ module lane_buffer (
             head_valid_q     <= head_next;
             newest_valid_q   <= (newest_valid_q & ~newest_clear) | arrived;
             drop_reference_q <= drop_gray_core;
-            drop_pulse_q     <= drop_gray_core != drop_reference_q;
+            drop_pulse_q     <= drop_seen;
+        end
+    end
+
+    // Mark the words taken before the last drop
+    //
+    // The write pointer of the last word before a drop crosses no later than
+    // the drop count, because a lane clock period is longer than a core_clk
+    // period plus the 5 ns bound on the first stages. Every word below the
+    // synchronized write pointer of the cycle that sees the drop was
+    // therefore taken before it, and the head word stays stale until the
+    // read pointer reaches that place. The word of the next lane edge may be
+    // marked too, which only discards it.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stale_end_q <= '0;
+            stale_q     <= 1'b0;
+        end else if (flush) begin
+            stale_end_q <= '0;
+            stale_q     <= 1'b0;
+        end else if (drop_seen) begin
+            stale_end_q <= write_binary_core;
+            stale_q     <= read_next != write_binary_core;
+        end else begin
+            stale_q     <= stale_q & (read_next != stale_end_q);
         end
     end
 
@@ -238,7 +268,7 @@ module lane_buffer (
     logic        newest_seen_q;
 
     always_ff @(posedge core_clk) begin
-        newest_time_q <= words[write_binary_core - 4'd1][23:0];
+        newest_time_q <= words[write_binary_core[3:0] - 4'd1][23:0];
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -261,5 +291,6 @@ module lane_buffer (
     assign newest_time  = newest_time_q;
     assign newest_valid = newest_seen_q & ~flush;
     assign drop_pulse   = drop_pulse_q & ~flush;
+    assign head_stale   = stale_q;
 
 endmodule
