@@ -247,9 +247,19 @@ unaligned lanes too lets every lane start together at the first marker after
 a reset, whatever their offsets, and lets a lane that has recovered from an
 overflow rejoin at the next marker.
 
-A lane becomes unaligned when it leaves reset, when its buffer drops a word
-(overflow), and when a marker is issued without it. After the core reset
+A lane becomes unaligned when it leaves reset, when a marker is issued
+without it, and when its buffer drops a word (overflow). After the core reset
 every lane is unaligned until the initialization sweep has ended.
+
+After an overflow the lane aligns only at a marker that its buffer accepted
+after the dropped word. The merge learns of the drop within six
+``core_clk`` cycles of the lane clock edge at which the word was dropped,
+and the lane's bit of ``STATUS.aligned`` is 0 from then on until it aligns
+again. Until then the lane's words are issued as usual. From then on every
+word that the lane accepted before the drop is discarded and counted,
+markers included. The word accepted at the first lane clock edge after the
+drop may be discarded too, even a marker, and the lane then aligns at a
+later marker.
 
 Symbols
 ~~~~~~~
