@@ -169,7 +169,10 @@ A lane word is accepted on each rising edge of its lane clock at which
 The global pixel number is ``{lane, pixel}`` (0 to 255). Time stamps wrap
 at 2\ :sup:`24`. Time ``a`` is older than time ``b`` when ``(b - a) mod
 2^24`` lies in 1 to 2\ :sup:`23` - 1. Within one lane, words must arrive in
-time order, each marker after every event of the epoch before it.
+time order, each marker after every event of the epoch before it. A word
+may reach the pins up to 267 ns (8 words at 30 M events/s) and one lane
+clock period after a word of the same time stamp on another lane. A larger
+lag can overflow a lane buffer.
 
 A symbol is 320 time units long and holds 40 slots of 8 time units. Slots 0
 to 31 are pulse slots, and slots 32 to 39 are the inter-symbol guard. An
@@ -179,7 +182,9 @@ event at time ``t`` in the epoch that started at ``s`` has the offset ``d =
 offset is 2\ :sup:`23` or more lies before its epoch's start, and is dropped
 and counted as late, without counting in the hit counts. An epoch can
 therefore last at most 26,214 symbols, and the front end must send each
-marker 0 to 2\ :sup:`23` - 1 time units after the one before. Against a
+marker 0 to 2\ :sup:`23` - 1 time units after the one before, and at least
+two lane clock periods (32 ns) after it on the same lane. Markers on
+successive lane clock edges can overflow the lane buffers. Against a
 later marker, the time stamp of a lane that has been silent since the marker
 before counts as newer, so the later marker can leave at once without the
 lanes that would present it within ``WINDOW``, and their events from the
@@ -280,8 +285,8 @@ completed symbol that received none gives the empty LLR word, which is zero.
 
 The codebook select (``CONTROL.cb_select``) is sampled when a symbol takes
 its first event and stays with that symbol. A change of the select applies
-to exactly the symbols whose first event is merged after the register write
-has been acknowledged.
+to the symbols whose first event is merged after the acknowledge, and may
+apply to those whose first event is merged while the write is in progress.
 
 Weights and slot metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,8 +387,9 @@ A sweep starts on a write of 1 to ``UPDATE_CMD.sweep``, and at every
 is not 0. The marker count restarts at 0 on the core reset and on every
 write to ``UPDATE_INTERVAL``; a sweep started by command does not restart
 it. A start request during a sweep is ignored. ``STATUS.sweep_busy`` is 1
-while an update or initialization sweep runs. A sweep takes at most 40
-``core_clk`` cycles a pixel while events leave free cycles.
+while an update or initialization sweep runs. A sweep takes 7,170
+``core_clk`` cycles (28 a pixel) when no event and no table access meets it,
+and at most 40 cycles a pixel while events leave free cycles.
 
 After the core reset an initialization sweep writes every flux word to
 ``{signal = 0, background = 0, weight = WEIGHT_INIT}`` and clears every hit
@@ -407,10 +413,29 @@ Four-phase protocol
 4. The block lowers ``reg_ack``. The master may start the next transfer on
    any later edge.
 
-All signals are sampled on the rising edge of ``reg_clk``. A transfer takes
-about twelve ``reg_clk`` cycles, plus the time of a table access. Writes to
-read-only registers and to unlisted addresses are ignored, and reads of
-unlisted addresses return 0; both are acknowledged.
+All signals are sampled on the rising edge of ``reg_clk``. Counted from the
+edge that first samples ``reg_req`` at 1, ``reg_ack`` rises at the edge in
+the table below. It falls at the third edge after the one that first samples
+``reg_req`` at 0. A synchronizer that resolves late can add one cycle to
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``reg_ack`` rises at edge
+   * - register, unlisted address, refused codebook access, codebook entry
+       above 63, ``TABLE_SELECT`` 5 to 7
+     - 3
+   * - codebook, log table, write to the flux table or hit counts
+     - 4
+   * - read of the flux table or hit counts
+     - 4, or 5 during an update sweep. It also waits for the rest of an
+       initialization sweep (up to 258 ``core_clk`` cycles) and for every
+       cycle in which the merge passes a word to the weighting.
+
+Writes to read-only registers and to unlisted addresses are ignored, and
+reads of unlisted addresses return 0; both are acknowledged.
 
 Register map
 ~~~~~~~~~~~~
@@ -437,7 +462,7 @@ Register map
      - ``STATUS_CLEAR``
      - W
      - --
-     - write 1 to a bit to clear the same sticky bit of ``STATUS``
+     - write 1 to bit 8 to 12 or 14 to clear that sticky bit
    * - 0x03
      - ``CONTROL``
      - RW
@@ -454,7 +479,9 @@ Register map
      - ``LLR_SHIFT``
      - RW
      - 4
-     - bits 3:0, right shift of the LLR difference
+     - bits 3:0, right shift of the LLR difference. A write applies to the
+       LLR words formed after the write; a symbol in the scorer during the
+       write may take either.
    * - 0x06
      - ``UPDATE_INTERVAL``
      - RW
@@ -469,7 +496,8 @@ Register map
      - ``UPDATE_CMD``
      - W
      - --
-     - bit 0 ``sweep``, bit 1 ``init``: write 1 to start
+     - bit 0 ``sweep``, bit 1 ``init``: write 1 to start. With both set,
+       only the initialization sweep starts.
    * - 0x10 to 0x13
      - ``OVERFLOW_COUNT0`` to ``3``
      - R
@@ -510,7 +538,8 @@ Register map
      - RW
      - 0
      - bits 2:0: 0 codebook 0, 1 codebook 1, 2 log table, 3 flux table,
-       4 hit counts
+       4 hit counts. With 5 to 7 an access reaches no table, a read gives
+       0 and ``TABLE_ADDR`` still steps.
    * - 0x21
      - ``TABLE_ADDR``
      - RW
@@ -525,13 +554,17 @@ Register map
      - ``TABLE_CMD``
      - W
      - --
-     - bit 0 write, bit 1 read: write 1 to perform
+     - bit 0 write, bit 1 read: write 1 to perform. With both set, the
+       write is performed.
 
 ``STATUS`` bits: 0 ``init_done``; 1 ``sweep_busy``; 7:4 ``aligned``, one
 per lane; 11:8 ``overflow``, sticky, one per lane; 12 ``cb_refused``,
 sticky; 13 ``reg_aborted``, sticky, cleared when ``STATUS`` is read; 14
-``late``, sticky. Bits 11, 10, 9, 8, 12 and 14 clear through
-``STATUS_CLEAR``. All counters are 16 bits and stop at 65535.
+``late``, sticky. All counters are 16 bits and stop at 65535.
+
+Bits not listed of ``CONTROL``, ``LLR_SHIFT``, ``TABLE_SELECT`` and
+``TABLE_ADDR`` read as 0, and writes to them are ignored. A read of a
+write-only register returns 0 and has no effect.
 
 Counters and status bits keep their values through lane and register port
 resets, and are cleared by the core reset.
@@ -607,6 +640,13 @@ the scorer's four-word output queue stops the scorer during the wait and it
 then restarts with an empty pipeline. The write
 counts in the cycle in which the word is presented to the LLR buffer.
 
+To check these at the ports, send the completing word while every other
+aligned lane already presents a newer word. The completion queue then
+presents the completed symbol at the 16th ``core_clk`` edge after the
+``lane_clkN`` edge that takes the completing word. With an idle scorer and
+``llr_ready`` at 1, its LLR word appears on ``llr_data`` at the 112th edge
+at P = 4. A synchronizer that resolves late can add one cycle.
+
 Resets
 ------
 
@@ -631,7 +671,9 @@ during a reset.
        reset is synchronized to ``core_clk`` on assertion and release)
    * - ``lane_rst_nN``
      - 64 ns
-     - lane N's buffer (both sides); lane N becomes unaligned
+     - lane N's buffer (both sides); lane N becomes unaligned; up to two
+       words that the merge has already taken from the buffer are discarded
+       and counted in ``DISCARD_COUNT``
      - everything else, including ``OVERFLOW_COUNTN``
    * - ``reg_rst_n``
      - 200 ns
@@ -668,8 +710,14 @@ reset through a flip-flop of its own, one or two ``reg_clk`` edges after
 
 After the core reset ends, the lanes stay unaligned until the initialization
 sweep has ended (at most 2,000 ``core_clk`` cycles), and then align at the
-next marker. The register port accepts transfers one ``reg_clk`` cycle after
-the core has left reset.
+next marker.
+
+Lane N writes every word from the third rising edge of ``lane_clkN`` after
+``lane_rst_nN`` and ``core_rst_n`` are both high. The register port starts a
+transfer at the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` or
+``core_rst_n`` rises, at the earliest, and a request raised before that edge
+is taken there. These edges are counted from the first edge after the
+release, and a release inside the recovery time of an edge can add one.
 
 Scan test
 ---------

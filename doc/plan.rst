@@ -130,7 +130,10 @@ event per core cycle, and a symbol carries about 57 events.
        and the merge's two head entries hold three words outside the 16.
        The lane side's peak count with the arriving word is 15 or 16 at
        seeds 1 to 25, and the ideal merge's is 15 or 16 (run record
-       "Lane-buffer margin")
+       "Lane-buffer margin"). The depth meets the sustained workload for the
+       traffic of the test cases, random arrivals in which a lane's words
+       are at least 16.87 ns apart. Events that come closer, such as photon
+       arrivals with exponential gaps, can overflow a lane buffer
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a

@@ -132,7 +132,7 @@ the row names another run.
 |---|---|---|---|
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
+| Sustained workload (30 M events/s per lane, a lane's words at least 16.87 ns apart, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
 | Coverage, lines and branches | 90% | lines 100%, branches 98.92%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; one mutant of the log table's read enable, set aside by the command, is proven equivalent by `make log-table-equivalence` | sign-off `mutants` |
