@@ -226,26 +226,16 @@ own-checks:
 own-checks-selftest:
 	bash scripts/own_checks.sh own-checks-selftest
 
-# Full sign-off: the base from a clean build, its views against the committed ones, then the functional
-# ECO on it with its own sign-off and the own checks of its layout
-.PHONY: signoff signoff-base views-check
-# The checks of the patched RTL run beside the base flow, on up to 8 threads.
-signoff: eco-src
-	BUILD_DIR=$(abspath build/eco) WORKLOAD_JOBS=3 LOST_MARKER_JOBS=3 bash scripts/own_checks.sh eco-early & early=$$!; \
-	status=0; $(MAKE) --no-print-directory views-check eco-signoff || status=1; \
-	wait $$early || status=1; \
-	cat $(abspath build/eco)/logs/own_checks_eco-early.txt; \
+# Full sign-off: the layout from a clean build, the signoff command and every own check
+# The checks of the RTL run beside the flow, on up to 6 threads.
+.PHONY: signoff
+signoff:
+	WORKLOAD_JOBS=3 LOST_MARKER_JOBS=3 bash scripts/own_checks.sh rtl & rtl=$$!; \
+	status=0; $(MAKE) --no-print-directory gds views || status=1; \
+	[ $$status -ne 0 ] || bash scripts/own_checks.sh signoff || status=1; \
+	wait $$rtl || status=1; \
+	cat $(BUILD_DIR)/logs/own_checks_rtl.txt; \
 	exit $$status
-
-# Sign-off of the base alone, the signoff command and every own check
-signoff-base: gds views
-	bash scripts/own_checks.sh signoff
-
-views-check: views
-	for view in $(VIEWS_COMMITTED); do \
-	  cmp views/release_1_4/$$view $(VIEWS_DIR)/$$view; \
-	  echo "Rebuilt $$view equals the committed one"; \
-	done
 
 # Layout picture of the routed design (doc/images/layout.png is committed, made by this target)
 .PHONY: picture
@@ -297,6 +287,11 @@ lane-occupancy-selftest:
 sync-mtbf:
 	bash scripts/sync_mtbf.sh
 
+# The same table from the resolution times that gray-bus-report measured on the final layout
+.PHONY: sync-mtbf-layout
+sync-mtbf-layout:
+	python3 scripts/sync_mtbf_table.py --measured $(BUILD_DIR)/layout_checks/sync_resolution_slow.txt
+
 # Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
 .PHONY: scorer-equivalence scorer-equivalence-selftest
 scorer-equivalence:
@@ -317,140 +312,42 @@ log-table-equivalence-selftest:
 	  echo "FAIL: the proof passed with the read enable held low"; exit 1; fi
 	echo "The proof fails with the read enable held low, as it must"
 
-# Functional ECO on the final database of release 1.4
-# The patch in eco/ is applied to a copy of the tree, the copy is synthesized in its own ORFS work
-# folder, and the cones that changed are copied into the base's final database. Each stage redoes
-# when the content of its inputs changes, which a stamp of their hashes records.
-ECO_DIR = $(abspath build/eco)
-ECO_BASE = $(BUILD_DIR)
-ECO_PATCH = eco/function.patch
-ECO_SOURCES = Makefile rtl model tb tests scripts constraints flow signoff design.json
-ECO_ORFS_WORK = $(ECO_DIR)/orfs
-ECO_ORFS_RESULTS = $(ECO_ORFS_WORK)/results/ihp-sg13g2/dmap/base
-ECO_STAMPS = $(ECO_DIR)/stamps
-ECO_TCL = eco/common.tcl $(FLOW_TCL)
-ifneq ($(BUILD_DIR),$(ECO_DIR))
-.PHONY: eco-src eco-synth eco-extract eco-route eco-timing eco eco-views FORCE
-eco-src: $(ECO_DIR)/src/design.json
-eco-synth: $(ECO_DIR)/synth/1_2_yosys.v
-eco-extract: $(ECO_DIR)/patch/patch.tcl
-eco-route: $(ECO_DIR)/eco_2_route.odb
-eco-timing: $(ECO_DIR)/eco_4_timing.odb
-eco: $(ECO_DIR)/final/6_final.gds
+# Proofs of the merge's window rule: expiry across the wrap, and no expiry on a cleared time stamp
+.PHONY: merge-proofs merge-proofs-selftest reg-port-reset reg-port-reset-selftest selftest-patch
+merge-proofs:
+	EXPIRY_CHECK_DIR=build/merge_proofs/expiry_window bash scripts/expiry_window.sh
+	STALE_CHECK_DIR=build/merge_proofs/stale_stamp bash scripts/stale_stamp.sh
 
-# Renew a stamp only when the hashes of its files change
-define eco_stamp
-$(ECO_STAMPS)/$(1).sha: $(3) FORCE
-	mkdir -p $$(@D)
-	sha256sum $(2) > $$@.new
-	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
-endef
+# Register port split at a core reset, over reg_clk phases
+reg-port-reset:
+	bash scripts/reg_port_reset.sh --out build/reg_port_reset
 
-# Copy the tree and apply the patch
-$(eval $(call eco_stamp,src,$$$$(find $(ECO_SOURCES) -type f -not -name '*.pyc' | sort) $(ECO_PATCH) eco/design_json.py))
-$(ECO_DIR)/src/design.json: $(ECO_STAMPS)/src.sha
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	cp -r $(ECO_SOURCES) $(ECO_DIR)/src/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $(ECO_PATCH)
-	cd $(ECO_DIR)/src && python3 model/gen_cases.py --p 4 --out tests/cases > $(ECO_DIR)/gen_cases.log
-	python3 eco/design_json.py $(ECO_DIR)/src build/eco/src
+# The merge and register port of release 1.4, before review rows D8 to D10, as the spoiled input
+# scripts/release_1_4_rtl.patch turns the two files of this tree into release 1.4's, and this
+# target writes it again after either file changes.
+SELFTEST_RTL = build/rtl_checks_selftest/tree
+selftest-patch:
+	{ echo "Generated by make selftest-patch from the release 1.4 record (0689f3b); do not edit"; \
+	  git diff HEAD 0689f3b -- rtl/event_merge.sv rtl/reg_port.sv; } > scripts/release_1_4_rtl.patch
 
-# Synthesize the patched RTL with the flow's settings
-ECO_VERILOG = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/src/design_eco.json"))["files"]))' 2>/dev/null)
-$(eval $(call eco_stamp,synth,$(ECO_DIR)/src/rtl/* flow/config.mk flow/synth.tcl flow/abc_area.script,$(ECO_DIR)/src/design.json))
-$(ECO_DIR)/synth/1_2_yosys.v: $(ECO_STAMPS)/synth.sha
-	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/synth
-	rm -rf $(ECO_ORFS_RESULTS)/1_*
-	start=$$(date +%s); $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(ECO_ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(ECO_VERILOG))" synth \
-	    2>&1 | tee $(ECO_DIR)/logs/1_synth.log; \
-	echo "eco_synth $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-	cp $(ECO_ORFS_WORK)/reports/ihp-sg13g2/dmap/base/synth_stat.txt $(ECO_DIR)/reports/
-	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+$(SELFTEST_RTL)/rtl/event_merge.sv: rtl/event_merge.sv rtl/reg_port.sv scripts/release_1_4_rtl.patch
+	rm -rf $(SELFTEST_RTL)
+	mkdir -p $(SELFTEST_RTL)
+	cp -r rtl $(SELFTEST_RTL)/
+	patch -p1 --no-backup-if-mismatch -d $(SELFTEST_RTL) < scripts/release_1_4_rtl.patch
 
-# Find the endpoints whose function changed and the cells to copy
-ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_MACRO_LIBERTY = $(foreach m,$(SRAM_MASTERS),--macro-liberty $(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-$(eval $(call eco_stamp,extract,$(ECO_BASE)/synth/1_2_yosys.v $(ECO_BASE)/final/6_final.v $(ECO_DIR)/synth/1_2_yosys.v \
-    eco/patch_extract.py eco/netlist.py,$(ECO_BASE)/final/6_final.odb $(ECO_DIR)/synth/1_2_yosys.v))
-$(ECO_DIR)/patch/patch.tcl: $(ECO_STAMPS)/extract.sha
-	mkdir -p $(ECO_DIR)/logs
-	start=$$(date +%s); python3 eco/patch_extract.py $(ECO_BASE)/synth/1_2_yosys.v $(ECO_DIR)/synth/1_2_yosys.v \
-	    --final $(ECO_BASE)/final/6_final.v --liberty $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY) --out $(ECO_DIR)/patch \
-	    2>&1 | tee $(ECO_DIR)/logs/eco_extract.log; \
-	echo "eco_extract $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-
-# Trace the base's scan chains for the splicing of new flip-flops
-SCAN_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-$(ECO_DIR)/patch/scan_order.txt: $(ECO_STAMPS)/extract.sha
-	mkdir -p $(ECO_DIR)/patch/scan
-	python3 scripts/scan_chain_trace.py $(ECO_BASE)/final/6_final.v --library $(SCAN_CELL_MODELS) \
-	    $(foreach m,$(filter-out %behavioral.v,$(wildcard $(SRAM_DIR)/verilog/RM_IHPSG13_*.v)),--macro-library $(m)) \
-	    --report $(ECO_BASE)/reports/scan_chains.rpt --table $(ECO_DIR)/patch/scan/chains.txt \
-	    --stubs $(ECO_DIR)/patch/scan/macros.v --order $@ > $(ECO_DIR)/logs/eco_scan_trace.log
-	tail -3 $(ECO_DIR)/logs/eco_scan_trace.log
-
-# Copy the patch into the base's final database and place it
-$(ECO_DIR)/eco_1_place.odb: $(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/scan_order.txt eco/insert.tcl $(ECO_TCL) $(SDC)
-	mkdir -p $(ECO_DIR)/logs
-	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) ECO_BASE_ODB=$(ECO_BASE)/final/6_final.odb ECO_PATCH_TCL=$(ECO_DIR)/patch/patch.tcl \
-	    ECO_SCAN_ORDER=$(ECO_DIR)/patch/scan_order.txt ECO_SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
-	    $(OPENROAD) eco/insert.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_1_place.log; \
-	echo "eco_place $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-
-# Route the nets that the placement touched
-$(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/eco_1_place.odb eco/route.tcl $(ECO_TCL) $(SDC)
-	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) $(OPENROAD) eco/route.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_2_route.log; \
-	echo "eco_route $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-
-# Two rounds of timing repair on the new logic, the second from the first one's result
-$(ECO_DIR)/eco_3_timing.odb $(ECO_DIR)/eco_4_timing.odb: $(ECO_DIR)/eco_%_timing.odb: eco/timing.tcl flow/extract.tcl $(ECO_TCL) $(SDC)
-	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) ECO_ROUND=$$(( $* - 2 )) ECO_IN=$(filter %.odb,$^) ECO_OUT=$@ \
-	    $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_timing.log; \
-	echo "eco_$*_timing $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-$(ECO_DIR)/eco_3_timing.odb: $(ECO_DIR)/eco_2_route.odb
-$(ECO_DIR)/eco_4_timing.odb: $(ECO_DIR)/eco_3_timing.odb
-
-# Final database, netlist, parasitics and stream of the ECO, by the flow's own final stage and rule
-# flow/final.tcl reads the stage before it as 9_2_eco.odb.
-$(ECO_DIR)/final/6_final.odb: $(ECO_DIR)/eco_4_timing.odb flow/final.tcl $(FLOW_TCL) $(SDC)
-	mkdir -p $(ECO_DIR)/final
-	ln -sf eco_4_timing.odb $(ECO_DIR)/9_2_eco.odb
-	start=$$(date +%s); BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/logs/10_final.log; \
-	echo "10_final $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/stage_times.txt
-$(ECO_DIR)/final/6_final.gds: $(ECO_DIR)/final/6_final.odb
-	rm -f $@
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $< $@
-
-# Hand-off views of the ECO layout
-eco-views: $(ECO_DIR)/final/6_final.gds
-	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/final/6_final.odb -o $< views
-
-# Checks of the patched RTL: the expiry across the wrap, no expiry on a cleared time stamp, and the
-# register port's state bits split at a core reset. Each must fail on release 1.4's RTL (status 1).
-ECO_CHECKS = $(ECO_DIR)/checks
-.PHONY: eco-checks eco-checks-selftest
-eco-checks: $(ECO_DIR)/src/design.json
-	EXPIRY_CHECK_DIR=$(ECO_CHECKS)/expiry_window bash eco/checks/expiry_window.sh $(ECO_DIR)/src/rtl/event_merge.sv
-	STALE_CHECK_DIR=$(ECO_CHECKS)/stale_stamp bash eco/checks/stale_stamp.sh $(ECO_DIR)/src/rtl/event_merge.sv
-	bash $(ECO_DIR)/src/scripts/reg_port_reset.sh --out $(ECO_CHECKS)/reg_port_reset
-
-eco-checks-selftest: $(ECO_DIR)/src/design.json
-	status=0; EXPIRY_CHECK_DIR=$(ECO_CHECKS)/expiry_window_base bash eco/checks/expiry_window.sh rtl/event_merge.sv || status=$$?; \
-	  [ $$status -eq 1 ] || { echo "FAIL: the expiry check gave status $$status on release 1.4's merge"; exit 1; }
-	status=0; STALE_CHECK_DIR=$(ECO_CHECKS)/stale_stamp_base bash eco/checks/stale_stamp.sh rtl/event_merge.sv || status=$$?; \
+merge-proofs-selftest: $(SELFTEST_RTL)/rtl/event_merge.sv
+	status=0; EXPIRY_CHECK_DIR=build/rtl_checks_selftest/expiry_window bash scripts/expiry_window.sh \
+	    $(SELFTEST_RTL)/rtl/event_merge.sv || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "FAIL: the expiry proof gave status $$status on release 1.4's merge"; exit 1; }
+	status=0; STALE_CHECK_DIR=build/rtl_checks_selftest/stale_stamp bash scripts/stale_stamp.sh \
+	    $(SELFTEST_RTL)/rtl/event_merge.sv || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "FAIL: the stale-stamp proof gave status $$status on release 1.4's merge"; exit 1; }
-	if bash $(ECO_DIR)/src/scripts/reg_port_reset.sh --root $(CURDIR) --out $(ECO_CHECKS)/reg_port_reset_base \
-	    > $(ECO_CHECKS)/reg_port_reset_base.log 2>&1; then \
+	echo "Both proofs fail on release 1.4's merge, as they must"
+
+reg-port-reset-selftest: $(SELFTEST_RTL)/rtl/event_merge.sv
+	if bash scripts/reg_port_reset.sh --root $(SELFTEST_RTL) --out build/rtl_checks_selftest/reg_port_reset \
+	    > build/rtl_checks_selftest/reg_port_reset.log 2>&1; then \
 	  echo "FAIL: the register port bench passed release 1.4's port"; exit 1; fi
-	grep -q "took effect 2 times" $(ECO_CHECKS)/reg_port_reset_base.log
-	echo "Each check of the patched RTL fails on release 1.4's RTL"
-
-# Sign-off of the ECO and the own checks of its layout
-.PHONY: eco-signoff
-eco-signoff: eco eco-views
-	BUILD_DIR=$(ECO_DIR) SIGNOFF_CONFIG=signoff/dmap_eco.toml bash scripts/own_checks.sh eco
-endif
-
-FORCE:
+	grep -q "took effect 2 times" build/rtl_checks_selftest/reg_port_reset.log
+	echo "The register port bench fails on release 1.4's port, as it must"

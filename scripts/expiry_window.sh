@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Merge expiry across the wrap
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 merge=$(realpath -m "${1:-rtl/event_merge.sv}")
-work=$(realpath -m "${EXPIRY_CHECK_DIR:-build/eco/expiry_window}")
+work=$(realpath -m "${EXPIRY_CHECK_DIR:-build/expiry_window}")
 threads=${NUM_CORES:-2}
 limit=${EXPIRY_CHECK_TIMEOUT:-900}
-checks=$(realpath eco/checks)
+checks=$(realpath scripts)
 start=$SECONDS
 
 finish() {

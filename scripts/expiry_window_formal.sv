@@ -27,6 +27,7 @@ module expiry_window_formal (
     logic [3:0]       newest_clear;
     logic [3:0]       flush;
     logic [3:0]       drop_pulse;
+    logic [3:0]       head_stale;
     logic [3:0]       pop;
     logic             rst_n;
     logic             init_done;
@@ -110,6 +111,7 @@ module expiry_window_formal (
         newest_valid = {cycle >= 6'(STAMP), 3'b000};
         flush = (cycle >= 6'(FREE)) ? 4'b0110 : 4'b1110;
         drop_pulse = '0;
+        head_stale = '0;
     end
 
     // Count the issued markers

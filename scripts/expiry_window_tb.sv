@@ -16,6 +16,7 @@ module expiry_window_tb;
     logic [3:0]       newest_clear;
     logic [3:0]       flush = '1;
     logic [3:0]       drop_pulse = '0;
+    logic [3:0]       head_stale = '0;
     logic [3:0]       pop;
     logic [15:0]      window = '0;
     logic             init_done = 1'b0;

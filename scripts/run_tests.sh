@@ -42,11 +42,10 @@ step cases bash -c "python3 model/gen_cases.py --p 4 --out $build/tests/cases > 
 step function signoff_step "$build/tests/function" signoff/dmap.toml --only lock,design,bench,coverage,mutants -j "${NUM_CORES:-8}" --out "$build/signoff/ci_function"
 step four_state bash scripts/four_state_sim.sh --out "$build/tests/four_state"
 step four_state_selftest bash scripts/four_state_selftest.sh
-step eco_src make eco-src
-step eco_model bash -c "cd build/eco/src && python3 model/test_model.py"
-step eco_function signoff_step "$build/tests/eco_function" signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants -j "${NUM_CORES:-8}" --out "$build/signoff/ci_eco_function"
-step eco_checks make eco-checks
-step eco_checks_selftest make eco-checks-selftest
+step merge_proofs make merge-proofs
+step merge_proofs_selftest make merge-proofs-selftest
+step reg_port_reset make reg-port-reset
+step reg_port_reset_selftest make reg-port-reset-selftest
 step flow make ci-flow
 step early signoff_step "$build/tests/early" signoff/dmap.toml --early "$build/dmap/5_global_place.odb" -j "${NUM_CORES:-8}" --out "$build/signoff/ci_early"
 

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Merge after a marker that leaves a silent lane behind
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 merge=$(realpath -m "${1:-rtl/event_merge.sv}")
-work=$(realpath -m "${STALE_CHECK_DIR:-build/eco/stale_stamp}")
+work=$(realpath -m "${STALE_CHECK_DIR:-build/stale_stamp}")
 limit=${STALE_CHECK_TIMEOUT:-3600}
-checks=$(realpath eco/checks)
+checks=$(realpath scripts)
 start=$SECONDS
 
 finish() {

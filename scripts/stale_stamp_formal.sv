@@ -19,6 +19,7 @@ module stale_stamp_formal (
     logic [3:0]       newest_clear;
     logic [3:0]       flush;
     logic [3:0]       drop_pulse;
+    logic [3:0]       head_stale;
     logic [3:0]       pop;
     logic             rst_n;
     logic             init_done;
@@ -78,6 +79,7 @@ module stale_stamp_formal (
     assign ev_ready  = 1'b1;
     assign flush     = 4'b0100;
     assign drop_pulse = '0;
+    assign head_stale = '0;
 
     // Write the words of lanes 0, 1 and 3
     //

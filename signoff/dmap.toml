@@ -10,17 +10,17 @@ gds = "build/dmap/final/6_final.gds"
 
 # Committed hand-off views, equal to those that make views writes from the final database
 [[rebuilt]]
-committed = "views/release_1_4/dmap.lef"
+committed = "views/dmap.lef"
 built = "build/dmap/views/dmap.lef"
 
 [[rebuilt]]
-committed = "views/release_1_4/dmap_*.lib"
+committed = "views/dmap_*.lib"
 built = "build/dmap/views/dmap_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_4/dmap_clocks.txt"
+committed = "views/dmap_clocks.txt"
 built = "build/dmap/views/dmap_clocks.txt"
 
 [[rebuilt]]
-committed = "views/release_1_4/dmap_pins.txt"
+committed = "views/dmap_pins.txt"
 built = "build/dmap/views/dmap_pins.txt"
