@@ -8,15 +8,17 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Every figure in this guide comes from the release run of the second
-closure pass (run record "Second closure pass"), one ``make signoff`` in a
-clean clone of commit 507dd91, except where a figure names the earlier
-closure run. Clock, pin and port timing figures are read from the hand-off
-views of the release run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
-``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``, as committed
-in ``views/release_1_4/``), and the scan chains from its final database. Power and IR
-drop are the figures of its sign-off report. ``make views`` writes every
-figure that comes from the views again on each run.
+Release 1.5 is a new layout from synthesis, and its run is not done yet,
+so the figures in this guide are those of earlier layouts. Every figure
+comes from the release run of the second closure pass (run record "Second
+closure pass"), one ``make signoff`` in a clean clone of commit 507dd91,
+except where a figure names another run. Clock, pin and port
+timing figures are read from the hand-off views of the release run
+(``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``, ``dmap_fast.lib``,
+``dmap_clocks.txt`` and ``dmap_pins.txt``), and the scan chains from its
+final database. Power and IR drop are the figures of its sign-off report.
+``make views`` writes every figure that comes from the views again on each
+run.
 
 Outline
 -------
@@ -37,7 +39,7 @@ Outline
    * - Free for the chip
      - TopMetal2, over the whole block
 
-The abstract (``views/release_1_4/dmap.lef``) obstructs Metal1 to TopMetal1 over the
+The abstract (``dmap.lef``) obstructs Metal1 to TopMetal1 over the
 whole outline, so the chip routes over the block on TopMetal2 only and
 reaches the block through its edge pins and through TopVia2 onto the
 supply pins.
@@ -88,7 +90,7 @@ on the west and east edges and along x on the north and south edges.
      - 367.5 to 394.8
      - ``llr_data``, ``llr_ready``, ``llr_valid``
 
-``views/release_1_4/dmap_pins.txt`` lists every pin with its direction, edge, order
+``dmap_pins.txt`` lists every pin with its direction, edge, order
 along the edge, offset, layer and width, in whitespace-separated columns
 that a floorplan script can read. It is written by ``scripts/pin_order.tcl``
 from the final database, so it always matches the abstract.
@@ -168,7 +170,7 @@ so the six clock pins need not be balanced against each other in shift.
 
 Each clock pin of the timing models carries the block's insertion delay as
 its minimum and maximum clock tree path. The same figures, with the mean
-arrival that the port budgets count from, are in ``views/release_1_4/dmap_clocks.txt``.
+arrival that the port budgets count from, are in ``dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
 SRAM clock pins alike, on extracted wires and without derates, with a
 0.1 ns transition at the clock pin and no driving cell, so your clock
@@ -272,7 +274,9 @@ before the core runs again, and is otherwise completed as aborted. The port
 accepts transfers one ``reg_clk`` cycle later after the core reset ends.
 The window rule of the merge changes too (interface specification, Merge
 and alignment), and the front end must send each marker 0 to 2\ :sup:`23` - 1
-time units after the one before, as release 1.4 already needed.
+time units after the one before, as release 1.4 already needed. After an
+overflow, a lane aligns only at a marker that its buffer accepted after the
+dropped word.
 
 Port budgets
 ------------
@@ -414,11 +418,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into
-``build/dmap/views/``. Release 1.4's views are committed in
-``views/release_1_4/``, and the sign-off check ``rebuilt`` holds them equal
-to those that a rebuild of release 1.4 writes. The views of release 1.5
-will go to ``views/`` (``make eco-views``, then ``make views-commit`` with
-``BUILD_DIR`` set to the ECO's build folder).
+``build/dmap/views/``, and ``make views-commit`` copies those marked
+committed below into ``views/``. The sign-off check ``rebuilt`` holds the
+committed files equal to those that a rebuild writes. The views of release
+1.5 will be committed after its development run, and none is committed yet.
 
 .. list-table::
    :header-rows: 1
@@ -484,5 +487,6 @@ What was not checked
   a lane that is silent but out of reset for about 8 ms or longer, the third
   a core reset inside a setup window of the register port. If the chip can
   leave a lane so, see the design review before relying on event order.
-  Release 1.5 fixes them as a functional ECO on release 1.4's layout. It is
-  not signed off yet, and no view of it is committed.
+  Release 1.5 fixes them in a new layout from synthesis, together with the
+  alignment of a lane after an overflow. It is not signed off yet, and no
+  view of it is committed.

@@ -551,195 +551,31 @@ horizontal strips 30 um high, west to east and back, and cuts that order
 into equal chains. Where a chain would end on a synchronizer's first stage,
 the nearest flip-flop before it that is not one moves to the end.
 
-Functional ECO
---------------
+Release 1.5
+-----------
 
-Release 1.5 corrects three faults of function found after release 1.4 was
-signed off (design review rows D8 to D10). The chip takes the correction as
-an ECO on release 1.4's routed layout, so that its closure, clock trees,
-spares and views carry over. The RTL, flow and tests of release 1.4 stay in
-the tree, so that ``make`` still rebuilds that layout. The changed RTL,
-reference model and bench are one patch, ``eco/function.patch``, which
-``make`` applies to a copy of the tree.
+Release 1.5 corrects the three faults of function in design review rows D8
+to D10. After an overflow, a lane in release 1.5 aligns only at a marker
+that its buffer accepted after the dropped word (interface specification,
+Merge and alignment). The lane buffer marks its head word stale and the
+merge marks its head entries stale, so that an unaligned lane discards the
+words taken before the drop that it still holds, markers included. The
+RTL, reference model, bench and cases in the tree are those of release
+1.5. Its layout is a new run from synthesis by the normal flow (``make
+signoff``), with the floorplan, grid, clock trees, spare cells and chains
+described above.
 
-Change of function
-~~~~~~~~~~~~~~~~~~
+The merge's window rule is proved by ``make merge-proofs``
+(``scripts/expiry_window.sh`` and ``scripts/stale_stamp.sh``), and the
+register port's behaviour at a core reset is simulated by ``make
+reg-port-reset``. Their self-tests (``make merge-proofs-selftest`` and
+``make reg-port-reset-selftest``) must fail on release 1.4's merge and
+port, which ``scripts/release_1_4_rtl.patch`` makes from a copy of
+``rtl/``.
 
-The merge's window rule now clears the newest time stamp of every lane out
-of reset that does not present a marker when the marker is issued (interface
-specification, Merge and alignment). In the cycle after the issue the merge
-raises ``newest_clear`` for every unaligned lane, which are exactly the lanes
-that did not present the marker, and the lane buffer drops ``newest_valid``
-until its next word. A new word shows as a change of the parity of the
-synchronized write pointer (``newest_parity_q``, one flip-flop a lane), and a
-word in the cycle of the clear wins. The window limits and the expiry of the
-head words are formed a cycle or two ahead of their use, so the clear also
-takes the lane out of the expiry in those cycles and the floor covers nothing
-in the cycle after a marker. An aligned lane without a time stamp is not in
-the floor, so it holds the winner until the window passes, as the
-specification requires.
-
-The expiry of a head word by a lane's window limit now also requires that
-the word is less than half the wrap older than the lane's newest time stamp.
-With the limit test alone, a time stamp that lags the word by between half
-the wrap less ``WINDOW`` and half the wrap makes the word expire, which the
-rule does not allow. The extra term is one 24-bit sign compare for each pair
-of a head word and a lane, 16 in all, beside the 16 compares of the limits.
-The limit is a cycle older than the time stamp. A lane whose time stamp has
-moved on by less than half the wrap less ``WINDOW`` still counts, since the
-pair then takes only a head that the rule takes for both time stamps. A
-larger move, read from the top four bits of the time stamp less the limit,
-takes the lane out for that cycle. Dropping the lane in every cycle after its
-time stamp moved held so many words that lane 0 overflowed in the bench case
-``window_wrap`` (design review row E6).
-
-The register port's state machine now takes ``core_running_q``, one
-``reg_clk`` flip-flop behind the synchronizer ``u_core_running``. It has a
-whole cycle to settle when the core reset falls near an edge, and it rises a
-cycle after the clear of ``reg_ack`` is released. ``core_running`` itself
-clears only ``ack_q``.
-
-Stages
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Stage
-     - Result
-   * - ``make eco-src``
-     - copies the tree's sources, scripts and settings, applies the patch
-       with ``patch -p1`` and writes the cases again with
-       ``model/gen_cases.py``; ``eco/design_json.py`` writes
-       ``design_eco.json``, which points the design's sources, bench and
-       cases at the copy for the sign-off command
-     - ``build/eco/src``
-   * - ``make eco-synth``
-     - ORFS synthesis of the copy with ``flow/config.mk`` and
-       ``flow/synth.tcl``, in its own work folder
-     - ``build/eco/synth/1_2_yosys.v``
-   * - ``make eco-extract``
-     - finds the endpoints whose function changed and the cells to copy
-       (``eco/patch_extract.py``)
-     - ``build/eco/patch/patch.tcl``
-   * - ``make eco-route``
-     - copies the cells into the base database, uses spares, clocks and
-       chains the new flip-flops and legalizes the new cells with every old
-       cell locked (``eco/insert.tcl``), then routes the touched nets
-       (``eco/route.tcl``)
-     - ``eco_1_place.odb``, ``eco_2_route.odb``
-   * - ``make eco-timing``
-     - two rounds of timing repair on the new cells only, each on
-       extracted parasitics at both corners (``eco/timing.tcl``)
-     - ``eco_3_timing.odb``, ``eco_4_timing.odb``
-   * - ``make eco``
-     - the flow's own final stage and stream rule on the ECO's build folder
-     - ``build/eco/final``
-   * - ``make eco-views``, ``make eco-signoff``
-     - hand-off views of the ECO layout, then ``signoff run
-       signoff/dmap_eco.toml`` and the own checks of the layout
-     - ``build/eco/views``, ``build/signoff/dmap_eco``
-
-The copy, its synthesis and the extraction hash their inputs, so they are
-redone when their content changes and not when only their dates do.
-``make signoff`` rebuilds release 1.4, compares its views with those
-committed in ``views/release_1_4/``, and runs the ECO and its sign-off,
-while the checks of the patched RTL run beside the base flow.
-
-The ECO starts from the final database rather than from the routed one
-before the final stage, because the final stage only joins supplies and
-writes views, and the ``[frozen]`` check compares the result with that same
-database.
-
-Patch extraction
-~~~~~~~~~~~~~~~~
-
-Synthesis maps the flat design as a whole, so a change in one unit moves
-the cell mix of the whole netlist although the function of almost every
-register stays the same. The extraction therefore compares functions, not
-cells. An endpoint is the data, reset or clock input of a flip-flop, an
-input of a clock gate or macro, or an output port. Its cone is the logic
-back to flip-flop outputs, clock gates, macro outputs and input ports,
-which are matched between the two netlists by their names.
-
-#. Cones of the same structure are equal.
-#. The rest are proved by Yosys (``equiv_simple``), first with both sides
-   cut at the nets that have the same structure in both netlists, and then,
-   for what that leaves, on whole cones. A cut can only hide an equality,
-   so an endpoint that fails the second proof has changed.
-#. The cells of the changed endpoints' cones and of the new registers are
-   copied from the new netlist and named ``eco_<n>``, their nets
-   ``eco_net_<n>``. Where a net of the new netlist has the same structure
-   as a net that the base's final netlist still carries, the copy stops
-   there and uses the base net.
-
-New registers keep the instance and output-net names of the new netlist
-(for example ``u_lane_buffer0.newest_parity_q``), which the equivalence check
-matches. A register that the patch changes keeps its instance, and only its
-data pin moves to the new cone. The old cone stays in place without a load,
-because no cell of release 1.4 is removed.
-
-The patch
-~~~~~~~~~
-
-Synthesis of the patched RTL gives 51,305 cells and 9,235 registers against
-51,032 and 9,230 for release 1.4. The extraction finds 4,415 endpoints whose
-cones differ in structure and proves all but 58 of them equal. The 58 are
-the data inputs of the registers that the RTL change names: the register
-port's held fields, state, request, acknowledge and read data (49), the
-merge's ``expired_q`` and ``covered_q`` (5) and each lane buffer's
-``newest_seen_q`` (4). The five new flip-flops (``newest_parity_q`` of each
-lane buffer and ``u_reg_port.core_running_q``) add 15 endpoints.
-
-The copied cones hold 2,186 cells, most of them the 16 new sign compares
-and the 16 limit compares of the expiry, which the cones of ``expired_q``
-hold again beside the old ones. The development run placed 2,171 new cells
-and took over 20 spare gates at 13 to 58 um. No spare flip-flop lies within
-150 um of a new register, so the five are new scan flip-flops in chains 9,
-10 (``core_clk``, 595 and 596 flip-flops) and 4 (``reg_clk``, 58).
-All layers change, so ``frozen`` keeps the ports, placement, pins, pin order
-and outline, and not the base layers.
-
-Placement, spares and chains
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell is placed at the mean position of the pins on its nets,
-repeated until the places settle, and legalized with every cell of release
-1.4 locked. Before that, a new gate takes a spare gate of the same function
-(``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``, ``mux2``, ``xor2``,
-``xnor2``, ``buf``) that lies within 60 um of its place, and a new register
-takes an unused spare flip-flop of its clock within 150 um. A spare keeps
-its place, loses its tie connections and its ``dont_touch``, and a spare
-flip-flop keeps its place in its chain, its output net taking the
-register's name.
-
-Every other new register is a scan flip-flop (``sg13g2_sdfrbpq_1``). Its
-clock pin joins the nearest leaf net of its own clock tree that has fewer
-than eight sinks, so the tree keeps its fanout limit and no tree cell is
-added. It is spliced into a chain of its clock in front of the nearest
-chained flip-flop whose chain has room, never in front of a chain's first,
-and the chain report (``build/eco/reports/scan_chains.rpt``) takes the new
-lengths.
-
-Routing and timing
-~~~~~~~~~~~~~~~~~~
-
-The placement stage lists every net whose pins changed. The routing stage
-removes their wires, opens the incremental global routing on the saved
-database, marks each listed net for it by taking one load pin off and back
-on, and lets the detailed router route them with the fill put back. Every
-other net keeps its wires. Antenna violations of the rerouted nets get
-diodes in up to two more rounds. The timing rounds extract the routed layout, hold every
-cell of release 1.4 and every net that such a cell drives, and repair
-slew, setup and hold as the flow's own timing ECO does. Before the first
-repair, the new loads of a base net that took two or more go behind a
-buffer of their own at the driver, because the copied cones can load a weak
-base driver many times over and repair may not change a held net. Only hold
-repair may put a delay on a new load of a base net.
-
-The first development run shows that this routing is not yet right: the
-detailed router left 2,183 nets of the patch without wires, because their
-global-routing guides were missing (run record "Functional ECO, first
-development run"). Each stage checks that every
-cell of release 1.4 keeps its master, place and orientation.
+The stages of a functional ECO of rows D8 to D10 on release 1.4's routed
+layout are kept in ``eco/``, with their sign-off configuration
+``signoff/dmap_eco.toml``. They are outside the build and CI, and they run
+as committed at commit d29dfc5, whose Makefile has their targets. Their
+last run is described in the run record "Functional ECO, first development
+run".

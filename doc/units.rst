@@ -2,10 +2,9 @@ Ledsham-DMAP units
 ==================
 
 This document gives the ports and the behaviour of each unit of ``dmap``,
-as the RTL of release 1.5 implements them. That RTL is the tree's ``rtl/``,
-which stays as in release 1.4, with ``eco/function.patch`` applied (plan,
-Functional ECO). What is visible at the block's ports is in the
-interface specification; the floorplan, clocking and sizes are in the plan.
+as the RTL of release 1.5 in ``rtl/`` implements them. What is visible at
+the block's ports is in the interface specification; the floorplan,
+clocking and sizes are in the plan.
 
 Conventions
 -----------
@@ -108,7 +107,8 @@ Ports, lane side: ``lane_clk``, ``lane_rst_n`` (raw), ``lane_valid``,
 ``lane_data[31:0]``. Core side: ``core_clk``, ``core_rst_raw_n`` (raw
 ``core_rst_n``), ``rst_n`` (synchronized core reset), ``test_mode``,
 ``pop``, ``newest_clear``; outputs ``head_word[30:0]``, ``head_valid``,
-``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse``.
+``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse``,
+``head_stale``.
 
 The lane side resets through ``reset_sync`` (asynchronous assertion) on
 ``lane_clk`` from ``lane_rst_n & core_rst_raw_n``. It stores
@@ -141,8 +141,16 @@ since the last flush, and ``newest_clear`` from the merge sets it to 0 until
 the next word. A new word shows as a change of the synchronized write
 pointer's parity against the cycle before (``newest_parity_q``), because the
 core clock is more than twice the lane clock and each write moves the
-pointer by one. A word in the cycle of a clear wins. ``drop_pulse`` is 1 for one cycle for each step of the
-synchronized drop counter. The read pointer goes back to the lane side
+pointer by one. A word in the cycle of a clear wins. ``drop_pulse`` is 1
+for one cycle for each step of the synchronized drop counter.
+
+In the cycle that sees a step of the drop counter, the core side keeps the
+synchronized write pointer, and ``head_stale`` is 1 while the read pointer
+is below it. Every word below that pointer was written before the drop,
+because the last write before a drop crosses no later than the drop count
+(a lane clock period is longer than a core cycle plus the 5 ns bound on the
+first stages). The word of the next lane clock edge after the drop can be
+marked as well. The read pointer goes back to the lane side
 through ``sync_2ff`` in Gray code, and it counts a valid word in the head
 register as read, so the head register is a place outside the 16 words.
 
@@ -150,8 +158,8 @@ event_merge
 -----------
 
 Ports: ``clk``, ``rst_n``; per lane ``head_word[30:0]``, ``head_valid``,
-``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse`` in,
-``pop``, ``newest_clear`` out (as arrays ``[3:0]``); ``window[15:0]``, ``init_done`` in;
+``newest_time[23:0]``, ``newest_valid``, ``flush``, ``drop_pulse``,
+``head_stale`` in, ``pop``, ``newest_clear`` out (as arrays ``[3:0]``); ``window[15:0]``, ``init_done`` in;
 ``ev_valid``, ``ev_ready`` in, ``ev_marker``, ``ev_pixel[7:0]``,
 ``ev_time[23:0]`` out (for a marker ``ev_pixel`` is ``{2'b00, epoch}``);
 ``marker_pulse``, ``discard_pulse`` (count of words discarded this cycle,
@@ -183,8 +191,12 @@ lane that is unaligned, which are the lanes that did not present it. The
 lane's limit, its flag in the expiry and the floor's cover leave out the
 cleared time stamp from that cycle on. An aligned lane without a time stamp
 is not in the floor, so it holds the winner until the window passes.
-``marker_pulse`` and
-``discard_pulse`` come one cycle after the word they count. Wrap-aware
+
+A ``drop_pulse`` marks the lane's head entries stale (``entries_stale_q``)
+until head 0 is empty. An unaligned lane discards its next word, a marker
+too, while it is stale: head 0 with ``entries_stale_q``, or the buffer head
+with ``head_stale``. The lane therefore aligns only at a marker written
+after the drop. ``marker_pulse`` and ``discard_pulse`` come one cycle after the word they count. Wrap-aware
 comparisons use the 24-bit rule of the interface specification.
 
 slot_decode
