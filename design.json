@@ -54,7 +54,7 @@
       "+test=regport",
       "+test=dark_lane,window_wrap,silent_lane",
       "+test=empty_runs",
-      "+test=lost_marker,aligned_no_stamp,aligned_no_stamp_lane2",
+      "+test=lost_marker,aligned_no_stamp,aligned_no_stamp_lane2,overflow_marker",
       "+test=codebook_switch",
       "+test=stall_recovery",
       "+test=update_engine"

@@ -10,8 +10,9 @@ the long workload at other seeds than its own, rows D1 to D7 from the
 review of the lane-crossing change that fixed W1, rows M1 and M2 from
 comparing the timing models with flat timing, rows D8 to D11 from a
 second review of the later changes to the register port, the LLR output and
-the merge, and rows E1 to E9 from a review of the specification and plan of
-release 1.5's functional ECO, made before its RTL. Test names are
+the merge, rows E1 to E9 from a review of the specification and plan of
+release 1.5's change of function, made before its RTL, and row E10 from a
+fault report against that RTL. Test names are
 runs of the top-level testbench (``+test=NAME``); flow checks are named by
 their script.
 
@@ -348,13 +349,13 @@ their script.
        needs a lane without a word for about 8 ms, in the last ``WINDOW``
        units of an epoch of nearly the longest length.
      - minor
-     - Fixed in release 1.5 by ECO: a lane's limit takes a head word only
+     - Fixed in release 1.5: a lane's limit takes a head word only
        when the head is also less than half the wrap older than the lane's
        newest time stamp. A lane whose time stamp moved by half the wrap or
        more since its limit was formed counts for nothing in that cycle.
        Open in releases 1.3 and 1.4.
      - ``window_wrap`` (in the ``dark_lane`` run; fails on release 1.4 with
-       ``DISCARD_COUNT`` 12); ``eco/checks/expiry_window.sh`` (every lag near
+       ``DISCARD_COUNT`` 12); ``scripts/expiry_window.sh`` (every lag near
        the wrap at four ``WINDOW`` values)
    * - D9
      - The specification's window rule itself fails with a lane that is
@@ -363,7 +364,7 @@ their script.
        window at once, and the reference model issues events out of order
        (one late event in the review's case). The design does the same.
      - moderate
-     - Fixed in release 1.5 by ECO: a marker issued while a lane out of
+     - Fixed in release 1.5: a marker issued while a lane out of
        reset does not present it clears the lane's newest time stamp until
        the lane's next word (interface specification, Merge and alignment).
        The specification, the reference model and the RTL changed together.
@@ -377,7 +378,7 @@ their script.
        the state bits, and the port may then start the same write again
        after the reset. Found by reasoning, older than the change.
      - minor
-     - Fixed in release 1.5 by ECO: every state bit takes
+     - Fixed in release 1.5: every state bit takes
        ``core_running_q``, a ``reg_clk`` flip-flop behind the synchronizer.
        ``core_running`` clears only ``ack_q``. The acknowledge state now
        lets the master tell whether it saw an acknowledge that the reset
@@ -435,24 +436,16 @@ their script.
        about 1,000 cells, and the block has 455 spare gates, about 52 of
        them near the merge. New flip-flops need clock sinks and scan places.
      - serious
-     - Fixed in the plan (Functional ECO): the patch is placed in free sites
-       beside its logic on every layer, spare cells are used where they lie
-       near, and new flip-flops join a leaf of their clock tree and a scan
-       chain of their domain.
-     - the functional ECO's run record; sign-off ``frozen``; ``scan-sim``
+     - Not needed: release 1.5 is a new layout from synthesis.
+     - none
    * - E5
      - The copied cones load the merge's nets beside the old cones, which
        stay, on paths that were critical in earlier runs. Resynthesis could
        merge registers differently, so a cone could end at a register that
        the database does not hold.
      - moderate
-     - The ECO script stops when a cone's boundary register is not in the
-       database, and the new loads of a base net that took two or more go
-       behind a buffer at the driver. Open: the development run's timing
-       rests on unrouted nets, and ``equiv`` found one changed register
-       that the extraction missed (run record "Functional ECO, first
-       development run").
-     - sign-off ``slack`` and ``equiv`` of release 1.5
+     - Not needed: release 1.5 is a new layout from synthesis.
+     - none
    * - E6
      - Dropping a lane from the expiry for the cycle after its time stamp
        moved holds every word that leaves by expiry. With a live lane silent
@@ -471,7 +464,7 @@ their script.
      - The indication is a change of the pointer's parity, and the time
        stamp's valid bit is masked with ``flush``, which is up when the
        jump arrives (lane_buffer).
-     - ``eco/checks/stale_stamp.sh``
+     - ``scripts/stale_stamp.sh``
    * - E8
      - A second synchronizer of the core reset for the state machine could
        release before the clear of ``ack_q``, so that the set of ``ack_q``
@@ -490,3 +483,28 @@ their script.
      - Fixed: the unit description gives release 1.5's RTL, and rows D8 to
        D10 name their tests.
      - none; documents only
+   * - E10
+     - A lane that dropped a word was unaligned for one cycle only. In the
+       next cycle it found a marker that it had taken before the drop, in
+       the merge's head entries, the lane buffer's head register or the
+       buffer, and aligned at once, so the words after the gap were merged
+       into that marker's epoch. With the decoder stalled and the merge's
+       output full, every lane holds marker E+1 in its first head entry,
+       keeps 18 events behind it and drops two events and marker E+2. Marker
+       E+1 then leaves, and the events sent after the lost marker are merged
+       into its symbols. Release 1.4's merge has the same logic.
+     - moderate
+     - Fixed in the RTL: the lane buffer's core side records the
+       synchronized write pointer of the cycle that sees a drop and marks
+       its head word stale until the read pointer reaches that place, and
+       the merge marks its head entries stale at the drop pulse. An
+       unaligned lane discards and counts a stale word, a marker too, so it
+       aligns only at a marker taken after the drop (interface
+       specification, Merge and alignment). The reference model's merge
+       takes the drop through ``overflow()``.
+     - ``overflow_marker`` (in the ``lost_marker`` run; fails on the RTL
+       before the fix with 139 failed checks: LLR words 289 to 331 of epoch
+       0, where the stream must stop at 289, ``STATUS`` 0x0F71 and hit
+       counts on pixels 60 to 63 of lanes 0 to 2); model check
+       ``test_overflow_discards_words_taken_before_the_drop`` (fails on a
+       model without the rule)

@@ -239,7 +239,9 @@ class Core:
 # Cycle timing, back-pressure and lane-buffer overflow are not modelled: with
 # every lane aligned and no overflow the issued stream is the time-sorted
 # stream. Outcomes that depend on cycle timing, such as a lane rejoining after
-# a reset, are found by running the model with several arrival timings.
+# a reset, are found by running the model with several arrival timings. A
+# caller that knows when the output is full and which words a full lane drops
+# says so through stall() and overflow().
 
 class Merge:
 
@@ -247,6 +249,7 @@ class Merge:
         self.core = core
         self.window = window
         self.discard_count = 0
+        self.overflow_counts = [0] * LANES
         self.current_rejoins = 0
         self.issued = []
         self.reset()
@@ -257,9 +260,11 @@ class Merge:
         self.aligned = [False] * LANES
         self.drop_older = [False] * LANES
         self.in_reset = [False] * LANES
+        self.stale = [0] * LANES
         self.current_epoch = None
         self.last_event_time = None
         self.blocked = False
+        self.stalled = False
 
     def _discard(self, lane):
         self.buffers[lane].popleft()
@@ -276,13 +281,31 @@ class Merge:
         self.newest[lane] = None
         self.aligned[lane] = False
         self.drop_older[lane] = False
+        self.stale[lane] = 0
+
+    def overflow(self, lane):
+        # A full lane dropped a word: every word it holds was taken before the drop and is discarded when reached,
+        # markers included, so the lane aligns only at a marker taken after the drop
+        if self.in_reset[lane]:
+            return
+        self.overflow_counts[lane] = sat16(self.overflow_counts[lane] + 1)
+        self.aligned[lane] = False
+        self.drop_older[lane] = False
+        self.stale[lane] = len(self.buffers[lane])
+
+    def stall(self, on):
+        # A full output issues nothing, while unaligned lanes still align and discard
+        self.stalled = on
 
     def _align_unaligned(self):
         for lane in range(LANES):
             buffer = self.buffers[lane]
             while buffer and not self.aligned[lane]:
                 marker, field, _ = split_word(buffer[0])
-                if not marker or self.blocked:
+                if self.stale[lane]:
+                    self.stale[lane] -= 1
+                    self._discard(lane)
+                elif not marker or self.blocked:
                     self._discard(lane)
                 elif self.current_epoch is None or is_newer_epoch(field, self.current_epoch):
                     self.aligned[lane] = True
@@ -327,6 +350,8 @@ class Merge:
 
     def _step(self):
         self._align_unaligned()
+        if self.stalled:
+            return False
         aligned = [lane for lane in range(LANES) if self.aligned[lane]]
         presenting = [lane for lane in aligned if self.buffers[lane] and not self.drop_older[lane]]
         if not presenting:
@@ -407,6 +432,12 @@ def run_stream(core, lanes, window=320, actions=(), merge_type=Merge):
         elif who == "sweep":
             merge.settle()
             core.update_sweep()
+        elif who == "stall":
+            merge.settle()
+            merge.stall(payload)
+        elif who == "overflow":
+            merge.settle()
+            merge.overflow(payload)
         elif who == "lane_reset":
             lane, length = payload
             merge.settle()

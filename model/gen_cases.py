@@ -35,6 +35,11 @@ NO_STAMP_WINDOW = 320
 NO_STAMP_GAP = 100
 SILENT_RESET_MARGIN = 2000
 SILENT_RESET_SYMBOLS = 16
+OVERFLOW_SYMBOLS = 330
+OVERFLOW_HELD_EVENTS = 20
+OVERFLOW_KEPT_EVENTS = 18
+OVERFLOW_LATE_EVENTS = 30
+OVERFLOW_WINDOW = 640
 LANE3_RESET_NS = 134
 
 ACTION_END = 0
@@ -51,6 +56,11 @@ REGISTER_STATUS = 0x01
 REGISTER_CONTROL = 0x03
 REGISTER_UPDATE_INTERVAL = 0x06
 REGISTER_GUARD_SUM = 0x16
+REGISTER_TABLE_SELECT = 0x20
+REGISTER_TABLE_ADDR = 0x21
+REGISTER_TABLE_DATA0 = 0x22
+REGISTER_TABLE_CMD = 0x26
+TABLE_HITS = 4
 
 STATUS_ALL_ALIGNED = 0x00F1
 RESET_CORE = 1
@@ -288,7 +298,18 @@ def run_model(case, plan, lanes, jitter=None, with_resets=False, merge_type=mode
     core = model.Core(case["p"], case["codebooks"], case["table"], case["shift"], case["weight_init"])
     resets = [(ns, a0, a1) for ns, code, a0, a1 in plan.schedule if code == ACTION_RESET] if with_resets else []
     actions = model_actions(plan, resets, jitter)
-    merge = model.run_stream(core, arrivals(plan, lanes, jitter), case["window"], actions, merge_type)
+    timed = arrivals(plan, lanes, jitter)
+
+    # Tell the merge when its output is full and which words the full lanes drop
+    for begin, end in case.get("output_full", []):
+        actions += [(begin - plan.origin, "stall", True), (end - plan.origin, "stall", False)]
+    dropped = case.get("dropped", set())
+    if dropped:
+        for lane in range(model.LANES):
+            actions += [(arrival, "overflow", lane) for index, (arrival, _) in enumerate(timed[lane])
+                        if (lane, index) in dropped]
+            timed[lane] = [entry for index, entry in enumerate(timed[lane]) if (lane, index) not in dropped]
+    merge = model.run_stream(core, timed, case["window"], actions, merge_type)
     return core, merge
 
 
@@ -297,6 +318,14 @@ class StampFreeMerge(model.Merge):
 
     def _holds(self, lane, time):
         return self.newest[lane] is not None and model.is_older(self.newest[lane], time)
+
+
+class StaleBlindMerge(model.Merge):
+    # The merge before the overflow rule: a lane that dropped a word may align at a marker it took before the drop
+
+    def overflow(self, lane):
+        super().overflow(lane)
+        self.stale[lane] = 0
 
 
 def epoch_codes(nominal, variants):
@@ -374,10 +403,18 @@ def finish_case(case, plan, lanes, out, verbose=True):
     core, merge = run_model(case, plan, lanes)
     expect = core.llr
     nominal = [segment for segment in core.segments if segment[0] != "reset"]
+    cut = case.get("cut_epochs", [])
+    if cut:
+        # Markers that the overflow lost are never issued, so their epochs give no word
+        issued = {(epoch, at): words for epoch, at, words in nominal}
+        nominal = [(epoch, at % model.TIME_MODULUS, issued.get((epoch, at % model.TIME_MODULUS), []))
+                   for at, epoch in plan.markers]
     epoch_count = len(nominal) - 1
     assert nominal[-1][2] == [], "closing epoch gave words"
     nominal = nominal[:epoch_count]
-    assert len(expect) == len(plan.symbols), "model gave %d words for %d symbols" % (len(expect), len(plan.symbols))
+    if not cut:
+        assert len(expect) == len(plan.symbols), "model gave %d words for %d symbols" % (
+            len(expect), len(plan.symbols))
     epochs = []
     position = 0
     for _, _, words in nominal:
@@ -399,6 +436,11 @@ def finish_case(case, plan, lanes, out, verbose=True):
         variant_segments.append(variant_core.segments)
         variant_counts.append((variant_core.late_count, variant_merge.discard_count))
         variant_rejoins.append(variant_merge.current_rejoins)
+    if cut:
+        # An epoch that no timing issues gives no word and needs no check
+        lost = [index for index, (_, _, words) in enumerate(nominal) if not words]
+        variant_segments = [segments + [(nominal[index][0], nominal[index][1], []) for index in lost]
+                            for segments in variant_segments]
     codes = epoch_codes(nominal, variant_segments) if variant_segments else [0] * epoch_count
 
     # Stop where a case built to make a lane rejoin at the current epoch's marker no longer does so
@@ -428,6 +470,10 @@ def finish_case(case, plan, lanes, out, verbose=True):
     for index in case.get("unchecked_epochs", []):
         codes[index] = max(codes[index], 1)
 
+    for index in cut:
+        assert codes[index] == 0 and epochs[index + 1] == len(expect), "cut epoch %d" % index
+        codes[index] = 5
+
     for begin, end in plan.stalls:
         touched = [index for index, (_, at, _) in enumerate(nominal) if at <= end]
         first = max(index for index in touched if nominal[index][1] <= begin)
@@ -438,10 +484,10 @@ def finish_case(case, plan, lanes, out, verbose=True):
     # Expected counters
     late = core.late_count
     discard = merge.discard_count
-    if any((late, discard) != counts for counts in variant_counts) or plan.stalls:
+    if any((late, discard) != counts for counts in variant_counts) or plan.stalls or cut:
         late = UNCHECKED if plan.stalls else late
         discard = UNCHECKED
-    overflow = UNCHECKED if plan.stalls else 0
+    overflow = UNCHECKED if plan.stalls or cut else 0
     guard = core.guard_sum
     scored = [index for index, (_, _, words) in enumerate(nominal) if any(words)]
     if plan.stalls or not scored or codes[max(scored)] != 0:
@@ -1078,6 +1124,80 @@ def case_silent_reset(p, seed, epoch_symbols=13000):
     return case, plan, lanes
 
 
+def case_overflow_marker(p, seed):
+    rng, books, plan = new_plan(p, seed)
+    step = minimum_spacing(plan.unit_fs)
+
+    # Send one event per lane and symbol behind a stalled decoder, so that the scorer's queues, the merge's output
+    # and then the lanes fill. The lanes drop words and discard the rest of the epoch.
+    plan.start()
+    first = plan.run(OVERFLOW_SYMBOLS, "empty")
+    for symbol in range(first, first + OVERFLOW_SYMBOLS - 1):
+        for lane in range(model.LANES):
+            plan.forced.append((lane, plan.symbols[symbol].start + 10 + 60 * lane, (symbol + 13 * lane) % 60))
+
+    # Marker E+1 realigns the lanes and waits in their head entries. Twenty events follow, and a marker E+2 off
+    # the symbol grid right behind them; the full lane keeps eighteen and drops the rest, the marker included.
+    held = plan.marker()
+    for index in range(OVERFLOW_HELD_EVENTS):
+        for lane in range(model.LANES):
+            plan.forced.append((lane, plan.cursor + step * (index + 1), 32 + index))
+    plan.partial(step * (OVERFLOW_HELD_EVENTS + 1), "empty")
+    lost = plan.marker()
+    lost_at = plan.markers[lost][0]
+
+    # Send events on pixels 60 to 63 after the lost marker, one per microsecond, and let the decoder go
+    late_from = lost_at + plan.units(6000)
+    for index in range(OVERFLOW_LATE_EVENTS):
+        for lane in range(model.LANES):
+            plan.forced.append((lane, round(late_from + index * plan.units(1000)), 60 + index % 4))
+    stall_from = plan.symbols[first].start
+    stall_ns = plan.nanoseconds(lost_at) + 8000 - plan.nanoseconds(stall_from)
+    plan.act(stall_from, ACTION_STALL, stall_ns)
+    # A window wider than the held events keeps marker E+1 from expiring while it waits, so that a merge which
+    # realigns at it keeps every lane aligned and merges the events after the gap
+    assert step * OVERFLOW_HELD_EVENTS < OVERFLOW_WINDOW
+    case = new_case("overflow_marker", p, books, model.log_table(), shift=6, window=OVERFLOW_WINDOW)
+    lanes = build_lanes(plan, books, rng)
+
+    # The model stalls its output from before marker E+1 to the decoder's release, and the lanes drop their last
+    # two events and marker E+2
+    held_at = plan.markers[held][0]
+    case["output_full"] = [(held_at - 20, plan.origin + plan.units(plan.nanoseconds(stall_from) + stall_ns))]
+    case["dropped"] = set()
+    for lane in range(model.LANES):
+        times = [at for at, _ in lanes[lane]]
+        begin = times.index(held_at) + 1 + OVERFLOW_KEPT_EVENTS
+        end = times.index(lost_at) + 1
+        case["dropped"] |= {(lane, index) for index in range(begin, end)}
+    case["cut_epochs"] = [0]
+
+    # Check that the lanes end unaligned and that no event after the lost marker reached the hit counts, where a
+    # merge that realigns at the held marker would fail both
+    core, merge = run_model(case, plan, lanes)
+    blind_core, blind_merge = run_model(case, plan, lanes, merge_type=StaleBlindMerge)
+    late_pixels = [lane << 6 | pixel for lane in range(model.LANES) for pixel in range(60, 64)]
+    hits = core.hit_words()
+    assert not any(merge.aligned) and all(hits[pixel] == 0 for pixel in late_pixels)
+    assert len(core.llr) == first + OVERFLOW_SYMBOLS - 2, "epoch E must end with its last open symbol"
+    assert all(blind_merge.aligned) and len(blind_core.llr) > len(core.llr) + 2
+    assert all(blind_core.hit_words()[pixel] for pixel in late_pixels)
+    status = 1 | sum(1 << (4 + n) for n in range(model.LANES) if merge.aligned[n])
+    status |= sum(1 << (8 + n) for n in range(model.LANES) if merge.overflow_counts[n])
+    check_at = lost_at + plan.units(60000)
+    checks = [(ACTION_CHECK, REGISTER_STATUS, status), (ACTION_WRITE, REGISTER_TABLE_SELECT, TABLE_HITS)]
+    for lane in range(model.LANES):
+        checks.append((ACTION_WRITE, REGISTER_TABLE_ADDR, lane << 6 | 60))
+        for pixel in range(60, 64):
+            word = hits[lane << 6 | pixel]
+            checks += [(ACTION_WRITE, REGISTER_TABLE_CMD, 2),
+                       (ACTION_CHECK, REGISTER_TABLE_DATA0, word & 0xFFFF),
+                       (ACTION_CHECK, REGISTER_TABLE_DATA0 + 1, word >> 16)]
+    for index, (code, address, value) in enumerate(checks):
+        plan.act(check_at + plan.units(300 * index), code, address, value)
+    return case, plan, lanes
+
+
 CASES = [
     ("workload", case_workload),
     ("reset_core", case_reset_core),
@@ -1096,6 +1216,7 @@ CASES = [
     ("aligned_no_stamp", case_aligned_no_stamp),
     ("silent_reset", case_silent_reset),
     ("aligned_no_stamp_lane2", case_aligned_no_stamp_lane2),
+    ("overflow_marker", case_overflow_marker),
 ]
 
 

@@ -275,6 +275,47 @@ def test_aligned_lane_without_stamp_holds():
     assert results[1] == (1, [830, 810, 900]), results[1]
 
 
+# Overflow
+
+def test_overflow_discards_words_taken_before_the_drop():
+    # Marker 2 and two events wait behind a full output when every lane drops a word. The marker was taken before
+    # the drop, so it must not realign the lanes: it and the events are discarded, the events after the gap are
+    # discarded too, and only marker 3, taken after the drop, aligns the lanes again.
+    words = model.encode_codebook(lonely_codebook(), 6)
+    core = model.Core(6, [words, words], model.log_table())
+    lanes = [[markers_everywhere(1, START), (START + 40 + lane, model.event_word(lane, START + 40))]
+             for lane in range(4)]
+    second = START + 2 * 320
+    for lane in range(4):
+        lanes[lane] += [(second + lane, model.marker_word(2, second)),
+                        (second + 20 + lane, model.event_word(8, second + 20)),
+                        (second + 40 + lane, model.event_word(9, second + 40)),
+                        (second + 700 + lane, model.event_word(10, second + 700)),
+                        markers_everywhere(3, second + 1280)]
+    actions = [(START + 320, "stall", True), (second + 1000, "stall", False)]
+    actions += [(second + 60 + lane, "overflow", lane) for lane in range(4)]
+    merge = model.run_stream(core, lanes, actions=actions)
+    assert [entry for entry in merge.issued if entry[0] == "marker"] == [("marker", 1, START), ("marker", 3, second + 1280)], merge.issued
+    assert merge.discard_count == 4 * 4, merge.discard_count
+    assert merge.overflow_counts == [1, 1, 1, 1] and merge.aligned == [True] * 4
+    assert [epoch for epoch, _, _ in core.segments] == [1, 3]
+    assert sorted(entry[2] for entry in merge.issued if entry[0] == "event") == [0, 1, 2, 3]
+    assert all(core.hits[lane << 6 | pixel] == (0, 0) for lane in range(4) for pixel in (8, 9, 10))
+
+
+def test_overflow_without_a_held_marker():
+    # A lane that drops with no marker held rejoins at the next marker, and the other lanes are not touched
+    lanes = [[markers_everywhere(1, START)] for _ in range(4)]
+    for lane in range(4):
+        lanes[lane] += [(START + 30 + lane, model.event_word(lane, START + 30 + 13 * lane)),
+                        markers_everywhere(2, START + 640)]
+    core = model.Core(6, [model.encode_codebook(lonely_codebook(), 6)] * 2, model.log_table())
+    merge = model.run_stream(core, lanes, actions=[(START + 20, "overflow", 2)])
+    assert merge.discard_count == 1 and merge.overflow_counts == [0, 0, 1, 0]
+    assert [entry[2] for entry in merge.issued if entry[0] == "event"] == [0, 1, 3]
+    assert merge.aligned == [True] * 4
+
+
 # Checking the check
 
 def test_wrong_expectation_is_reported():

@@ -61,7 +61,7 @@
     advance_epoch();
     code = int'(check_code[current_epoch]);
     case (code)
-      0, 2: begin
+      0, 2, 5: begin
         compared_words++;
         if (word !== expect_word[expect_pointer]) begin
           mismatch_count++;
@@ -78,6 +78,21 @@
     expect_pointer++;
     if (expect_pointer % progress_step == 0)
       note($sformatf("%0d of %0d LLR words taken, %0d compared", expect_pointer, expect_count, compared_words));
+  endfunction
+
+  // The stream may stop inside an epoch that an overflow cuts, if no later epoch gives a word
+  function automatic bit stream_may_end();
+    if (expect_pointer == expect_count)
+      return 1'b1;
+    advance_epoch();
+    return check_code[current_epoch] == 5 && int'(epoch_first[current_epoch + 1]) == expect_count;
+  endfunction
+
+  function automatic bit case_has_cut_epoch();
+    for (int e = 0; e < epoch_count; e++)
+      if (check_code[e] == 5)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Resynchronize after a core reset

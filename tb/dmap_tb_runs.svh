@@ -936,6 +936,11 @@
           if (argument0[7:0] == ADDR_STATUS_CLEAR)
             status_clear_scheduled = 1'b1;
           reg_write(argument0[7:0], argument1[15:0]);
+
+          // Forget the table data shadow, which a table command of the schedule overwrites
+          if (argument0[7:0] == ADDR_TABLE_CMD)
+            for (int n = 0; n < 4; n++)
+              table_data_known[n] = 1'b0;
         end
         4: reg_check(argument0[7:0], argument1[15:0], 16'hFFFF, $sformatf("action %0d", i));
         5: reload_codebook(int'(argument0), argument1[0]);
@@ -960,13 +965,16 @@
     forever begin
       #1000.0;
       quiet_since_ns = last_llr_ns > stall_until_ns ? last_llr_ns : stall_until_ns;
-      if (expect_pointer >= expect_count && $realtime - quiet_since_ns > 10000.0)
+      if (stream_may_end() && $realtime - quiet_since_ns > 10000.0)
         break;
       if ($realtime - quiet_since_ns > 200000.0)
         break;
     end
-    if (expect_pointer != expect_count)
+    if (!stream_may_end())
       fail($sformatf("the LLR stream ends at word %0d, the case gives %0d words", expect_pointer, expect_count));
+    else if (expect_pointer != expect_count)
+      note($sformatf("the LLR stream ends at word %0d inside epoch %0d, which an overflow cuts (%0d words at most)",
+                     expect_pointer, current_epoch, expect_count));
     note($sformatf("LLR stream drained: %0d words taken, %0d compared, %0d differ; mon_out checked in %0d cycles",
                    received_words, compared_words, mismatch_count, monitor_checked));
     report_lane_rates();
@@ -999,7 +1007,7 @@
       fail($sformatf("the overflow counts add up to %0d, expected %0d", overflow_sum, counts[2]));
     if (counts[3] != 32'hFFFFFFFF && 32'(guard) != counts[3])
       fail($sformatf("GUARD_SUM is %0d, expected %0d", guard, counts[3]));
-    if (status[7:4] != 4'hF)
+    if (status[7:4] != 4'hF && !case_has_cut_epoch())
       fail($sformatf("STATUS.aligned is 0x%01h after the closing markers", status[7:4]));
     if (!status_clear_scheduled) begin
       for (int n = 0; n < 4; n++)
