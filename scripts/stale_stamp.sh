@@ -40,7 +40,9 @@ echo "Checking $merge in $work"
 #
 # Every input but the free times, window and delays is fixed, so a bounded
 # run past the last check covers every case. The run takes about ten
-# minutes on z3.
+# minutes on z3. opt_dff -sat removes the stale marks, which stay 0 with
+# drop_pulse tied low; left in, they held z3 on the last step for over 40
+# minutes.
 cat > "$work/stale_stamp.sby" <<EOF
 [tasks]
 prove
@@ -57,6 +59,8 @@ smtbmc z3
 [script]
 read_slang stale_stamp_formal.sv event_merge.sv --top stale_stamp_formal
 prep -top stale_stamp_formal
+opt_dff -sat
+opt_clean
 
 [files]
 stale_stamp_formal.sv $checks/stale_stamp_formal.sv
