@@ -92,11 +92,12 @@ foreach reset [concat core_rst_n reg_rst_n [lmap lane $lanes {set reset lane_rst
 # Synchronizer stages
 # A first stage that goes metastable resolves until the second stage samples it, so keep the path
 # between the two stages of every synchronizer short and free of repair cells. The bound covers the
-# first stage's clock to output (about 0.30 ns at slow), the wire and the second stage's setup
-# (about 0.37 ns), and leaves the rest of the period to resolution.
+# first stage's clock to output (0.33 to 0.55 ns at slow), the wire and the second stage's setup
+# (up to 0.42 ns), and leaves the rest of the period to resolution. Synthesis names the second
+# stage of sync_2ff after its output q.
 set sync_first_stages [get_cells {*_sync.stage1_q* *_reset.stage1_q* u_reg_port.u_core_running.stage1_q*}]
-set sync_second_stages [get_pins {*_sync.stage2_q*/D *_reset.stage2_q*/D u_reg_port.u_core_running.stage2_q*/D}]
-set_max_delay 1.0 -ignore_clock_latency -from $sync_first_stages -to $sync_second_stages
+set sync_second_stages [get_pins {*_sync.q*/D *_reset.stage2_q*/D u_reg_port.u_core_running.stage2_q*/D}]
+set_max_delay 1.2 -ignore_clock_latency -from $sync_first_stages -to $sync_second_stages
 
 # Lane buffers
 foreach lane $lanes {
