@@ -216,6 +216,166 @@ foreach line [split $table "\n"] {
     }
 }
 
+# List the synchronizers and their widths
+set stage_limit [setting SYNC_STAGE_LIMIT 1.2]
+set expected_syncs [dict create]
+foreach lane {0 1 2 3} {
+    dict set expected_syncs u_lane_buffer$lane.u_write_sync 5
+    dict set expected_syncs u_lane_buffer$lane.u_read_sync 5
+    dict set expected_syncs u_lane_buffer$lane.u_drop_sync 4
+    dict set expected_syncs u_lane_buffer$lane.u_flush_sync 1
+    dict set expected_syncs u_lane_buffer$lane.u_lane_reset 1
+}
+dict set expected_syncs u_core_reset 1
+dict set expected_syncs u_reg_port.u_req_sync 1
+dict set expected_syncs u_reg_port.u_ack_sync 1
+dict set expected_syncs u_reg_port.u_reg_reset_sync 1
+dict set expected_syncs u_reg_port.u_reg_reset 1
+dict set expected_syncs u_reg_port.u_core_running 1
+dict set expected_syncs u_llr_output.u_port_reset 1
+
+# Measure the path from each first stage to its second stage
+# The second stage is whatever register data pin the first stage reaches, so a buffer or
+# delay cell put between them is followed and counted. The yosys names of the second stages
+# differ between sync_2ff and reset_sync, so they are not matched by name.
+set syncs [dict create]
+set stage_faults 0
+foreach cell [get_cells {*_sync.stage1_q* *_reset.stage1_q* u_reg_port.u_core_running.stage1_q*}] {
+    set launch_pin [register_clock_pin $cell]
+    if {$launch_pin eq ""} {
+        continue
+    }
+    set name [get_full_name $cell]
+    regexp {^(.*)\.stage1_q(.*)$} $name -> sync rest
+    set bit [lindex [bus_and_bit "stage1_q$rest"] 1]
+    if {[llength [get_property $launch_pin clocks]] == 0} {
+        puts "FAIL  $name has no clock"
+        incr stage_faults
+        continue
+    }
+    set ends [find_timing_paths -from $cell -path_delay max -group_path_count 16 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
+    set taken {}
+    foreach end $ends {
+        set end_pin [get_property $end endpoint]
+        if {[get_property $end_pin lib_pin_name] ne "D"} {
+            continue
+        }
+        lappend taken [list [get_property [lindex [get_property $end points] end] arrival] [$end margin] \
+            [$end is_path_delay] $end_pin]
+    }
+    if {[llength $taken] == 0} {
+        puts "FAIL  $name has no second stage"
+        incr stage_faults
+        continue
+    }
+    set launch [get_property $launch_pin arrival_max_rise]
+    foreach path $taken {
+        lassign $path arrival setup bounded end_pin
+        set second [get_cells -of_objects $end_pin]
+        set second_name [get_full_name $second]
+        set capture_pin [register_clock_pin $second]
+        set clocks [lmap clock [get_property $capture_pin clocks] {get_name $clock}]
+        if {[llength $clocks] != 1} {
+            puts "FAIL  $second_name is clocked by [llength $clocks] clocks"
+            incr stage_faults
+            continue
+        }
+        if {!$bounded} {
+            puts "FAIL  $second_name from $name is not bounded by a maximum delay in the constraints"
+            incr stage_faults
+            dict set syncs $sync unbounded 1
+        }
+        set clock [lindex $clocks 0]
+        set period [get_property [get_clocks $clock] period]
+
+        # A capture clock later than the launch is not credited, because the tree's variation
+        # between the two flops is not modelled here.
+        set skew [expr {[get_property $capture_pin arrival_max_rise] - $launch}]
+        set delay [expr {$arrival - $launch}]
+        set setup [expr {$setup * 1e9}]
+        set resolution [expr {$period - ($delay + $setup) - max(0.0, -$skew)}]
+        set previous [expr {[dict exists $syncs $sync bits $bit] ? [lindex [dict get $syncs $sync bits $bit] 4] : 1e9}]
+        if {$resolution < $previous} {
+            dict set syncs $sync bits $bit [list $delay $setup $skew $period $resolution $second_name]
+        }
+        dict set syncs $sync clock $clock
+    }
+}
+
+# Report each synchronizer bit
+puts "\nSynchronizer bits at the $corner corner, first stage clock pin to second stage D (ns)"
+puts [format "%-32s %4s %8s %8s %8s %8s %10s  %s" synchronizer bit delay setup skew period resolution "second stage"]
+foreach sync [lsort [dict keys $syncs]] {
+    set bits [dict get $syncs $sync bits]
+    foreach bit [lsort -integer [dict keys $bits]] {
+        lassign [dict get $bits $bit] delay setup skew period resolution second_name
+        puts [format "%-32s %4d %8.3f %8.3f %8.3f %8.3f %10.3f  %s" $sync $bit $delay $setup $skew $period \
+            $resolution $second_name]
+    }
+}
+
+# Judge each synchronizer
+set sync_table [format "%-32s %-10s %4s %8s %8s %10s  %s" synchronizer clock bits expected delay resolution verdict]
+set resolution_lines {}
+foreach sync [lsort [dict keys $syncs]] {
+    set bits [dict get $syncs $sync bits]
+    set figures [dict values $bits]
+    set longest [lindex [lsort -real [lmap figure $figures {expr {[lindex $figure 0] + [lindex $figure 1]}}]] end]
+    set delay [lindex [lsort -real [lmap figure $figures {lindex $figure 0}]] end]
+    set resolution [lindex [lsort -real [lmap figure $figures {lindex $figure 4}]] 0]
+    set wanted [expr {[dict exists $expected_syncs $sync] ? [dict get $expected_syncs $sync] : 0}]
+    set faults {}
+    if {$wanted == 0} {
+        lappend faults "not an expected synchronizer"
+    } elseif {[dict size $bits] < $wanted} {
+        lappend faults "bits missing"
+    }
+    if {[dict exists $syncs $sync unbounded]} {
+        lappend faults "not bounded"
+    }
+    if {$longest > $stage_limit} {
+        lappend faults "delay and setup over $stage_limit ns"
+    }
+    set verdict [expr {[llength $faults] ? "FAIL [join $faults {, }]" : "PASS"}]
+    append sync_table "\n" [format "%-32s %-10s %4d %8s %8.3f %10.3f  %s" $sync [dict get $syncs $sync clock] \
+        [dict size $bits] [expr {$wanted ? $wanted : "-"}] $delay $resolution $verdict]
+    lappend resolution_lines [format "%s %s %d %.4f" $sync [dict get $syncs $sync clock] [dict size $bits] $resolution]
+}
+dict for {sync wanted} $expected_syncs {
+    if {![dict exists $syncs $sync]} {
+        append sync_table "\n" [format "%-32s %-10s %4d %8d %8s %10s  %s" $sync - 0 $wanted - - "FAIL not found"]
+    }
+}
+puts "\nSynchronizers at the $corner corner: data delay and setup limit $stage_limit ns, resolution time is the\
+period less data delay, setup and any skew that brings the capture clock before the launch"
+puts $sync_table
+puts ""
+foreach line [split $sync_table "\n"] {
+    if {[string match "*FAIL*" $line]} {
+        puts "FAIL  [string trim $line]"
+        incr stage_faults
+    }
+}
+incr failed $stage_faults
+
+# Write the worst resolution time of each synchronizer
+set logs [setting LAYOUT_CHECK_LOGS build/layout_checks]
+if {[file pathtype $logs] ne "absolute"} {
+    set logs [file join $project_dir $logs]
+}
+file mkdir $logs
+set resolution_file [file join $logs sync_resolution_$corner.txt]
+set out [open $resolution_file w]
+puts $out "corner $corner"
+puts $out "layout $layout_name"
+puts $out "verdict [expr {$stage_faults ? "FAIL" : "PASS"}]"
+foreach line $resolution_lines {
+    puts $out "synchronizer $line"
+}
+close $out
+puts "Wrote $resolution_file"
+
 # Suggest rows for the pending list
 if {[lindex $worst_delay 0] > $delay_limit} {
     puts "Suggested row for signoff/pending:"

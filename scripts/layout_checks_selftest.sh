@@ -43,13 +43,20 @@ grep -E '^(Moved|Wrote)' "$scratch/spoil.log" | sed 's/^/   /'
 moved_sink=$(cat "$scratch/clock_moved.txt")
 
 # Lower the Gray bus limits on the layout as given
+# Every Gray bus report here writes its synchronizer resolution times into the scratch folder, so
+# that the file of the real report, which sync-mtbf-layout reads, is left as it was.
 expect_fail gray_limits '^FAIL  u_lane_buffer0.u_write_sync .*delay over 0.1 ns, skew over 0.001 ns' \
-    env LAYOUT_CORNER=slow GRAY_DELAY_LIMIT=0.1 GRAY_SKEW_LIMIT=0.001 $openroad_run scripts/gray_bus_report.tcl
+    env LAYOUT_CORNER=slow LAYOUT_CHECK_LOGS="$scratch" GRAY_DELAY_LIMIT=0.1 GRAY_SKEW_LIMIT=0.001 \
+    $openroad_run scripts/gray_bus_report.tcl
 
 # Lengthen one pointer bit
 expect_fail gray_moved '^FAIL  u_lane_buffer0.u_write_sync .*skew over 1.0 ns' \
-    env LAYOUT_CORNER=slow LAYOUT_ODB="$scratch/gray_moved.odb" LAYOUT_PARASITICS=placement \
+    env LAYOUT_CORNER=slow LAYOUT_CHECK_LOGS="$scratch" LAYOUT_ODB="$scratch/gray_moved.odb" LAYOUT_PARASITICS=placement \
     $openroad_run scripts/gray_bus_report.tcl
+
+# Lower the limit between the two synchronizer stages
+expect_fail sync_stage_limit '^FAIL  u_lane_buffer0.u_write_sync .*delay and setup over 0.1 ns' \
+    env LAYOUT_CORNER=slow LAYOUT_CHECK_LOGS="$scratch" SYNC_STAGE_LIMIT=0.1 $openroad_run scripts/gray_bus_report.tcl
 
 # Move a core_clk sink away from its tree
 expect_fail clock_moved '^FAIL  core_clk .*skew over 0.6 ns' \

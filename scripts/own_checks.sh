@@ -46,7 +46,7 @@ fi
 
 # Run the checks that the command does not make
 if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
-    for target in scan-sim gray-bus-report clock-tree-report utilization-check no-topmetal2 model-check-views \
+    for target in scan-sim gray-bus-report sync-mtbf-layout clock-tree-report utilization-check no-topmetal2 model-check-views \
             workload-long-netlist workload-seeds-netlist lane-occupancy; do
         run "$target" make --no-print-directory "$target"
     done
