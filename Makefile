@@ -288,9 +288,19 @@ sync-mtbf:
 	bash scripts/sync_mtbf.sh
 
 # The same table from the resolution times that gray-bus-report measured on the final layout
-.PHONY: sync-mtbf-layout
+.PHONY: sync-mtbf-layout sync-mtbf-layout-selftest
 sync-mtbf-layout:
 	python3 scripts/sync_mtbf_table.py --measured $(BUILD_DIR)/layout_checks/sync_resolution_slow.txt
+
+# The same on the measured figures with one write pointer synchronizer cut to 0.2 ns of resolution
+sync-mtbf-layout-selftest:
+	mkdir -p $(BUILD_DIR)/layout_checks_selftest
+	sed 's/^\(synchronizer u_lane_buffer0.u_write_sync [a-z_0-9]* [0-9]*\) .*/\1 0.2/' \
+	    $(BUILD_DIR)/layout_checks/sync_resolution_slow.txt > $(BUILD_DIR)/layout_checks_selftest/sync_resolution_cut.txt
+	if python3 scripts/sync_mtbf_table.py --measured $(BUILD_DIR)/layout_checks_selftest/sync_resolution_cut.txt \
+	    > $(BUILD_DIR)/layout_checks_selftest/sync_mtbf_cut.log 2>&1; then \
+	  echo "FAIL: the MTBF check passed a 0.2 ns resolution time"; exit 1; fi
+	grep "SYNC MTBF FAIL" $(BUILD_DIR)/layout_checks_selftest/sync_mtbf_cut.log
 
 # Equivalence of the scorer with its bank-A word-0 read forced on (a surviving mutant), and its self-test
 .PHONY: scorer-equivalence scorer-equivalence-selftest

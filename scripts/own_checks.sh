@@ -62,7 +62,7 @@ fi
 
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
-    for target in scan-sim-selftest layout-checks-selftest check-floorplan-selftest model-check-views-selftest \
+    for target in scan-sim-selftest layout-checks-selftest sync-mtbf-layout-selftest check-floorplan-selftest model-check-views-selftest \
             lane-occupancy-selftest; do
         run "$target" make --no-print-directory "$target"
     done

@@ -197,6 +197,14 @@ def main():
         print(f"block MTBF falls to {target:.0e} years at tau {low * 1e12:.1f} ps "
               f"({low / TAU:.2f} x the fitted value)")
 
+    # Judge the layout against the plan's 10^6 years for the whole block
+    if arguments.measured:
+        years = log10_years(-math.log(block["two"]))
+        if years < 6:
+            print(f"SYNC MTBF FAIL: the block reaches 10^{years:.2f} years, under 10^6")
+            sys.exit(1)
+        print(f"SYNC MTBF PASS: the block reaches 10^{years:.2f} years, at least 10^6")
+
 
 if __name__ == "__main__":
     main()
