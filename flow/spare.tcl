@@ -130,29 +130,39 @@ foreach clock [all_clocks] {
     }
 }
 
+# List the free cluster places of an area by their distance from a point
+proc spare_candidates {left bottom right top centre_x centre_y} {
+    global core box_width box_height step site row_height
+    set candidates {}
+    for {set x $left} {$x + $box_width <= $right} {incr x $step} {
+        for {set y $bottom} {$y + $box_height <= $top} {incr y $step} {
+            set snapped_x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+            set snapped_y [expr {[$core yMin] + ($y - [$core yMin]) / [dbu $row_height] * [dbu $row_height]}]
+            set distance [expr {abs($snapped_x + $box_width / 2 - $centre_x) + abs($snapped_y + $box_height / 2 - $centre_y)}]
+            lappend candidates [list $distance $snapped_x $snapped_y]
+        }
+    }
+    return [lsort -integer -index 0 $candidates]
+}
+
 # Find each bin's cluster place: the bin centre, else the nearest free point in the bin
+# A bin without rows, such as the one under the log table east of the hit-count RAM, takes the
+# nearest free point within half a bin of it that no other cluster holds.
 set bin_width [expr {[$core dx] / $spare_bin_columns}]
 set bin_height [expr {[$core dy] / $spare_bin_rows}]
 set step [dbu $spare_search_step]
 set site [dbu $site_width]
 set places {}
+set homeless {}
 for {set row 0} {$row < $spare_bin_rows} {incr row} {
     for {set column 0} {$column < $spare_bin_columns} {incr column} {
         set left [expr {[$core xMin] + $column * $bin_width}]
         set bottom [expr {[$core yMin] + $row * $bin_height}]
         set centre_x [expr {$left + $bin_width / 2}]
         set centre_y [expr {$bottom + $bin_height / 2}]
-        set candidates {}
-        for {set x $left} {$x + $box_width <= $left + $bin_width} {incr x $step} {
-            for {set y $bottom} {$y + $box_height <= $bottom + $bin_height} {incr y $step} {
-                set snapped_x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
-                set snapped_y [expr {[$core yMin] + ($y - [$core yMin]) / [dbu $row_height] * [dbu $row_height]}]
-                set distance [expr {abs($snapped_x + $box_width / 2 - $centre_x) + abs($snapped_y + $box_height / 2 - $centre_y)}]
-                lappend candidates [list $distance $snapped_x $snapped_y]
-            }
-        }
         set found 0
-        foreach candidate [lsort -integer -index 0 $candidates] {
+        foreach candidate [spare_candidates $left $bottom [expr {$left + $bin_width}] [expr {$bottom + $bin_height}] \
+                $centre_x $centre_y] {
             lassign $candidate distance x y
             if {[spare_box_free $x $y [expr {$x + $box_width}] [expr {$y + $box_height}]]} {
                 lappend places [list $column $row $x $y $distance]
@@ -161,10 +171,43 @@ for {set row 0} {$row < $spare_bin_rows} {incr row} {
             }
         }
         if {!$found} {
-            puts "Spare bin ($column, $row): no free place"
+            lappend homeless [list $column $row $left $bottom $centre_x $centre_y]
         }
     }
 }
+foreach bin $homeless {
+    lassign $bin column row left bottom centre_x centre_y
+    set found 0
+    foreach candidate [spare_candidates [expr {max([$core xMin], $left - $bin_width / 2)}] \
+            [expr {max([$core yMin], $bottom - $bin_height / 2)}] \
+            [expr {min([$core xMax], $left + 3 * $bin_width / 2)}] \
+            [expr {min([$core yMax], $bottom + 3 * $bin_height / 2)}] $centre_x $centre_y] {
+        lassign $candidate distance x y
+        if {![spare_box_free $x $y [expr {$x + $box_width}] [expr {$y + $box_height}]]} {
+            continue
+        }
+        set clash 0
+        foreach place $places {
+            lassign $place - - other_x other_y
+            if {$x < $other_x + 2 * $box_width && $other_x < $x + 2 * $box_width &&
+                $y < $other_y + 2 * $box_height && $other_y < $y + 2 * $box_height} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash} {
+            lappend places [list $column $row $x $y $distance]
+            puts [format "Spare bin (%d, %d): no free place inside, cluster %.1f um from its centre" $column $row \
+                [microns $distance]]
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        puts "Spare bin ($column, $row): no free place"
+    }
+}
+set places [lsort -integer -index 1 [lsort -integer -index 0 $places]]
 
 # Find the supply nets
 # The spare cells are joined to them here, because global_connect skips dont_touch cells (ODB-0383).
