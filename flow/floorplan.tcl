@@ -195,12 +195,13 @@ proc trim_rows {west south north} {
         [microns $south] [microns $north] $trimmed]
 }
 
-# Keep cells out of the corner east of the log table
-# Global placement filled it with scorer flops, which reach codebook0's pins only through the channel at
-# the east edge or round the codebook's west end, and their nets overflowed global routing there. The
-# rows are cut back, because a placement blockage there held the fenced monitor stages still in global
-# placement until it diverged (GPL-0305).
-trim_rows [expr {[[[dict get $macros log_table] getBBox] xMax] + [dbu $macro_halo]}] \
+# Keep cells out of the band above codebook0 east of the hit-count RAM
+# Global placement filled it with scorer cells, which reach codebook0's pins and the rest of the scorer
+# only through the channel at the east edge or round the codebook's west end. East of the log table
+# their nets overflowed global routing, and under it a sg13g2_nand3_1 drove 0.50 pF round the
+# codebook's east end, -6.9 ns at the first timing ECO. The rows are cut back, because a placement
+# blockage there held the fenced monitor stages still in global placement until it diverged (GPL-0305).
+trim_rows [expr {[[[dict get $macros hit_count] getBBox] xMax] + [dbu $macro_halo]}] \
     [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}] [$core yMax]
 
 # Keep the channel east of the codebook1 and LLR buffer stack free for routing
