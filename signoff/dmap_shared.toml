@@ -32,8 +32,36 @@ reason = "the scan chains are stitched by location after global placement, and t
 
 # Registers that synthesis merged
 [[retimed]]
-registers = ["u_symbol_scorer.maximum_q", "u_symbol_scorer.difference_q", "u_symbol_scorer.e_index_q", "u_slot_accumulate.open_next_q", "u_slot_accumulate.update_slot_q", "u_lane_buffer*.write_binary_q", "u_flux_update.background_q", "tag_open_sel"]
-reason = "Yosys merges registers that always hold equal values: copies in the scorer's compare tree and the accumulator's pipeline, and the top bit of each lane buffer's binary and Gray write pointers, so these RTL registers have no partner of their own in the netlist"
+registers = ["u_lane_buffer*.write_binary_q[4]"]
+reason = "a Gray code keeps the top bit of its binary count, so write_binary_q[4] and write_gray_q[4] load the same bit of write_next on the same enable and reset, and Yosys keeps only write_gray_q[4]"
+
+[[retimed]]
+registers = ["u_lane_buffer*.newest_valid_q"]
+reason = "newest_seen_q loads the next value of newest_valid_q masked with flush, and flush clears newest_valid_q in the same cycle, so the two are equal in every cycle and Yosys keeps only newest_seen_q"
+
+[[retimed]]
+registers = ["u_flux_update.background_q[1]"]
+reason = "the background is either all ones or the guard count shifted left by two, so its two low bits are always equal, and Yosys keeps only background_q[0]"
+
+[[retimed]]
+registers = ["u_slot_accumulate.open_next_q[1]", "u_slot_accumulate.open_next_q[2]", "u_slot_accumulate.open_next_q[3]", "u_slot_accumulate.open_next_q[4]", "u_slot_accumulate.open_next_q[5]",
+             "u_slot_accumulate.open_next_q[6]", "u_slot_accumulate.open_next_q[7]", "u_slot_accumulate.open_next_q[8]", "u_slot_accumulate.open_next_q[9]", "u_slot_accumulate.open_next_q[10]",
+             "u_slot_accumulate.open_next_q[11]", "u_slot_accumulate.open_next_q[12]", "u_slot_accumulate.open_next_q[13]", "u_slot_accumulate.open_next_q[14]", "u_slot_accumulate.open_next_q[15]"]
+reason = "bits 15 to 1 of open_next_q and complete_from_q clear at reset and at a marker and load head_symbol_next_q when a symbol opens, so Yosys keeps only those of complete_from_q. Bit 0 has its own flip-flop because open_next_q resets to 1"
+
+[[retimed]]
+registers = ["u_slot_accumulate.update_slot_q[1]"]
+reason = "the ring base steps by 20 from 0, so the two low bits of ring_base_q and open_base_q are always 0 and update_addr_q[0] loads head_slot_q[1] on the same enable as update_slot_q[1], and Yosys keeps only update_addr_q[0]"
+
+[[retimed]]
+registers = ["tag_open_sel"]
+reason = "the accumulator's tag_open_sel_q, which drives tag_open_sel, resets to 0 and loads cb_select when a symbol opens, exactly as open_tag_q does, so Yosys keeps only open_tag_q"
+
+[[retimed]]
+registers = ["u_symbol_scorer.e_index_q[0][2]", "u_symbol_scorer.e_index_q[0][3]", "u_symbol_scorer.e_index_q[0][4]", "u_symbol_scorer.e_index_q[0][5]", "u_symbol_scorer.e_index_q[0][6]", "u_symbol_scorer.e_index_q[0][7]",
+             "u_symbol_scorer.e_index_q[2][2]", "u_symbol_scorer.e_index_q[2][3]", "u_symbol_scorer.e_index_q[2][4]", "u_symbol_scorer.e_index_q[2][5]", "u_symbol_scorer.e_index_q[2][6]", "u_symbol_scorer.e_index_q[2][7]",
+             "u_symbol_scorer.e_index_q[3][2]", "u_symbol_scorer.e_index_q[3][3]", "u_symbol_scorer.e_index_q[3][4]", "u_symbol_scorer.e_index_q[3][5]", "u_symbol_scorer.e_index_q[3][6]", "u_symbol_scorer.e_index_q[3][7]"]
+reason = "each e_index_q[j] loads 4 * d_group_q + j, so bits 7 to 2 hold d_group_q for every codeword, and Yosys keeps them only in e_index_q[1]"
 
 # Reserved input bits
 [[allow]]
