@@ -35,7 +35,7 @@ place: detail_place timing check-placement
 cts: $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
-timing-eco: $(BUILD_DIR)/9_2_eco.odb
+timing-eco: $(BUILD_DIR)/9_3_eco.odb
 final: $(BUILD_DIR)/final/6_final.odb
 gds: $(BUILD_DIR)/final/6_final.gds
 route: final gds
@@ -68,16 +68,19 @@ $(eval $(call stage,7_cts,7_1_cts,cts_mirror))
 $(eval $(call stage,8_global_route,7_cts,global_route))
 $(eval $(call stage,9_detail_route,8_global_route,detail_route))
 
-# Two rounds of timing ECO on the routed design, the second from the first one's result
-$(BUILD_DIR)/9_1_eco.odb $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl flow/extract.tcl $(FLOW_TCL) $(SDC)
+# Three rounds of timing ECO on the routed design, each from the one before
+# On the release 1.5 netlist the second round's repair reached +0.061 ns on its estimate and -0.057 ns
+# on the rerouted wires (u_lane_buffer0.head_word through the merge's unaligned-lane logic).
+$(BUILD_DIR)/9_1_eco.odb $(BUILD_DIR)/9_2_eco.odb $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_%_eco.odb: flow/eco.tcl flow/extract.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs
 	start=$$(date +%s); ECO_ROUND=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/9_$*_eco.log; \
 	echo "9_$*_eco $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
 $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb
 $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb
+$(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_2_eco.odb
 
 # Final database, netlist and parasitics
-$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_2_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
+$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_3_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
 	start=$$(date +%s); $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log; \
 	echo "10_final $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
