@@ -102,9 +102,10 @@ global_route -start_incremental
 # Long wires are left whole here. Split on the routed wires, a net of 450 um got a sg13g2_buf_1 at
 # 350 um from its sg13g2_xor2_1 driver, and rerouted the xor drove 0.30 pF at a slew of 3.85 ns:
 # -1.28 ns at sign-off. Setup repair aims past zero and may buffer in every round, since the
-# rerouted nets come out longer than their estimates.
+# rerouted nets come out longer than their estimates: on the release 1.5 netlist a path repaired to
+# +0.061 ns came back at -0.057 ns, and one repaired to +0.021 ns at -0.050 ns.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.05
+set eco_setup_margin 0.15
 set eco_max_transition 0.75
 
 # Buffer the weak gates that drive long routed wires

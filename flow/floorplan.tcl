@@ -201,7 +201,13 @@ proc trim_rows {west south north} {
 # their nets overflowed global routing, and under it a sg13g2_nand3_1 drove 0.50 pF round the
 # codebook's east end, -6.9 ns at the first timing ECO. The rows are cut back, because a placement
 # blockage there held the fenced monitor stages still in global placement until it diverged (GPL-0305).
+# A strip under the log table keeps its rows for the table's own registers: without it log_data_q sat
+# west of the cut and its read path lost 1.0 ns to the wire (-0.055 ns at the final stage).
+set log_table_box [[dict get $macros log_table] getBBox]
 trim_rows [expr {[[[dict get $macros hit_count] getBBox] xMax] + [dbu $macro_halo]}] \
+    [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}] \
+    [expr {[$log_table_box yMin] - [dbu $macro_halo] - [dbu $log_table_strip_height]}]
+trim_rows [expr {[$log_table_box xMax] + [dbu $macro_halo]}] \
     [expr {[[[dict get $macros codebook0] getBBox] yMax] + [dbu $macro_halo]}] [$core yMax]
 
 # Keep the channel east of the codebook1 and LLR buffer stack free for routing

@@ -37,6 +37,7 @@ set west_strip_width 250.0
 set monitor_slice_width 90.0
 set monitor_stage_depth 220.0
 set weighting_band_height 193.0
+set log_table_strip_height 30.0
 set slot_band_height 203.0
 set macro_channel 30.0
 set stack_channel 80.0
