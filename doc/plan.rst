@@ -234,42 +234,50 @@ allows.
 
 The synchronizer flip-flop (``sg13g2_sdfrbpq_1``) was simulated in ngspice
 from the kit's transistor netlist at the slow corner (1.08 V, 125 C, slow
-devices, ``make sync-mtbf``): its resolution time constant is about 108 ps and its
-metastability window about 3 x 10\ :sup:`-11` s. The resolution time is
-the period less 0.40 ns of clock to output, 0.35 ns of setup, 0.10 ns of
-wire and the clock skew (0.49 ns on ``core_clk``, 0.16 ns on a lane clock,
-0.5 ns taken for ``reg_clk``). The mean time between failures assumes every
-bit changes at its bound rate.
+devices, ``make sync-mtbf``): its resolution time constant is about 108 ps and
+its metastability window about 3 x 10\ :sup:`-11` s. The constraints bound the
+path from each first stage to its second stage, data delay and setup
+together, to 1.2 ns in both modes, so no repair cell can sit between the
+stages. The resolution time of each bit is the period less that delay, the
+second stage's setup and any clock skew that brings the second stage's clock
+before the first's. ``make gray-bus-report`` measures it on the routed layout
+at the slow corner, and ``make sync-mtbf-layout`` computes the table below
+from those figures and fails under 10\ :sup:`6` years for the block. The mean
+time between failures assumes every bit changes at its bound rate. The
+figures are from the final database of the development run of 7511f48.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
      - Bits
-     - Resolution time
+     - Resolution time, worst bit
      - MTBF, every bit (years)
    * - write pointers and drop counters into ``core_clk``, two stages
      - 36
-     - 5.93 ns (55 time constants)
-     - 10\ :sup:`9.4`
+     - 6.528 ns (60 time constants)
+     - 10\ :sup:`11.8`
    * - read pointers into the lane clocks, two stages
      - 20
-     - 14.99 ns
-     - 10\ :sup:`46`
+     - 15.237 ns
+     - 10\ :sup:`47`
    * - request into ``core_clk``, two stages
      - 1
-     - 5.93 ns
-     - 10\ :sup:`11.3`
+     - 6.566 ns
+     - 10\ :sup:`13.9`
    * - acknowledge into ``reg_clk``, two stages
      - 1
-     - 38.65 ns
-     - 10\ :sup:`143`
+     - 39.308 ns
+     - 10\ :sup:`146`
 
-The block as a whole fails about once in 2 x 10\ :sup:`9` years at the slow
-corner. The figure rests on one cell without layout parasitics, which
-raise the time constant. Up to 1.16 times the simulated constant the
-block still reaches 10\ :sup:`6` years. A third stage would add a core cycle to
-every path of the table above and cost the buffer about a third of a word.
+On that layout the stages are 0.33 to 0.39 ns apart, with up to 0.37 ns of
+setup and at most 0.05 ns of skew against the resolution. The flush and
+reset synchronizers have at least 6.471 ns. The block as a whole fails about
+once in 6 x 10\ :sup:`11` years at the slow corner. The figure rests on one
+cell without layout parasitics, which raise the time constant. Up to 1.28
+times the simulated constant the block still reaches 10\ :sup:`6` years. A
+third stage would add a core cycle to every path of the table above and
+cost the buffer about a third of a word.
 
 Resets
 ------
