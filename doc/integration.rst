@@ -8,17 +8,16 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Release 1.5 is a new layout from synthesis, and its run is not done yet,
-so the figures in this guide are those of earlier layouts. Every figure
-comes from the release run of the second closure pass (run record "Second
-closure pass"), one ``make signoff`` in a clean clone of commit 507dd91,
-except where a figure names another run. Clock, pin and port
-timing figures are read from the hand-off views of the release run
-(``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``, ``dmap_fast.lib``,
-``dmap_clocks.txt`` and ``dmap_pins.txt``), and the scan chains from its
-final database. Power and IR drop are the figures of its sign-off report.
-``make views`` writes every figure that comes from the views again on each
-run.
+Every figure in this guide is of release 1.5, a new layout from
+synthesis, and comes from the development run of release 1.5, a build of
+the sources of commit 7511f48, except where a figure names another run.
+Clock, pin and port timing figures are read from the hand-off views of
+that run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
+``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``), and the scan
+chains from its chain report. Power and IR drop are the figures of the
+sign-off command's ``power`` and ``ir`` checks on that run's final
+database. ``make views`` writes every figure that comes from the views
+again on each run.
 
 Outline
 -------
@@ -47,10 +46,11 @@ supply pins.
 Pins
 ----
 
-Signal pins are 0.2 um wide and 0.72 um deep, at a pitch of 0.42 um. They
-lie on Metal3 on the west and east edges and on Metal2 on the north and
-south edges. Offsets are measured from the die's south-west corner, along y
-on the west and east edges and along x on the north and south edges.
+Signal pins are 0.2 um wide and 0.72 um deep. They lie on Metal3 at a
+pitch of 0.42 um on the west and east edges, and on Metal2 at a pitch of
+0.48 um on the north and south edges. Offsets are measured from the die's
+south-west corner, along y on the west and east edges and along x on the
+north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +127,24 @@ to check.
 
    * - Figure
      - Value
+     - Specification's limit
    * - Power at the workload, typical corner (1.20 V, 25 C)
-     - 103.9 mW
+     - 105.9 mW
+     - none
    * - Mean supply current at 1.20 V
-     - 86.6 mA
+     - 88.3 mA
+     - none
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.091% on ``VDD`` (1.09 mV), 0.107% on ``VSS`` (1.28 mV)
+     - 0.090% on ``VDD`` (1.08 mV), 0.099% on ``VSS`` (1.19 mV)
+     - 3% per rail
 
 The power is the sign-off figure for the sustained workload of the
 testbench (30 M events/s per lane), with switching activity from that run
-and extracted parasitics. The drop of your grid, from the pads to the
-crossings, adds to the block's drop. The sum must stay within the
-specification's 3% per rail, which leaves your grid about 2.89%.
+and extracted parasitics. Glitch power is left out, because the activity
+comes from a simulation without cell delays. The drop of your grid, from
+the pads to the crossings, adds to the block's drop. The sum must stay
+within the specification's 3% per rail, which leaves your grid 2.91% on
+``VDD`` and 2.90% on ``VSS``.
 
 Clocks
 ------
@@ -174,7 +180,7 @@ arrival that the port budgets count from, are in ``dmap_clocks.txt``.
 They are rising-edge arrivals at every register clock pin, flip-flops and
 SRAM clock pins alike, on extracted wires and without derates, with a
 0.1 ns transition at the clock pin and no driving cell, so your clock
-driver adds its own delay (release run of release 1.4).
+driver adds its own delay.
 
 .. list-table::
    :header-rows: 1
@@ -184,29 +190,35 @@ driver adds its own delay (release run of release 1.4).
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.834 / 2.028 / 2.303
-     - 1.332
-     - 0.945
+     - 1.812 / 2.038 / 2.247
+     - 1.341
+     - 0.953
    * - ``lane_clk0``
-     - 0.931 / 1.030 / 1.076
-     - 0.685
-     - 0.483
+     - 1.033 / 1.127 / 1.169
+     - 0.745
+     - 0.524
    * - ``lane_clk1``
-     - 0.991 / 1.034 / 1.072
-     - 0.686
-     - 0.483
-   * - ``lane_clk2``
-     - 0.987 / 1.019 / 1.068
+     - 0.995 / 1.018 / 1.057
      - 0.674
-     - 0.472
+     - 0.473
+   * - ``lane_clk2``
+     - 0.959 / 1.040 / 1.101
+     - 0.685
+     - 0.478
    * - ``lane_clk3``
-     - 1.015 / 1.048 / 1.114
-     - 0.697
-     - 0.491
+     - 1.011 / 1.043 / 1.075
+     - 0.692
+     - 0.487
    * - ``reg_clk``
-     - 0.917 / 0.931 / 0.997
-     - 0.629
-     - 0.458
+     - 0.797 / 0.807 / 0.831
+     - 0.547
+     - 0.398
+
+The latest arrival, 2.247 ns on ``core_clk`` at the slow corner, is
+0.453 ns inside the specification's 2.7 ns insertion cap. The spread from
+the earliest to the latest register is 0.435 ns on ``core_clk`` against the
+specification's 0.6 ns skew, and at most 0.142 ns on a lane clock
+(``lane_clk2``) against 0.5 ns.
 
 What your clock trees must provide:
 
@@ -221,9 +233,9 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (0.93 ns at slow). The 16 ns budgets leave ample room. The
+  arrival (0.81 ns at slow). The 16 ns budgets leave ample room. The
   register port's held flops sit beside the register decode in the middle
-  of the core, so its tree is deeper than its 57 registers suggest.
+  of the core, so its tree is deeper than its 58 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
   ``test_mode`` is 1.
 
@@ -365,19 +377,19 @@ enable. Both stages are on scan chains.
      - Slow
      - Fast
    * - ``mon_in`` setup at the pin
-     - -0.95 to -0.54 ns
-     - -0.48 to -0.34 ns
+     - -1.00 to -0.64 ns
+     - -0.50 to -0.38 ns
    * - ``mon_in`` hold at the pin
-     - 0.65 to 1.02 ns
-     - 0.37 to 0.51 ns
+     - 0.75 to 1.08 ns
+     - 0.41 to 0.53 ns
    * - ``mon_out`` clock to output at 10 fF
-     - 2.52 to 2.84 ns
-     - 1.14 to 1.24 ns
+     - 2.56 to 2.90 ns
+     - 1.18 to 1.28 ns
 
 The figures are flat timing of the block's netlist with its parasitics, at a
-0.1 ns input transition, without derates or a driving cell (``make
-model-check-views`` on the release run of release 1.4), and the timing
-models give the same within 2 ps.
+0.1 ns input transition, without derates or a driving cell (the flat
+measurement of the model check, ``scripts/model_vs_flat.tcl``, on the views
+of the development run), and the timing models give the same within 2 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
@@ -403,15 +415,16 @@ clock pin carries the test clock. Chain ``i`` runs from ``scan_in[i]`` to
      - Flip-flops per chain
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
-     - 521
+     - 523 on chain 0, 522 on the others
    * - 4
      - ``reg_clk``
-     - 57
+     - 58
    * - 5 to 16
      - ``core_clk``
-     - 590 or 591
+     - 595 or 596
 
-The flow writes the first and last flip-flop of every chain to
+The longest chain, 596 flip-flops, is within the specification's limit of
+about 600. The flow writes the first and last flip-flop of every chain to
 ``reports/scan_chains.rpt`` in its build folder.
 
 Views
@@ -474,8 +487,8 @@ What was not checked
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
   model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
-  the release run of release 1.4 every model arc lies within 2 ps of flat
-  timing.
+  the views of the development run of release 1.5 every model arc lies
+  within 2 ps of flat timing, and the check passes at all three corners.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
@@ -489,4 +502,6 @@ What was not checked
   leave a lane so, see the design review before relying on event order.
   Release 1.5 fixes them in a new layout from synthesis, together with the
   alignment of a lane after an overflow. It is not signed off yet, and no
-  view of it is committed.
+  view of it is committed. The flow's final report of the development run
+  whose figures this guide gives shows setup at -0.055 ns at the slow
+  corner (-0.104 ns in total) and hold at 0.050 ns at the fast corner.
