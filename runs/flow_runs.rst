@@ -435,6 +435,52 @@ give the cause and the fix.
      - 0 router violations; sign-off routing: 2,183 open nets
      - 1,288,800 (sign-off)
      - ``functional_eco_development.rst``
+   * - Release 1.5, first development run
+     - a5444b0
+     - second timing ECO round, stopped
+     - -0.001 after the tree; -3.349 at global route; -5.489 after the
+       first timing ECO (u_symbol_scorer.d_metric_a_q, round codebook0)
+     - -7.081 at global route
+     - 0.052 fast at global route
+     - 0
+     - 0 (router)
+     - not read
+     - Release 1.5
+   * - Release 1.5, rows cut back over the whole band above codebook0
+     - 5ccd98f with floorplan (b)
+     - global route, stopped
+     - -0.041 after the tree; -0.728 at global route (maximum_q)
+     - -9.858 at global route
+     - 0.080 fast at global route
+     - 0
+     - not run
+     - not read
+     - Release 1.5
+   * - Release 1.5, rows cut back east of the hit-count RAM, three timing
+       ECO rounds
+     - 5ccd98f with floorplan (a) and the third round, as committed in
+       7511f48
+     - GDS, views, sign-off command (SIGNOFF FAIL: slack, electrical,
+       record)
+     - -0.084 after the tree; -0.149 at global route; -0.055 (sign-off,
+       u_flux_update.log_data_q from the log table)
+     - -0.104 (sign-off, 2 endpoints)
+     - 0.050 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,291,200
+     - Release 1.5
+   * - Release 1.5, strip of rows under the log table, ECO setup margin
+       0.15 ns (development run, views committed)
+     - dfcd39a
+     - GDS and views; sign-off command not run
+     - 0.096 placed; 0.105 at global route; 0.232 (flow's final report)
+     - 0
+     - 0.062 slow, 0.051 fast (flow's final report)
+     - 0
+     - 0 (router)
+     - not read
+     - Release 1.5
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::
