@@ -8,15 +8,17 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Every figure in this guide is of release 1.5, a new layout from
-synthesis, and comes from the development run of release 1.5, a build of
-the sources of commit 7511f48, except where a figure names another run.
-Clock, pin and port timing figures are read from the hand-off views of
+Every figure in this guide is of the candidate layout of release 1.5, a
+new layout from synthesis that is not signed off yet, and comes from its
+development run of commit dfcd39a, except where a figure names another
+run. Clock, pin and port timing figures are read from the hand-off views of
 that run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
 ``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``), and the scan
 chains from its chain report. Power and IR drop are the figures of the
-sign-off command's ``power`` and ``ir`` checks on that run's final
-database. ``make views`` writes every figure that comes from the views
+sign-off command's ``power`` and ``ir`` checks on the final database of the
+development run of 7511f48, whose layout differs from dfcd39a's in the rows
+under the log table and the timing ECO; the command has not run on
+dfcd39a's layout. ``make views`` writes every figure that comes from the views
 again on each run.
 
 Outline
@@ -190,35 +192,35 @@ driver adds its own delay.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.812 / 2.038 / 2.247
-     - 1.341
-     - 0.953
+     - 1.854 / 2.042 / 2.329
+     - 1.345
+     - 0.957
    * - ``lane_clk0``
-     - 1.033 / 1.127 / 1.169
-     - 0.745
-     - 0.524
+     - 1.047 / 1.120 / 1.151
+     - 0.741
+     - 0.522
    * - ``lane_clk1``
-     - 0.995 / 1.018 / 1.057
-     - 0.674
-     - 0.473
+     - 0.991 / 1.011 / 1.040
+     - 0.669
+     - 0.469
    * - ``lane_clk2``
-     - 0.959 / 1.040 / 1.101
+     - 1.009 / 1.037 / 1.081
      - 0.685
-     - 0.478
+     - 0.480
    * - ``lane_clk3``
-     - 1.011 / 1.043 / 1.075
-     - 0.692
-     - 0.487
+     - 1.020 / 1.059 / 1.117
+     - 0.703
+     - 0.494
    * - ``reg_clk``
-     - 0.797 / 0.807 / 0.831
-     - 0.547
-     - 0.398
+     - 0.797 / 0.823 / 0.842
+     - 0.560
+     - 0.409
 
-The latest arrival, 2.247 ns on ``core_clk`` at the slow corner, is
-0.453 ns inside the specification's 2.7 ns insertion cap. The spread from
-the earliest to the latest register is 0.435 ns on ``core_clk`` against the
-specification's 0.6 ns skew, and at most 0.142 ns on a lane clock
-(``lane_clk2``) against 0.5 ns.
+The latest arrival, 2.329 ns on ``core_clk`` at the slow corner, is
+0.371 ns inside the specification's 2.7 ns insertion cap. The spread from
+the earliest to the latest register is 0.475 ns on ``core_clk`` against the
+specification's 0.6 ns skew, and at most 0.104 ns on a lane clock
+(``lane_clk0``) against 0.5 ns.
 
 What your clock trees must provide:
 
@@ -233,7 +235,7 @@ What your clock trees must provide:
   0.8 and 7.2 ns after the clock edge at the block's pins. The lane clocks
   need no balancing with any other clock.
 * ``reg_clk``: balance the register port's master to the block's mean
-  arrival (0.81 ns at slow). The 16 ns budgets leave ample room. The
+  arrival (0.82 ns at slow). The 16 ns budgets leave ample room. The
   register port's held flops sit beside the register decode in the middle
   of the core, so its tree is deeper than its 58 registers suggest.
 * Scan shift: switch every clock pin to the 25 MHz test clock while
@@ -377,19 +379,20 @@ enable. Both stages are on scan chains.
      - Slow
      - Fast
    * - ``mon_in`` setup at the pin
-     - -1.00 to -0.64 ns
-     - -0.50 to -0.38 ns
+     - -0.94 to -0.50 ns
+     - -0.47 to -0.32 ns
    * - ``mon_in`` hold at the pin
-     - 0.75 to 1.08 ns
-     - 0.41 to 0.53 ns
+     - 0.58 to 1.02 ns
+     - 0.34 to 0.50 ns
    * - ``mon_out`` clock to output at 10 fF
-     - 2.56 to 2.90 ns
-     - 1.18 to 1.28 ns
+     - 2.51 to 2.90 ns
+     - 1.14 to 1.27 ns
 
 The figures are flat timing of the block's netlist with its parasitics, at a
 0.1 ns input transition, without derates or a driving cell (the flat
 measurement of the model check, ``scripts/model_vs_flat.tcl``, on the views
-of the development run), and the timing models give the same within 2 ps.
+of the development run). On the views of the development run of 7511f48
+the timing models gave the same within 2 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
@@ -415,7 +418,7 @@ clock pin carries the test clock. Chain ``i`` runs from ``scan_in[i]`` to
      - Flip-flops per chain
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
-     - 523 on chain 0, 522 on the others
+     - 523 on chains 0, 1 and 3, 522 on chain 2
    * - 4
      - ``reg_clk``
      - 58
@@ -487,8 +490,9 @@ What was not checked
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
   model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
-  the views of the development run of release 1.5 every model arc lies
-  within 2 ps of flat timing, and the check passes at all three corners.
+  the views of the development run of 7511f48 every model arc lay within
+  2 ps of flat timing, and the check passed at all three corners. It has
+  not run on the views of dfcd39a.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
@@ -501,7 +505,9 @@ What was not checked
   a core reset inside a setup window of the register port. If the chip can
   leave a lane so, see the design review before relying on event order.
   Release 1.5 fixes them in a new layout from synthesis, together with the
-  alignment of a lane after an overflow. It is not signed off yet, and no
-  view of it is committed. The flow's final report of the development run
-  whose figures this guide gives shows setup at -0.055 ns at the slow
-  corner (-0.104 ns in total) and hold at 0.050 ns at the fast corner.
+  alignment of a lane after an overflow (row E10). It is not signed off
+  yet. The views of its candidate layout (dfcd39a) are committed, and the
+  flow's final report of that run shows setup at 0.232 ns at the slow
+  corner and hold at 0.051 ns at the fast corner. The sign-off command ran
+  on the layout before it (7511f48) and failed on setup (-0.055 ns) and on
+  the log table's output capacitance, which dfcd39a's floorplan fixes.
