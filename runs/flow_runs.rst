@@ -473,8 +473,9 @@ give the cause and the fix.
    * - Release 1.5, strip of rows under the log table, ECO setup margin
        0.15 ns (development run, views committed)
      - dfcd39a
-     - GDS and views; sign-off command not run
-     - 0.096 placed; 0.105 at global route; 0.232 (flow's final report)
+     - GDS and views; sign-off slack and electrical alone (both passed)
+     - 0.096 placed; 0.105 at global route; 0.232 (flow's final report),
+       0.232 (sign-off slack)
      - 0
      - 0.062 slow, 0.051 fast (flow's final report)
      - 0

@@ -178,5 +178,13 @@ Stage times: global placement 153, detailed placement
 96, clock tree 266 and mirroring 82, global route
 893, detailed route 1607, ECO rounds 1144, 917 and
 537, final 146, seconds each. Its views are committed in
-``views/``. The sign-off command, the own checks and the release run have
+``views/``. The sign-off command's ``slack`` and ``electrical`` checks,
+run alone on that build (``--only slack,electrical``, 12 threads, its own
+output folder), passed::
+
+    PASS  electrical   19 of 19 items passed, 137 s
+    PASS  slack        36 of 36 items passed, 137 s
+    figures: period_ns=7.272 setup_slack_ns=0.23151 hold_slack_ns=0.05088
+
+The rest of the sign-off command, the own checks and the release run have
 not run on this layout.

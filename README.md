@@ -33,7 +33,9 @@ functional ECO that was planned for rows D8 to D10 was dropped for it.
 The layout of commit dfcd39a is the candidate. Its development run
 (`runs/release_1_5.rst`) routed with no router violation and ended at
 0.232 ns of setup at the slow corner and 0.051 ns of hold at the fast
-corner in the flow's final report. Its hand-off views are committed
+corner in the flow's final report; the sign-off command's `slack` and
+`electrical` checks alone (`--only`) passed on it, at +0.232 ns setup and
++0.051 ns hold. Its hand-off views are committed
 in `views/`, so that the release run, one uninterrupted
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with `build/` under
 /var/cache (about two and a half hours), can rebuild and compare them. The
@@ -298,8 +300,9 @@ and the integration notes. Release 1.4 is signed off (`SIGNOFF PASS`,
 `signoff/pending` empty).
 
 Open: release 1.5's layout. The candidate of dfcd39a is routed and its
-views are committed; the sign-off command and the own checks have not run
-on it, and its release run is still to come.
+views are committed; of the sign-off command only `slack` and `electrical`
+have run on it (both passed), the own checks have not, and its release run
+is still to come.
 
 Missed: the size of about 32,000 instances (51,696 cells in the development
 run of 7511f48).
