@@ -482,6 +482,17 @@ give the cause and the fix.
      - 0 (router)
      - not read
      - Release 1.5
+   * - release run of release 1.5
+     - ecea607 (flow inputs as dfcd39a)
+     - GDS, views, full sign-off run and own checks (SIGNOFF PASS, every own
+       check passed)
+     - 0.232 slow (sign-off)
+     - 0
+     - 0.051 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,293,800 (sign-off)
+     - Release 1.5
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

@@ -186,5 +186,135 @@ output folder), passed::
     PASS  slack        36 of 36 items passed, 137 s
     figures: period_ns=7.272 setup_slack_ns=0.23151 hold_slack_ns=0.05088
 
-The rest of the sign-off command, the own checks and the release run have
-not run on this layout.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of ecea607,
+whose flow inputs are those of dfcd39a, with ``build/`` under /var/cache
+and 8 threads, uninterrupted, from 14:29 to 17:20 UTC on 2026-12-27.
+
+Every database of the release run, from ``1_synth.odb`` to ``9_3_eco.odb``
+and ``final/6_final.odb``, is the same byte for byte as the development
+run's (``cmp``), and so are the final netlist and the six committed views.
+The parasitics differ only in their date line, and the GDS files only in
+the time stamps of their library and cell headers (records BGNLIB and
+BGNSTR).
+
+The sign-off command ran on 7 threads beside the own checks and ended::
+
+    SIGNOFF PASS dmap: 30 passed; not applicable: frozen, levels, faults, record
+
+    figures: bench_symbol_cycles=64 bench_llr_latency_cycles=92 synth_cells=51696
+    die_area_um2=3.2192e+06 core_area_um2=3.1403e+06 cell_area_um2=1.2938e+06
+    wire_length_um=5.1692e+06 power_mw=106.42 period_ns=7.272 setup_slack_ns=0.23151
+    hold_slack_ns=0.05088 timed_endpoints=40107 exceptions=30 excepted_endpoints=1542
+    max_delays_ns=6.2 llr_latency_over_symbol=28
+
+Every own check and self-test passed. Of the layout
+(``build/dmap/logs/own_checks_signoff.txt``)::
+
+    scan-sim passed in 78 s
+    gray-bus-report passed in 137 s
+    sync-mtbf-layout passed in 1 s
+    clock-tree-report passed in 130 s
+    utilization-check passed in 4 s
+    no-topmetal2 passed in 2 s
+    model-check-views passed in 95 s
+    workload-long-netlist passed in 450 s
+    workload-seeds-netlist passed in 2372 s
+    lane-occupancy passed in 148 s
+    scan-sim-selftest passed in 191 s
+    layout-checks-selftest passed in 221 s
+    sync-mtbf-layout-selftest passed in 0 s
+    check-floorplan-selftest passed in 159 s
+    model-check-views-selftest passed in 82 s
+    lane-occupancy-selftest passed in 27 s
+    signoff_command passed in 4097 s
+
+and of the RTL, beside the flow (``build/dmap/logs/own_checks_rtl.txt``)::
+
+    four-state passed in 3 s
+    workload-long passed in 285 s
+    lost-marker-seeds passed in 293 s
+    merge-proofs passed in 989 s
+    reg-port-reset passed in 1 s
+    four-state-selftest passed in 5 s
+    workload-long-selftest passed in 526 s
+    workload-seeds-selftest passed in 8 s
+    merge-proofs-selftest passed in 76 s
+    reg-port-reset-selftest passed in 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run of release 1.5
+     - Release run of release 1.4
+   * - setup slack, slow
+     - 0.232 ns (``u_symbol_scorer.f_sum_q[41]`` to ``maximum_q[0][102]``)
+     - 0.058 ns
+   * - hold slack, fast
+     - 0.051 ns
+     - 0.050 ns
+   * - clock pin slew, typical (limit 150 ps)
+     - 81.5 ps (``u_reg_port.u_ack_sync.q``)
+     - 98.7 ps
+   * - SRAM input slew, slow (limit 0.595 ns)
+     - 0.512 ns (``u_ring_bank_a`` ``B_DIN[8]``)
+     - 0.446 ns
+   * - power at the workload, typical
+     - 106.4 mW
+     - 105.3 mW
+   * - IR drop, VDD / VSS
+     - 0.108% / 0.106%
+     - 0.142% / 0.145%
+   * - cell area
+     - 1,293,805 um2
+     - 1,258,954 um2
+   * - core_clk insertion / skew, slow
+     - 2.574 / 0.468 ns
+     - 2.542 / 0.461 ns
+   * - held address / write data skew, slow
+     - 0.304 / 0.275 ns
+     - 0.285 / 0.234 ns
+   * - synchronizer stages, delay / setup, slow (bound 1.2 ns together)
+     - 0.33 to 0.45 / at most 0.39 ns
+     - not bounded
+   * - block synchronizer MTBF, slow
+     - 10^11.71 years
+     - not measured on the layout
+   * - timing models against flat timing
+     - within 2 ps
+     - within 2 ps
+   * - coverage, lines / branches
+     - 99.88% / 98.93%
+     - 100% / 98.92%
+
+The two lines that no bench run reaches are lines 147 and 148 of
+``rtl/reg_port.sv``: the acknowledge phase left to the release phase when a
+core reset has stopped the core and the master has already lowered
+``reg_req`` (row D10). The sign-off command counts coverage over the bench
+runs only; whether the register port's reset bench (``make
+reg-port-reset``), which is not counted, reaches them was not measured.
+
+Stage times of the release run, on 8 threads while the RTL's own checks
+ran beside it: synthesis 59 s, floorplan to grid 29 s, global placement
+148 s, detailed placement 107 s, clock tree 340 s, mirroring 93 s, global
+route 913 s, detailed route 1,574 s, ECO rounds 1,100, 902 and 470 s,
+final 115 s. The sign-off command took 4,097 s while the own checks ran
+beside it; the seed sweep on the netlist took 2,372 s, against 1,108 s in
+release 1.4's release run.
+
+``signoff run signoff/dmap.toml --release -j 14``, run afterwards on the
+release run's build with its own output folder and the run's renewed
+``runs/signoff.csv``, took 17 minutes, with the scorer proof below running
+beside it, and ended::
+
+    SIGNOFF PASS dmap: 31 passed; not applicable: frozen, levels, faults
+
+Three checks that ``make signoff`` does not run also ran on the same build
+and RTL: ``make check-floorplan`` on the release run's
+global placement (passed; the farthest standard cell is 319 um from a spare
+cluster, against 350 um), ``make scorer-equivalence`` (passed in 343 s:
+the scorer survivor's version gives equal outputs apart from
+``ring_a_read``) and ``make log-table-equivalence`` (passed in 14 s).
