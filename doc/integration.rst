@@ -8,18 +8,15 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Every figure in this guide is of the candidate layout of release 1.5, a
-new layout from synthesis that is not signed off yet, and comes from its
-development run of commit dfcd39a, except where a figure names another
-run. Clock, pin and port timing figures are read from the hand-off views of
-that run (``dmap.lef``, ``dmap_slow.lib``, ``dmap_typ.lib``,
-``dmap_fast.lib``, ``dmap_clocks.txt`` and ``dmap_pins.txt``), and the scan
+Every figure in this guide is of the layout of release 1.5, the signed-off
+release, and comes from its release run (commit ecea607), except where a
+figure names another run. Clock, pin and port timing figures are read from
+the hand-off views of that run (``dmap.lef``, ``dmap_slow.lib``,
+``dmap_typ.lib``, ``dmap_fast.lib``, ``dmap_clocks.txt`` and
+``dmap_pins.txt``, the same as those committed in ``views/``), and the scan
 chains from its chain report. Power and IR drop are the figures of the
-sign-off command's ``power`` and ``ir`` checks on the final database of the
-development run of 7511f48, whose layout differs from dfcd39a's in the rows
-under the log table and the timing ECO; the command has not run on
-dfcd39a's layout. ``make views`` writes every figure that comes from the views
-again on each run.
+sign-off command's ``power`` and ``ir`` checks in that run. ``make views``
+writes every figure that comes from the views again on each run.
 
 Outline
 -------
@@ -131,13 +128,13 @@ to check.
      - Value
      - Specification's limit
    * - Power at the workload, typical corner (1.20 V, 25 C)
-     - 105.9 mW
+     - 106.4 mW
      - none
    * - Mean supply current at 1.20 V
-     - 88.3 mA
+     - 88.7 mA
      - none
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.090% on ``VDD`` (1.08 mV), 0.099% on ``VSS`` (1.19 mV)
+     - 0.108% on ``VDD`` (1.30 mV), 0.106% on ``VSS`` (1.27 mV)
      - 3% per rail
 
 The power is the sign-off figure for the sustained workload of the
@@ -145,8 +142,8 @@ testbench (30 M events/s per lane), with switching activity from that run
 and extracted parasitics. Glitch power is left out, because the activity
 comes from a simulation without cell delays. The drop of your grid, from
 the pads to the crossings, adds to the block's drop. The sum must stay
-within the specification's 3% per rail, which leaves your grid 2.91% on
-``VDD`` and 2.90% on ``VSS``.
+within the specification's 3% per rail, which leaves your grid 2.89% on
+``VDD`` and 2.89% on ``VSS``.
 
 Clocks
 ------
@@ -390,9 +387,8 @@ enable. Both stages are on scan chains.
 
 The figures are flat timing of the block's netlist with its parasitics, at a
 0.1 ns input transition, without derates or a driving cell (the flat
-measurement of the model check, ``scripts/model_vs_flat.tcl``, on the views
-of the development run). On the views of the development run of 7511f48
-the timing models gave the same within 2 ps.
+measurement of the model check, ``scripts/model_vs_flat.tcl``, in the
+release run). The timing models of that run give the same within 1 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
@@ -436,8 +432,8 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/dmap/views/``, and ``make views-commit`` copies those marked
 committed below into ``views/``. The sign-off check ``rebuilt`` holds the
-committed files equal to those that a rebuild writes. The views of release
-1.5 will be committed after its development run, and none is committed yet.
+committed files equal to those that a rebuild writes. The committed views
+are those of release 1.5, and its release run rebuilt them equal.
 
 .. list-table::
    :header-rows: 1
@@ -489,25 +485,19 @@ What was not checked
   is left to the chip's fill, which must cover the block.
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
-  model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). On
-  the views of the development run of 7511f48 every model arc lay within
-  2 ps of flat timing, and the check passed at all three corners. It has
-  not run on the views of dfcd39a.
+  model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). In
+  the release run every model arc lay within 2 ps of flat timing, and the
+  check passed at all three corners.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
 * The abstract carries no antenna figures.
-* The block is signed off by the release run of release 1.4 (``SIGNOFF
-  PASS``, setup 0.058 ns at slow, hold 0.050 ns at fast). Layouts of
-  release 1.4 carry design review findings D8 to D10: the first two concern
-  a lane that is silent but out of reset for about 8 ms or longer, the third
-  a core reset inside a setup window of the register port. If the chip can
-  leave a lane so, see the design review before relying on event order.
-  Release 1.5 fixes them in a new layout from synthesis, together with the
-  alignment of a lane after an overflow (row E10). It is not signed off
-  yet. The views of its candidate layout (dfcd39a) are committed, and the
-  flow's final report of that run shows setup at 0.232 ns at the slow
-  corner and hold at 0.051 ns at the fast corner. The sign-off command ran
-  on the layout before it (7511f48) and failed on setup (-0.055 ns) and on
-  the log table's output capacitance, which dfcd39a's floorplan fixes.
+* The block is signed off by the release run of release 1.5 (``SIGNOFF
+  PASS``, setup 0.232 ns at slow, hold 0.051 ns at fast). Release 1.5
+  fixes design review findings D8 to D10 and E10, which layouts of release
+  1.4 still carry: the first two concern a lane that is silent but out of
+  reset for about 8 ms or longer, the third a core reset inside a setup
+  window of the register port, and E10 the alignment of a lane after an
+  overflow. A chip that holds a layout of release 1.4 should see the design
+  review before relying on event order.

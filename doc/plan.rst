@@ -244,7 +244,7 @@ before the first's. ``make gray-bus-report`` measures it on the routed layout
 at the slow corner, and ``make sync-mtbf-layout`` computes the table below
 from those figures and fails under 10\ :sup:`6` years for the block. The mean
 time between failures assumes every bit changes at its bound rate. The
-figures are from the final database of the development run of 7511f48.
+figures are from the final database of release 1.5's release run.
 
 .. list-table::
    :header-rows: 1
@@ -255,25 +255,25 @@ figures are from the final database of the development run of 7511f48.
      - MTBF, every bit (years)
    * - write pointers and drop counters into ``core_clk``, two stages
      - 36
-     - 6.528 ns (60 time constants)
-     - 10\ :sup:`11.8`
+     - 6.494 ns (60 time constants)
+     - 10\ :sup:`11.7`
    * - read pointers into the lane clocks, two stages
      - 20
-     - 15.237 ns
+     - 15.221 ns
      - 10\ :sup:`47`
    * - request into ``core_clk``, two stages
      - 1
-     - 6.566 ns
-     - 10\ :sup:`13.9`
+     - 6.548 ns
+     - 10\ :sup:`13.8`
    * - acknowledge into ``reg_clk``, two stages
      - 1
-     - 39.308 ns
+     - 39.306 ns
      - 10\ :sup:`146`
 
-On that layout the stages are 0.33 to 0.39 ns apart, with up to 0.37 ns of
+On that layout the stages are 0.33 to 0.45 ns apart, with up to 0.39 ns of
 setup and at most 0.05 ns of skew against the resolution. The flush and
-reset synchronizers have at least 6.471 ns. The block as a whole fails about
-once in 6 x 10\ :sup:`11` years at the slow corner. The figure rests on one
+reset synchronizers have at least 6.428 ns. The block as a whole fails about
+once in 5 x 10\ :sup:`11` years at the slow corner. The figure rests on one
 cell without layout parasitics, which raise the time constant. Up to 1.28
 times the simulated constant the block still reaches 10\ :sup:`6` years. A
 third stage would add a core cycle to every path of the table above and
@@ -538,21 +538,21 @@ synthesized netlist:
      - Chains
      - Flip-flops per chain
    * - ``core_clk``
-     - 7,042
+     - 7,149
      - 12
-     - 586 or 587
+     - 595 or 596
    * - ``lane_clk0`` to ``lane_clk3``
-     - 522 to 524
+     - 522 or 523
      - 1 each
-     - 522 to 524
+     - 522 or 523
    * - ``reg_clk``
-     - 57
+     - 58
      - 1
-     - 57
+     - 58
 
-The counts are those of the development run of release 1.3, with the 35
-spare flip-flops in the chains of their clocks. Eleven ``core_clk`` chains
-would hold 640 flip-flops each, so the block has
+The counts are those of release 1.5's release run, with the 35 spare
+flip-flops in the chains of their clocks. Eleven ``core_clk`` chains would
+hold 650 flip-flops each, so the block has
 17 chains and 17 pairs of scan ports. The flow stitches them after global
 placement (``flow/stitch.tcl``). It orders each clock's flip-flops along
 horizontal strips 30 um high, west to east and back, and cuts that order

@@ -12,8 +12,9 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed candidate layout of release 1.5 (`make
-picture`, from the final database of the development run of dfcd39a):
+The picture shows the routed layout of release 1.5 (`make picture`, from
+the final database of the development run of dfcd39a, which the release
+run rebuilt byte for byte):
 macros in grey, standard cells shaded by density and coloured by unit (lane
 buffers red, merge orange, decode pale orange, weighting light blue, update
 engine blue, accumulator green, scorer purple, LLR output lilac, register
@@ -23,28 +24,22 @@ of a 7 x 5 grid). The empty band between codebook0 (the long macro right of
 centre) and the log table holds no rows, except a strip under the table,
 so that the scorer stays below the codebook.
 
-## Release 1.5, in progress
+## Release 1.5
 
-Release 1.5 is not made yet: release 1.4 (commit 0689f3b) is still the
-signed-off release, and its layout carries design review rows D8 to D10 and
-E10. Release 1.5 lays out its RTL as a new run from synthesis; the
-functional ECO that was planned for rows D8 to D10 was dropped for it.
+Release 1.5 (commit ecea607, run record `runs/release_1_5.rst`) is the
+signed-off release. One uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of ecea607, with `build/` under /var/cache and 8 threads,
+ended
 
-The layout of commit dfcd39a is the candidate. Its development run
-(`runs/release_1_5.rst`) routed with no router violation and ended at
-0.232 ns of setup at the slow corner and 0.051 ns of hold at the fast
-corner in the flow's final report; the sign-off command's `slack` and
-`electrical` checks alone (`--only`) passed on it, at +0.232 ns setup and
-+0.051 ns hold. Its hand-off views are committed
-in `views/`, so that the release run, one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with `build/` under
-/var/cache (about two and a half hours), can rebuild and compare them. The
-sign-off command ran on the layout before it (development run of 7511f48):
-every check passed but `slack` (-0.055 ns on the log table's read data),
-`electrical` (the log table's `A_DOUT[15]` at 117.6 fF against 64 fF) and
-`record` (the run was not recorded), `rtl` with the narrowed register
-waiver, `drc` and `lvs` among them. The strip of rows under the log table
-in dfcd39a is the fix for the first two.
+    SIGNOFF PASS dmap: 30 passed; not applicable: frozen, levels, faults, record
+
+with every own check and self-test passing, and `signoff run --release`
+on that build then ended `SIGNOFF PASS`. The layout is a new run from
+synthesis; the functional ECO that was planned for rows D8 to D10 on
+release 1.4's layout was dropped for it. Every database of the release run
+is the same byte for byte as that of the development run of dfcd39a, whose
+flow inputs ecea607 carries, and the six views in `views/` are the same as
+the ones it rebuilt (sign-off `rebuilt`).
 
 What release 1.5 changes against release 1.4:
 
@@ -122,33 +117,32 @@ coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run of release 1.4 (`runs/release_1_4.rst`), the
-signed-off release, unless the row names another run. The sign-off figures
-of release 1.5's development runs are in its run record.
+Figures from the release run of release 1.5 (`runs/release_1_5.rst`), the
+signed-off release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 32,000 instances (requirements) | 51,024 cells after synthesis at P = 4, and 51,696 in the development run of 7511f48: a miss, about 1.6 times the figure | sign-off `size`, figure `synth_cells` |
+| Size | about 32,000 instances (requirements) | 51,696 cells after synthesis at P = 4: a miss, about 1.6 times the figure | sign-off `size`, figure `synth_cells` |
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, a lane's words at least 16.87 ns apart, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
+| Sustained workload (30 M events/s per lane, a lane's words at least 16.87 ns apart, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst (13, 22, 23) on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
-| Coverage, lines and branches | 90% | lines 100%, branches 98.92%, one exclusion with its reason | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; one mutant of the log table's read enable, set aside by the command, is proven equivalent by `make log-table-equivalence` | sign-off `mutants` |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.058 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.050 ns, shift mode included | sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.446 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | at most 98.7 ps | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.542 ns, lanes at most 1.335 ns, reg 1.202 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.461 ns slow, 0.317 ns fast; lanes at most 0.144 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers at most 0.58 ns of delay and 0.20 ns of skew; request and acknowledge 1.04 and 1.80 ns; held address 0.285 ns and held write data 0.234 ns of skew at slow | `make gray-bus-report` |
-| Synchronizer stages, delay and setup from first to second stage | 1.2 ns (constraints), block MTBF at least 10^6 years at slow | 0.33 to 0.39 ns of delay and at most 0.37 ns of setup between the stages, worst resolution time 6.471 ns on `core_clk`; block MTBF 10^11.8 years (development run of 7511f48; release 1.4 had no bound) | `make gray-bus-report`, `make sync-mtbf-layout` |
+| Coverage, lines and branches | 90% | lines 99.88% (1,636 of 1,638), branches 98.93%, one exclusion with its reason | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent by the command, one set aside), 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; the mutant of the log table's read enable that the command set aside is proven equivalent by `make log-table-equivalence`; the one set aside in control logic (`b_last_q` without reset) was set aside by the command's rule | sign-off `mutants`; both proofs run on the RTL of ecea607 after the release run |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.232 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.051 ns, shift mode included | sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.512 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | at most 81.5 ps | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.574 ns, lanes at most 1.326 ns, reg 1.064 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.468 ns slow, 0.293 ns fast; lanes at most 0.104 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers and drop counters at most 0.49 ns of delay and 0.09 ns of skew; request and acknowledge 0.88 and 1.75 ns; held address 0.304 ns and held write data 0.275 ns of skew at slow | `make gray-bus-report` |
+| Synchronizer stages, delay and setup from first to second stage | 1.2 ns (constraints), block MTBF at least 10^6 years at slow | 0.33 to 0.45 ns of delay and at most 0.39 ns of setup between the stages (at most 0.84 ns together), worst resolution time 6.428 ns on `core_clk`; block MTBF 10^11.7 years | `make gray-bus-report`, `make sync-mtbf-layout` |
 | Timing models against flat timing | within 10 ps optimistic, 0.1 ns pessimistic | every arc within 2 ps at slow, typical and fast | `make model-check-views` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.142% on VDD, 0.145% on VSS (1.74 mV) | sign-off `ir` |
-| Power at the workload | none | 105.3 mW at the typical corner | sign-off `power` |
-| Placed utilization | 50% starting | 50.2% starting, 58.6% final | `make utilization-check` |
-| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 586 or 587 on core_clk, 4 of 522 to 524 on the lane clocks, 57 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
-| Spare cells | about 1% of the logic cells | 490 in 35 clusters, every standard cell within 350 um of one | `make check-floorplan` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.108% on VDD (1.30 mV), 0.106% on VSS | sign-off `ir` |
+| Power at the workload | none | 106.4 mW at the typical corner | sign-off `power` |
+| Placed utilization | 50% starting | 50.5% starting, 59.7% final | `make utilization-check` |
+| Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 595 or 596 on core_clk, 4 of 522 or 523 on the lane clocks, 58 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
+| Spare cells | about 1% of the logic cells | 490 in 35 clusters, one for each bin of 310 x 290 um; every standard cell within 350 um of one (farthest 319 um) | `make check-floorplan`, run on the release build after the release run |
 | Four-state reset simulation | no control output unknown after reset | none unknown | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
@@ -187,7 +181,7 @@ and scan-chain check and its failing self-test, and runs
 `make signoff` is the release run. It builds the layout from a clean
 checkout to GDS (synthesis, floorplan with port buffers, scan, grid,
 placement with chain stitching, clock trees, global and detailed routing,
-two rounds of timing ECO, final database), writes the hand-off views
+three rounds of timing ECO, final database), writes the hand-off views
 (`make views`), and runs the sign-off command on 7 threads while the
 project's own checks of the layout and their self-tests run beside it
 (`scripts/own_checks.sh signoff`). The own checks of the RTL run beside the
@@ -259,8 +253,11 @@ run as committed at commit d29dfc5, whose Makefile has their targets.
   measured on the layout (`make sync-mtbf-layout`).
 - The timing models cover the functional mode only, and their clock-tree
   paths are not compared with flat timing.
-- The bench runs take about 45 s in all, over the 40 s that the sign-off
+- The bench runs take about 47 s in all, over the 40 s that the sign-off
   command advises for its gate-level and mutant runs.
+- No bench run reaches lines 147 and 148 of `rtl/reg_port.sv`, where the
+  acknowledge phase ends because a core reset stopped the core after the
+  master lowered `reg_req` (row D10); line coverage is 99.88%.
 - `overflow_marker` checks that the LLR stream stops inside the epoch that
   the overflow cuts, but not how early: a merge that discarded more of
   that epoch's words would pass. The smaller case of the fault (one lane's
@@ -296,13 +293,8 @@ constraints of both modes with the synchronizer bound, the flow from
 synthesis to GDS with spare cells and the timing ECO as stages of
 `make signoff`, repeating exactly from a clean checkout, the own checks with
 their self-tests, the hand-off views with models that match flat timing,
-and the integration notes. Release 1.4 is signed off (`SIGNOFF PASS`,
+and the integration notes. Release 1.5 is signed off (`SIGNOFF PASS`,
 `signoff/pending` empty).
 
-Open: release 1.5's layout. The candidate of dfcd39a is routed and its
-views are committed; of the sign-off command only `slack` and `electrical`
-have run on it (both passed), the own checks have not, and its release run
-is still to come.
-
-Missed: the size of about 32,000 instances (51,696 cells in the development
-run of 7511f48).
+Missed: the size of about 32,000 instances (51,696 cells in release 1.5's
+release run).
