@@ -413,11 +413,11 @@ Four-phase protocol
 4. The block lowers ``reg_ack``. The master may start the next transfer on
    any later edge.
 
-All signals are sampled on the rising edge of ``reg_clk``. Counted from the
-edge that first samples ``reg_req`` at 1, ``reg_ack`` rises at the edge in
-the table below. It falls at the third edge after the one that first samples
-``reg_req`` at 0. A synchronizer that resolves late can add one cycle to
-either.
+All signals are sampled on the rising edge of ``reg_clk``. The edge that
+first samples ``reg_req`` at 1 is edge 0, and edge n is the n-th edge after
+it. ``reg_ack`` rises at the edge in the table below, and falls at the third
+edge after the one that first samples ``reg_req`` at 0. A synchronizer that
+resolves late can add one cycle to either.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +427,10 @@ either.
    * - register, unlisted address, refused codebook access, codebook entry
        above 63, ``TABLE_SELECT`` 5 to 7
      - 3
-   * - codebook, log table, write to the flux table or hit counts
+   * - codebook, log table
      - 4
+   * - write to the flux table or hit counts
+     - 3 or 4, by the phase of ``core_clk`` against ``reg_clk``
    * - read of the flux table or hit counts
      - 4, or 5 during an update sweep. It also waits for the rest of an
        initialization sweep (up to 258 ``core_clk`` cycles) and for every
@@ -643,9 +645,14 @@ counts in the cycle in which the word is presented to the LLR buffer.
 To check these at the ports, send the completing word while every other
 aligned lane already presents a newer word. The completion queue then
 presents the completed symbol at the 16th ``core_clk`` edge after the
-``lane_clkN`` edge that takes the completing word. With an idle scorer and
-``llr_ready`` at 1, its LLR word appears on ``llr_data`` at the 112th edge
-at P = 4. A synchronizer that resolves late can add one cycle.
+``lane_clkN`` edge that takes the completing word, the first ``core_clk``
+edge after it being the first. With an idle scorer and ``llr_ready`` at 1
+at P = 4, its LLR word appears on ``llr_data`` at the 112th edge when the
+completing word belongs to the next symbol, and at the 113th when it belongs
+to a later one. In the second case the empty symbols between reach the LLR
+buffer as one run entry in the cycle after the scored symbol's word, and a
+write to the buffer goes before a read. A synchronizer that resolves late
+can add one cycle.
 
 Resets
 ------
@@ -716,8 +723,8 @@ Lane N writes every word from the third rising edge of ``lane_clkN`` after
 ``lane_rst_nN`` and ``core_rst_n`` are both high. The register port starts a
 transfer at the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` or
 ``core_rst_n`` rises, at the earliest, and a request raised before that edge
-is taken there. These edges are counted from the first edge after the
-release, and a release inside the recovery time of an edge can add one.
+is taken there. Here the first rising edge after the release counts as the
+first, and a release inside the recovery time of an edge can add one.
 
 Scan test
 ---------
