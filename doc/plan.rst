@@ -130,10 +130,20 @@ event per core cycle, and a symbol carries about 57 events.
        and the merge's two head entries hold three words outside the 16.
        The lane side's peak count with the arriving word is 15 or 16 at
        seeds 1 to 25, and the ideal merge's is 15 or 16 (run record
-       "Lane-buffer margin"). The depth meets the sustained workload for the
-       traffic of the test cases, random arrivals in which a lane's words
-       are at least 16.87 ns apart. Events that come closer, such as photon
-       arrivals with exponential gaps, can overflow a lane buffer
+       "Lane-buffer margin"). The depth meets the sustained workload only
+       for the traffic of the test cases. They place each lane's signal
+       events at random in the two pulse slots of each symbol, then
+       background events drawn uniformly over each symbol, until the lane
+       reaches 30 M events/s, and keep an event only when it is at least
+       16.87 ns from every word already placed. No bound on the words that
+       a lane may send in an interval follows from this. Other traffic with
+       the same rate and spacing can overflow a lane buffer, such as
+       arrivals with exponential gaps after a 16.87 ns dead time. They allow
+       long runs near the least spacing, and an ideal merge holds each word
+       of the leading lane until the lane 267 ns behind it sends a later
+       time stamp or the window expires, so at least 267 ns: in such a run,
+       16 words at the least spacing, and more while that lane is between
+       words. Events less than 16.87 ns apart can overflow a lane buffer too
    * - Metric ring
      - 24 symbols
      - two two-port banks of 256 words, 12 symbols of 20 words each; a

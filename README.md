@@ -125,7 +125,7 @@ signed-off release.
 | Size | about 32,000 instances (requirements) | 51,696 cells after synthesis at P = 4: a miss, about 1.6 times the figure | sign-off `size`, figure `synth_cells` |
 | Core cycles per symbol | at most 64 | 64 | sign-off `bench`, figure `bench_symbol_cycles` |
 | Completion to LLR buffer | symbol time + 30 cycles | symbol time + 28 (92 cycles) | same run, `bench_llr_latency_cycles` |
-| Sustained workload (30 M events/s per lane, a lane's words at least 16.87 ns apart, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model | at seeds 1 to 25 on the RTL and at the three worst (13, 22, 23) on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
+| Sustained workload (30 M events/s per lane placed as the test cases place them, a lane's words at least 16.87 ns apart, +/-300 ppm, 8-word offset, decoder stalls) | no overflow, LLRs equal the model; shown for the test cases' traffic only (the plan's Sizes and margins, row Lane buffer depth): arrivals with exponential gaps after a 16.87 ns dead time can overflow | at seeds 1 to 25 on the RTL and at the three worst (13, 22, 23) on the final netlist: every LLR equal to the model, no overflow, discard or late event; lane 0's peak count with the arriving word 15 or 16 of 16, against 15 or 16 for an ideal merge | `make workload-seeds-netlist`, `make lane-occupancy`, `make workload-long`, `make workload-long-netlist` |
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
 | Coverage, lines and branches | 90% | lines 99.88% (1,636 of 1,638), branches 98.93%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent by the command, one set aside), 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; the mutant of the log table's read enable that the command set aside is proven equivalent by `make log-table-equivalence`; the one set aside in control logic (`b_last_q` without reset) was set aside by the command's rule | sign-off `mutants`; both proofs run on the RTL of ecea607 after the release run |
@@ -241,10 +241,13 @@ run as committed at commit d29dfc5, whose Makefile has their targets.
   (targets table, Size). The locked limit of 64,000 cells that the
   sign-off command's `size` check applies is met.
 - The lane buffers have no margin to spare at the stated workload. With an
-  ideal merge the traffic itself takes lane 0 to 15 words at 23 of seeds 1
-  to 25 and to 16 at two (run record `runs/lane_buffer_margin.rst`). No
-  seed overflows, but a longer burst than the long workload's would, and
-  events closer than 16.87 ns on one lane can overflow a lane buffer.
+  ideal merge the test cases' traffic takes lane 0 to 15 words at 23 of
+  seeds 1 to 25 and to 16 at two (run record `runs/lane_buffer_margin.rst`),
+  and no seed overflows. No overflow is shown for other traffic, and no
+  bound on a lane's words in an interval is given: arrivals with exponential
+  gaps after a 16.87 ns dead time can overflow a lane buffer, and so can
+  events less than 16.87 ns apart on one lane (the plan's Sizes and
+  margins, row Lane buffer depth).
 - A word that a full buffer drops in the last two core cycles or so before
   a lane reset goes uncounted (design review row D7). The interface
   specification states it, and no bench run covers it.
