@@ -21,7 +21,7 @@ FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl flow/extract.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
-        cts global_route detail_route timing-eco final gds route \
+        cts global_route detail_route timing-eco antenna final gds route \
         check-floorplan check-placement check-floorplan-selftest clean-flow
 
 synth: $(BUILD_DIR)/1_synth.odb
@@ -36,6 +36,7 @@ cts: $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
 timing-eco: $(BUILD_DIR)/9_3_eco.odb
+antenna: $(BUILD_DIR)/9_4_antenna.odb
 final: $(BUILD_DIR)/final/6_final.odb
 gds: $(BUILD_DIR)/final/6_final.gds
 route: final gds
@@ -79,8 +80,12 @@ $(BUILD_DIR)/9_1_eco.odb: $(BUILD_DIR)/9_detail_route.odb
 $(BUILD_DIR)/9_2_eco.odb: $(BUILD_DIR)/9_1_eco.odb
 $(BUILD_DIR)/9_3_eco.odb: $(BUILD_DIR)/9_2_eco.odb
 
+# Antenna repair with a margin on the routed design, from the pins' ratios read in parallel sessions
+$(eval $(call stage,9_4_antenna,9_3_eco,antenna))
+$(BUILD_DIR)/9_4_antenna.odb: flow/antenna_ratios.tcl
+
 # Final database, netlist and parasitics
-$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_3_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
+$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_4_antenna.odb flow/final.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
 	start=$$(date +%s); $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log; \
 	echo "10_final $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
@@ -213,6 +218,17 @@ utilization-check: $(BUILD_DIR)/6_detail_place.odb $(FINAL_DIR)/6_final.odb
 
 no-topmetal2: $(FINAL_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/no_topmetal2.py $<
+
+# Strict antenna check of the stream, with the macros' own metal and gates, and its self-test on a
+# small spoiled layout of the kit's cells
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(FINAL_DIR)/6_final.gds
+	bash scripts/antenna_strict.sh $< $(BUILD_DIR)/antenna_strict dmap 2>&1 | tee $(BUILD_DIR)/logs/antenna_strict.log
+
+antenna-strict-selftest:
+	mkdir -p $(BUILD_DIR)/logs
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/antenna_strict_selftest.sh $(BUILD_DIR)/antenna_strict_selftest 2>&1 \
+	    | tee $(BUILD_DIR)/logs/antenna_strict_selftest.log
 
 layout-checks-selftest: $(FINAL_DIR)/6_final.odb
 	SELFTEST_ODB=$< $(LAYOUT_INPUTS) PYTHON_EXE=$(PYTHON_EXE) bash scripts/layout_checks_selftest.sh

@@ -376,6 +376,113 @@ proc pull_macro_input_drivers {} {
     puts "Macro input drivers moved to their pin edge: $pulled"
 }
 
+# Put an antenna diode beside each macro input and beside each gate that a macro output drives
+# The abstracts of the SRAMs give only their own wire up to the pin, so check_antennas sees neither
+# the gates inside a macro nor the gates that a macro drives through its pins, and the routed
+# wire across a macro's edge can break the antenna rule in the GDS while check_antennas passes.
+# A diode goes in the row beyond the macro's halo, facing the pin, or to the right of the gate, and
+# a pin counts as protected by a diode on its net within macro_diode_reach of it, so that the
+# procedure can run again after each repair, which splits nets and adds gates. Inputs held by a tie
+# cell are left out: the tie cell's own diffusion is on the net, which reaches no farther than
+# tie_share_distance. The own strict antenna check judges every net in the GDS.
+proc protect_macro_pins {} {
+    global antenna_cell macro_diode_reach
+    set block [ord::get_db_block]
+    set reach [dbu $macro_diode_reach]
+    # Each target: the pin to protect and the place of its diode
+    set targets {}
+    foreach macro [dict values [find_macros]] {
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set tied 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+                if {!$tied} {
+                    lappend targets [list $iterm {*}[diode_place $iterm]]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set load_master [[$load getInst] getMaster]
+                    if {![$load isInputSignal] || [$load_master isBlock] || [$load_master getName] eq $antenna_cell} {
+                        continue
+                    }
+                    lappend targets [list $load {*}[diode_place $load]]
+                }
+            }
+        }
+    }
+    # Add a diode where none lies within reach
+    set added 0
+    foreach target $targets {
+        lassign $target iterm x y
+        set net [$iterm getNet]
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set protected 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] ne $antenna_cell} {
+                continue
+            }
+            set diode [[$other getInst] getBBox]
+            set distance [expr {abs(([$diode xMin] + [$diode xMax]) / 2 - $pin_x) + abs(([$diode yMin] + [$diode yMax]) / 2 - $pin_y)}]
+            if {$distance <= $reach} {
+                set protected 1
+                break
+            }
+        }
+        if {$protected} {
+            continue
+        }
+        add_diode macro_pin_diode $net $x $y
+        incr added
+    }
+    puts "Macro pins: [llength $targets] to protect, $added antenna diodes added"
+}
+
+# The place of a diode for an input pin: in the row beyond the halo facing a macro's pin, or to the
+# right of a gate
+proc diode_place {iterm} {
+    global antenna_cell macro_halo
+    set master [[ord::get_db] findMaster $antenna_cell]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock]} {
+        return [list [$box xMax] [$box yMin]]
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    if {([$pin yMin] + [$pin yMax]) / 2 < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - [dbu $macro_halo] - [$master getHeight]}]
+    } else {
+        set y [expr {[$box yMax] + [dbu $macro_halo]}]
+    }
+    return [list $x $y]
+}
+
+# Add an antenna diode on a net, named PREFIX_N with the first free N, placed but not legalized
+proc add_diode {prefix net x y} {
+    global antenna_cell
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] ${prefix}_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    return $diode
+}
+
 # Hang each register that the tree builder left on a branch net onto a leaf of its clock
 # The branch nets of a gated clock's tree are named clknet_L_N__leaf_ROOT, and one register on
 # such a net (u_symbol_scorer.maximum_clk) saw 166 ps at the typical corner.

@@ -131,6 +131,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -repair_tns $repair_tns_percen
 pull_macro_input_drivers
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Protect the macro pins and driven gates that the repairs added or split off
+protect_macro_pins
+global_connect
 join_fences
 
 # Legalize with every cell that the repair left alone, in master and place, locked in place

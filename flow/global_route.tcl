@@ -9,6 +9,13 @@ set_layer_parasitics
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Protect the macros' pins with antenna diodes, before any wire is drawn
+protect_macro_pins
+join_fences
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Hold Metal2 and Metal3 back for pin access
 # With 0.65 on Metal2 and 0.5 on Metal3, 27 edges overflowed by one track at the corners of the
 # macro row of the LLR buffer and codebook1, through which every net between the scorer and the
@@ -43,6 +50,9 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns $repair_tns_percent
 join_fences
 global_route -start_incremental
 pull_macro_input_drivers
+protect_macro_pins
+join_fences
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_timing.rpt
 

@@ -98,6 +98,17 @@ set hold_margin 0.08
 # Global routing
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
+# A macro pin or a gate that a macro drives counts as protected by a diode on its net within this
+# Manhattan distance (um) of it; otherwise it gets one. A diode for a macro pin goes about 12 um
+# from it, beyond the halo. With a reach of 10 um, counted from the diode's first place, the
+# second pass at global routing added 397 diodes to the first 820, and 415 of the 1,217 then lay
+# 30 to 90 um from the nearest pin of their net, such as those under the flux table's data inputs.
+set macro_diode_reach 40.0
+# The last antenna repair, on the routed design, puts a diode beside every pin that comes within
+# this share (percent) of a limit of check_antennas. Before it, the strict check of the GDS found
+# gates at ratios of 200.0 to 201.2 against the limit of 200 on nets that check_antennas passed,
+# one of them at 197.35 by its own measure (development run with diodes, before the timing ECO).
+set antenna_ratio_margin 10
 
 # Detailed routing and fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

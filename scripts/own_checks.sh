@@ -44,6 +44,15 @@ if [ "$mode" = signoff ]; then
     signoff_pid=$!
 fi
 
+# Start the strict antenna check of the stream, which takes long, beside the others
+if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
+    antenna_log="$logs/check_antenna-strict.log"
+    antenna_start=$SECONDS
+    echo "== antenna-strict: make antenna-strict, in the background"
+    make --no-print-directory antenna-strict > "$antenna_log" 2>&1 &
+    antenna_pid=$!
+fi
+
 # Run the checks that the command does not make
 if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
     for target in scan-sim gray-bus-report sync-mtbf-layout clock-tree-report utilization-check no-topmetal2 model-check-views \
@@ -63,9 +72,20 @@ fi
 # See every check fail once on a spoiled input
 if [ "$mode" = signoff ] || [ "$mode" = own-checks-selftest ]; then
     for target in scan-sim-selftest layout-checks-selftest sync-mtbf-layout-selftest check-floorplan-selftest model-check-views-selftest \
-            lane-occupancy-selftest; do
+            lane-occupancy-selftest antenna-strict-selftest; do
         run "$target" make --no-print-directory "$target"
     done
+fi
+
+# Wait for the strict antenna check
+if [ "$mode" = signoff ] || [ "$mode" = own-checks ]; then
+    if wait "$antenna_pid"; then
+        echo "antenna-strict passed in $((SECONDS - antenna_start)) s" | tee -a "$summary"
+    else
+        echo "antenna-strict FAILED in $((SECONDS - antenna_start)) s, see $antenna_log" | tee -a "$summary"
+        tail -5 "$antenna_log" | sed 's/^/   | /'
+        failed=1
+    fi
 fi
 
 # Wait for the signoff command

@@ -46,6 +46,7 @@ step merge_proofs make merge-proofs
 step merge_proofs_selftest make merge-proofs-selftest
 step reg_port_reset make reg-port-reset
 step reg_port_reset_selftest make reg-port-reset-selftest
+step antenna_strict_selftest make antenna-strict-selftest
 step flow make ci-flow
 step early signoff_step "$build/tests/early" signoff/dmap.toml --early "$build/dmap/5_global_place.odb" -j "${NUM_CORES:-8}" --out "$build/signoff/ci_early"
 
