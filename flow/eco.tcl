@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] common.tcl]
 # Read the routing with extracted parasitics at both corners
 # The second round starts from the first one's result. The first round's new buffers were sized
 # on estimated wires, and one sg13g2_buf_1 then drove 0.28 pF of routed wire.
+# The fourth round follows the last antenna repair (9_4_antenna), whose new routes of the nets with
+# margin diodes left hold at -0.014 ns at the slow corner (lane_data3[26] into lane buffer 3).
 set round $::env(ECO_ROUND)
-set eco_in [expr {$round == 1 ? "9_detail_route" : "9_[expr {$round - 1}]_eco"}]
-set eco_out 9_${round}_eco
+set eco_in [dict get {1 9_detail_route 2 9_1_eco 3 9_2_eco 4 9_4_antenna} $round]
+set eco_out [dict get {1 9_1_eco 2 9_2_eco 3 9_3_eco 4 9_5_eco} $round]
 read_tree_database $build_dir/$eco_in.odb
 free_test_controls
 set_layer_parasitics

@@ -30,6 +30,9 @@ deck_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || fail "no antenna deck in $deck_dir"
 rm -rf "$out"
 mkdir -p "$out"
+# Absolute paths, since the deck opens its report relative to the layout's folder
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 
 # Make the strict copy of the deck
 # 1. no gate counts as having a protection diode, so that the rule without a diode holds everywhere;
