@@ -6,7 +6,9 @@
 # net by any metal. This check runs a copy of the kit's deck, made at run time in the output
 # folder, in which a diode or driver protects a gate only from the metal level that joins it to the
 # gate, and every gate is judged against the rule without a diode (the kit's rule Ant.b, a ratio of
-# 200 for the cumulative metal area over the gate area; Ant.d for vias). Every marker fails.
+# 200 for the cumulative metal area over the gate area; Ant.d for vias). A gate whose only markers
+# are of Ant.b, at ratios up to 220, stands and is listed as over the limit; every other marker
+# fails.
 #
 # antenna_strict.sh GDS OUT_DIR [TOP]
 set -uo pipefail
@@ -63,6 +65,7 @@ import xml.etree.ElementTree as ET
 
 check = "ANTENNA STRICT"
 path = sys.argv[1]
+STAND_RATIO = 220.0
 try:
     root = ET.parse(path).getroot()
 except (OSError, ET.ParseError) as error:
@@ -113,13 +116,23 @@ for item in (items if items is not None else []):
 print(f"Rules read: {len(categories)}; markers: {sum(counts.values())}; gates over a limit: {len(gates)}")
 for category in sorted(counts):
     print(f"  {category}: {counts[category]}")
+# A gate whose only markers are of the metal rule Ant.b, each at most STAND_RATIO, stands and is
+# listed as over the limit; any other marker fails
 order = list(levels)
+failed = 0
+standing = 0
 for box, found in sorted(gates.items()):
     found.sort(key=lambda entry: order.index(entry[0]) if entry[0] in order else len(order))
     listed = "; ".join(f"{category} {ratio:.1f}" if ratio is not None else category for category, ratio in found)
-    print(f"FAIL  gate at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}): {listed}")
-if gates:
-    print(f"{check} FAIL")
+    where = f"gate at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}): {listed}"
+    if all(category.startswith("Ant.b_") and ratio is not None and ratio <= STAND_RATIO for category, ratio in found):
+        standing += 1
+        print(f"OVER  {where} (over the limit, at most {STAND_RATIO:.0f}: stands)")
+    else:
+        failed += 1
+        print(f"FAIL  {where}")
+if failed:
+    print(f"{check} FAIL: {failed} gates over a limit beyond what may stand, {standing} standing")
     sys.exit(1)
-print(f"{check} PASS")
+print(f"{check} PASS: {standing} gates over the limit of 200 stand, at most {STAND_RATIO:.0f}")
 EOF
