@@ -21,7 +21,7 @@ FLOW_TCL = flow/common.tcl flow/settings.tcl flow/stitch.tcl flow/extract.tcl
 SDC = constraints/dmap_func.sdc constraints/dmap_shift.sdc
 
 .PHONY: synth floorplan scan grid global_place detail_place place timing ci-flow \
-        cts global_route detail_route timing-eco antenna eco-after-antenna final gds route \
+        cts global_route detail_route timing-eco antenna eco-after-antenna antenna-last final gds route \
         check-floorplan check-placement check-floorplan-selftest clean-flow
 
 synth: $(BUILD_DIR)/1_synth.odb
@@ -37,6 +37,7 @@ global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
 timing-eco: $(BUILD_DIR)/9_3_eco.odb
 eco-after-antenna: $(BUILD_DIR)/9_5_eco.odb
+antenna-last: $(BUILD_DIR)/9_6_antenna.odb
 antenna: $(BUILD_DIR)/9_4_antenna.odb
 final: $(BUILD_DIR)/final/6_final.odb
 gds: $(BUILD_DIR)/final/6_final.gds
@@ -91,8 +92,11 @@ $(BUILD_DIR)/9_5_eco.odb: $(BUILD_DIR)/9_4_antenna.odb flow/eco.tcl flow/extract
 	start=$$(date +%s); ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/9_5_eco.log; \
 	echo "9_5_eco $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt
 
+# A diode and a new route for each pin that the fourth round left over a limit
+$(eval $(call stage,9_6_antenna,9_5_eco,antenna_last))
+
 # Final database, netlist and parasitics
-$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_5_eco.odb flow/final.tcl $(FLOW_TCL) $(SDC)
+$(BUILD_DIR)/final/6_final.odb: $(BUILD_DIR)/9_6_antenna.odb flow/final.tcl $(FLOW_TCL) $(SDC)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/final
 	start=$$(date +%s); $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/10_final.log; \
 	echo "10_final $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/stage_times.txt

@@ -3,8 +3,9 @@
 # check_antennas passed nets on which the strict antenna check of the GDS found ratios of 200.0 to
 # 201.2 against the limit of 200, and repair_antennas -ratio_margin left them alone. This stage reads
 # the ratio of every pin from check_antennas -verbose and puts a diode beside each gate or macro pin
-# that comes within antenna_ratio_margin of a limit, routes the nets of the new diodes and of the
-# pins over a limit again, and repairs the latter on their new global routes.
+# that comes within antenna_ratio_margin of a limit and routes the nets of the new diodes and of the
+# pins over a limit again. Each pin still over a limit then gets a diode beside it, and its net is
+# routed again, up to three times.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -131,8 +132,10 @@ foreach net [dict values $touched] {
 puts "Antenna margin: [dict size $flagged] diodes added, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_antenna.rpt
 
-# Repair the nets over a limit on their new global routes, with jumpers and diodes
-repair_antennas $antenna_cell -iterations 3
+# No repair_antennas between the global and the detailed routing here: with it, 15 of the port nets
+# routed again came out of detailed routing without their port (mon_in[91] joined its diode and
+# gate but not its pin on the north edge), and the sign-off command found them open. The nets over
+# a limit get their diodes in the loop below.
 check_placement -verbose
 filler_placement $fill_cells
 global_connect

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the routed design after the timing ECO and the last antenna repair
-read_tree_database $build_dir/9_5_eco.odb
+read_tree_database $build_dir/9_6_antenna.odb
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir
