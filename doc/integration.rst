@@ -8,9 +8,9 @@ gives what you need to place the block in the chip, to feed its supplies,
 clocks and resets, and to time its ports. What the block does at its ports
 is specified in the interface specification.
 
-Every figure in this guide is of the layout of release 1.5, the signed-off
-release, and comes from its release run (commit ecea607), except where a
-figure names another run. Clock, pin and port timing figures are read from
+Every figure in this guide is of the layout of release 1.6, the signed-off
+release, and comes from its sign-off run (the development build of commit
+64c805f), except where a figure names another run. Clock, pin and port timing figures are read from
 the hand-off views of that run (``dmap.lef``, ``dmap_slow.lib``,
 ``dmap_typ.lib``, ``dmap_fast.lib``, ``dmap_clocks.txt`` and
 ``dmap_pins.txt``, the same as those committed in ``views/``), and the scan
@@ -134,7 +134,7 @@ to check.
      - 88.7 mA
      - none
    * - Static IR drop of the block, from the crossings to the cells
-     - 0.108% on ``VDD`` (1.30 mV), 0.106% on ``VSS`` (1.27 mV)
+     - 0.100% on ``VDD`` (1.20 mV), 0.105% on ``VSS`` (1.27 mV)
      - 3% per rail
 
 The power is the sign-off figure for the sustained workload of the
@@ -142,7 +142,7 @@ testbench (30 M events/s per lane), with switching activity from that run
 and extracted parasitics. Glitch power is left out, because the activity
 comes from a simulation without cell delays. The drop of your grid, from
 the pads to the crossings, adds to the block's drop. The sum must stay
-within the specification's 3% per rail, which leaves your grid 2.89% on
+within the specification's 3% per rail, which leaves your grid 2.90% on
 ``VDD`` and 2.89% on ``VSS``.
 
 Clocks
@@ -189,34 +189,34 @@ driver adds its own delay.
      - Typical: mean (ns)
      - Fast: mean (ns)
    * - ``core_clk``
-     - 1.854 / 2.042 / 2.329
-     - 1.345
-     - 0.957
+     - 1.879 / 2.053 / 2.412
+     - 1.353
+     - 0.963
    * - ``lane_clk0``
-     - 1.047 / 1.120 / 1.151
-     - 0.741
-     - 0.522
+     - 1.050 / 1.129 / 1.171
+     - 0.748
+     - 0.527
    * - ``lane_clk1``
-     - 0.991 / 1.011 / 1.040
+     - 0.994 / 1.011 / 1.041
      - 0.669
      - 0.469
    * - ``lane_clk2``
-     - 1.009 / 1.037 / 1.081
-     - 0.685
-     - 0.480
+     - 1.008 / 1.042 / 1.105
+     - 0.689
+     - 0.482
    * - ``lane_clk3``
-     - 1.020 / 1.059 / 1.117
-     - 0.703
-     - 0.494
+     - 1.017 / 1.059 / 1.115
+     - 0.702
+     - 0.493
    * - ``reg_clk``
-     - 0.797 / 0.823 / 0.842
-     - 0.560
-     - 0.409
+     - 0.796 / 0.820 / 0.852
+     - 0.556
+     - 0.405
 
-The latest arrival, 2.329 ns on ``core_clk`` at the slow corner, is
-0.371 ns inside the specification's 2.7 ns insertion cap. The spread from
-the earliest to the latest register is 0.475 ns on ``core_clk`` against the
-specification's 0.6 ns skew, and at most 0.104 ns on a lane clock
+The latest arrival, 2.412 ns on ``core_clk`` at the slow corner, is
+0.288 ns inside the specification's 2.7 ns insertion cap. The spread from
+the earliest to the latest register is 0.533 ns on ``core_clk`` against the
+specification's 0.6 ns skew, and at most 0.121 ns on a lane clock
 (``lane_clk0``) against 0.5 ns.
 
 What your clock trees must provide:
@@ -224,7 +224,7 @@ What your clock trees must provide:
 * ``core_clk``: your registers that exchange data with the block
   (``llr_*``, ``mon_in`` and ``mon_out``) must see the clock at the block's
   mean arrival, so the chip's tree must reach the ``core_clk`` pin about
-  2.0 ns at the slow corner ahead of those registers. The port budgets below
+  2.1 ns at the slow corner ahead of those registers. The port budgets below
   count from that mean.
 * ``lane_clk0`` to ``lane_clk3``: lane data and valid are timed at the pins
   against the lane clock at its own pin. Route each lane's clock and data
@@ -376,19 +376,19 @@ enable. Both stages are on scan chains.
      - Slow
      - Fast
    * - ``mon_in`` setup at the pin
-     - -0.94 to -0.50 ns
-     - -0.47 to -0.32 ns
+     - -0.95 to -0.57 ns
+     - -0.48 to -0.35 ns
    * - ``mon_in`` hold at the pin
-     - 0.58 to 1.02 ns
-     - 0.34 to 0.50 ns
+     - 0.67 to 1.03 ns
+     - 0.39 to 0.51 ns
    * - ``mon_out`` clock to output at 10 fF
-     - 2.51 to 2.90 ns
-     - 1.14 to 1.27 ns
+     - 2.53 to 2.88 ns
+     - 1.16 to 1.27 ns
 
 The figures are flat timing of the block's netlist with its parasitics, at a
 0.1 ns input transition, without derates or a driving cell (the flat
 measurement of the model check, ``scripts/model_vs_flat.tcl``, in the
-release run). The timing models of that run give the same within 1 ps.
+sign-off run). The timing models of that run give the same within 2 ps.
 The negative setup and the hold are the core tree's insertion delay seen
 from the pin. A front-end register clocked at the block's mean arrival meets
 both with the 3.6 ns budget. The recorder is far from the block, so its path
@@ -433,7 +433,8 @@ Views
 ``build/dmap/views/``, and ``make views-commit`` copies those marked
 committed below into ``views/``. The sign-off check ``rebuilt`` holds the
 committed files equal to those that a rebuild writes. The committed views
-are those of release 1.5, and its release run rebuilt them equal.
+are those of release 1.6, written by its build and held equal by its
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -486,15 +487,25 @@ What was not checked
 * The timing models were compared with flat timing of the block, every
   port arc at the slow, typical and fast corners (``make
   model-check-views``, 2,258 arcs a corner in 146 groups of bus bits). In
-  the release run every model arc lay within 2 ps of flat timing, and the
+  the sign-off run every model arc lay within 2 ps of flat timing, and the
   check passed at all three corners.
   The arcs of ``scan_en`` and ``test_mode``, which are constant in the
   functional mode, and the clock tree paths were not compared.
 * The timing models cover the functional mode only. The shift mode was
   timed on the flat block at sign-off.
-* The abstract carries no antenna figures.
-* The block is signed off by the release run of release 1.5 (``SIGNOFF
-  PASS``, setup 0.232 ns at slow, hold 0.051 ns at fast). Release 1.5
+* The abstract carries no antenna figures, so a chip router that reads it
+  sees neither the gates behind the block's input pins nor the drivers
+  behind its outputs. Treat the block as any hardened block: put a diode
+  beside each of its input pins and beside each gate that its outputs
+  drive. Inside the block, release 1.6 has a diode beside each SRAM input
+  that logic, a port or a clock drives and beside each gate that an SRAM
+  output drives (plan, Floorplan), and its GDS was judged by the strict
+  antenna check, which counts the SRAMs' own metal and gates (``make
+  antenna-strict``): no gate over the limit in release 1.6's sign-off run. Release 1.5's layout has no such diodes,
+  and its GDS was not judged by that check.
+* The block is signed off by the sign-off run of release 1.6 (``SIGNOFF
+  PASS``, setup 0.167 ns at slow, hold 0.050 ns at fast).
+  Release 1.6 has release 1.5's RTL. Release 1.5
   fixes design review findings D8 to D10 and E10, which layouts of release
   1.4 still carry: the first two concern a lane that is silent but out of
   reset for about 8 ms or longer, the third a core reset inside a setup

@@ -254,7 +254,7 @@ before the first's. ``make gray-bus-report`` measures it on the routed layout
 at the slow corner, and ``make sync-mtbf-layout`` computes the table below
 from those figures and fails under 10\ :sup:`6` years for the block. The mean
 time between failures assumes every bit changes at its bound rate. The
-figures are from the final database of release 1.5's release run.
+figures are from the final database of release 1.6's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -265,25 +265,25 @@ figures are from the final database of release 1.5's release run.
      - MTBF, every bit (years)
    * - write pointers and drop counters into ``core_clk``, two stages
      - 36
-     - 6.494 ns (60 time constants)
-     - 10\ :sup:`11.7`
+     - 6.507 ns (60 time constants)
+     - 10\ :sup:`11.8`
    * - read pointers into the lane clocks, two stages
      - 20
-     - 15.221 ns
+     - 15.217 ns
      - 10\ :sup:`47`
    * - request into ``core_clk``, two stages
      - 1
-     - 6.548 ns
-     - 10\ :sup:`13.8`
+     - 6.562 ns
+     - 10\ :sup:`13.9`
    * - acknowledge into ``reg_clk``, two stages
      - 1
-     - 39.306 ns
+     - 39.316 ns
      - 10\ :sup:`146`
 
-On that layout the stages are 0.33 to 0.45 ns apart, with up to 0.39 ns of
-setup and at most 0.05 ns of skew against the resolution. The flush and
-reset synchronizers have at least 6.428 ns. The block as a whole fails about
-once in 5 x 10\ :sup:`11` years at the slow corner. The figure rests on one
+On that layout the stages are 0.33 to 0.44 ns apart, with up to 0.38 ns of
+setup and at most 0.06 ns of skew against the resolution. The flush and
+reset synchronizers have at least 6.442 ns. The block as a whole fails about
+once in 6 x 10\ :sup:`11` years at the slow corner (10\ :sup:`11.75`). The figure rests on one
 cell without layout parasitics, which raise the time constant. Up to 1.28
 times the simulated constant the block still reaches 10\ :sup:`6` years. A
 third stage would add a core cycle to every path of the table above and
@@ -411,6 +411,31 @@ Signals route on Metal1 to Metal5. The grid has Metal1 follow-pin rails,
 Metal5 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps that are the block's supply pins. TopMetal2
 belongs to the chip.
+
+An SRAM's own wire behind an input takes up to 82 of the antenna limit of
+200 (``A_ADDR[7]`` of the two-port macros, by the ratio that its abstract
+states), and ``check_antennas``, in the flow and at sign-off, does not
+count the metal and gates inside a macro. Nets into and out of the SRAMs
+can therefore break the rule in the GDS while it passes. The flow puts an
+antenna diode (``sg13g2_antennanp``) beside each SRAM input that logic, a port or a clock drives, in the row
+beyond the macro's halo facing the pin, and beside each gate that an SRAM
+output drives, before global routing. It does so again after each timing
+repair, for the pins and gates whose nets the repair split or added, where
+no diode on the net lies within 40 um (``protect_macro_pins`` in
+``flow/common.tcl``). Inputs that a tie cell holds get none: the tie cell's
+own diffusion is on the net, which reaches no farther than 50 um. The flow's
+``repair_antennas`` still repairs what ``check_antennas`` sees. Since
+``check_antennas`` passed gates that the strict check below found just over
+the limit, a stage after the third timing ECO round reads every pin's ratios from
+``check_antennas`` and puts a diode beside each gate or macro pin within 10%
+of a limit (``flow/antenna.tcl``), routes their nets again, and gives each
+gate still over a limit after that routing a diode of its own. A fourth
+timing ECO round follows, since those new routes can move hold slack, and
+it protects and repairs the nets that it routes again as the other rounds
+do. A last stage gives each gate that the fourth round left over a limit a
+diode beside it and routes its net again (``flow/antenna_last.tcl``). ``make antenna-strict`` judges the streamed layout with the SRAMs' own
+layout, every gate counted without a diode until the metal level that joins
+one.
 
 Spare cells
 -----------
@@ -560,7 +585,7 @@ synthesized netlist:
      - 1
      - 58
 
-The counts are those of release 1.5's release run, with the 35 spare
+The counts are those of release 1.6's sign-off run, with the 35 spare
 flip-flops in the chains of their clocks. Eleven ``core_clk`` chains would
 hold 650 flip-flops each, so the block has
 17 chains and 17 pairs of scan ports. The flow stitches them after global

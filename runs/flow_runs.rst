@@ -493,6 +493,28 @@ give the cause and the fix.
      - 0 (router), DRC deck clean
      - 1,293,800 (sign-off)
      - Release 1.5
+   * - Release 1.6, diodes at the SRAMs' pins, antenna stage, fourth ECO
+       round (development build, first full pass)
+     - 73cbdca (RTL of release 1.5)
+     - GDS and views; sign-off stopped after its first failures
+     - 0.171 (flow's final report)
+     - 0
+     - 0.058 slow, 0.051 fast (flow's final report)
+     - 0
+     - 16 port nets open (sign-off ``routing`` and ``lvs``)
+     - not read
+     - Antenna diodes at the SRAMs
+   * - Release 1.6, no ``repair_antennas`` in the margin step, last antenna
+       stage (sign-off run on the development build)
+     - 64c805f (RTL of release 1.5)
+     - GDS, views, full sign-off run and own checks (SIGNOFF PASS)
+     - 0.167 slow (sign-off)
+     - 0
+     - 0.050 fast (sign-off)
+     - 0
+     - 0 (router), DRC deck clean
+     - 1,301,370 (sign-off)
+     - Antenna diodes at the SRAMs
 
 The trial global route of the current placement used Metal2 to Metal5 with
 30% of each layer's capacity held back. It took 3.5 minutes on 4 threads::

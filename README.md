@@ -12,9 +12,8 @@ with eight SRAM macros, a 137.5 MHz core clock, four 62.5 MHz lane clocks, a
 
 ![Routed dmap](doc/images/layout.png)
 
-The picture shows the routed layout of release 1.5 (`make picture`, from
-the final database of the development run of dfcd39a, which the release
-run rebuilt byte for byte):
+The picture shows the routed layout of release 1.6 (`make picture`, from
+the final database of its sign-off run's build):
 macros in grey, standard cells shaded by density and coloured by unit (lane
 buffers red, merge orange, decode pale orange, weighting light blue, update
 engine blue, accumulator green, scorer purple, LLR output lilac, register
@@ -24,10 +23,44 @@ of a 7 x 5 grid). The empty band between codebook0 (the long macro right of
 centre) and the log table holds no rows, except a strip under the table,
 so that the scorer stays below the codebook.
 
+## Release 1.6
+
+Release 1.6 (commit 64c805f for its flow, run record
+`runs/antenna_macros.rst`) has release 1.5's RTL and a new layout with
+antenna diodes at the SRAMs. One `make signoff SIGNOFF_FLAGS=--record` on
+the development build of 64c805f, with `build/` under /var/cache and 8
+threads, ended
+
+    SIGNOFF PASS dmap: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check and self-test passed, 19 of the layout, the strict
+antenna check among them, and 10 of the RTL. This run was not made in a
+fresh clone, as release 1.5's was. The build's stages up to the clock tree
+were made by the flow of 309681a, and global routing, detailed routing and
+the three ECO rounds by that of 210c200; later commits change the ECO
+script only to add a fourth round, and add stages after it, so those stages
+would come out the same. The stages from the antenna stage on were
+made by the flow of 64c805f. No fresh-clone run of release 1.6 has been
+made.
+
+What release 1.6 changes against release 1.5, all in the flow:
+
+- A diode beside each SRAM input that logic, a port or a clock drives and
+  beside each gate that an SRAM output drives, before global routing and
+  again after each timing ECO round for the nets that the round split or
+  added (plan, Floorplan).
+- After the third ECO round, an antenna stage that gives each pin within
+  10% of a limit a diode and routes its net again; a fourth ECO round for
+  the timing that those routes move; and a last antenna stage for what the
+  fourth round leaves over a limit.
+- The strict antenna check of the GDS (`make antenna-strict`), which counts
+  the SRAMs' own metal and gates, runs among the own checks of
+  `make signoff`, and its self-test runs in `make test`.
+
 ## Release 1.5
 
-Release 1.5 (commit ecea607, run record `runs/release_1_5.rst`) is the
-signed-off release. One uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+Release 1.5 (commit ecea607, run record `runs/release_1_5.rst`) was the
+signed-off release before release 1.6. One uninterrupted `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of ecea607, with `build/` under /var/cache and 8 threads,
 ended
 
@@ -117,8 +150,8 @@ coverage runs in CI.
 
 ## Targets and results
 
-Figures from the release run of release 1.5 (`runs/release_1_5.rst`), the
-signed-off release.
+Figures from the sign-off run of release 1.6 (`runs/antenna_macros.rst`),
+the signed-off release, except where a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -129,23 +162,24 @@ signed-off release.
 | `lost_marker` at bench seeds 1 to 25 | LLRs equal the model | all 25 pass | `make lost-marker-seeds` |
 | Coverage, lines and branches | 90% | lines 99.88% (1,636 of 1,638), branches 98.93%, one exclusion with its reason | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one more proved equivalent by the command, one set aside), 19 of 20. The survivor in control logic (`symbol_scorer.sv`, bank A's word-0 read forced on) is proven equivalent at the scorer's outputs by `make scorer-equivalence`; the mutant of the log table's read enable that the command set aside is proven equivalent by `make log-table-equivalence`; the one set aside in control logic (`b_last_q` without reset) was set aside by the command's rule | sign-off `mutants`; both proofs run on the RTL of ecea607 after the release run |
-| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.232 ns | sign-off `slack` |
-| Hold slack, fast corner | 0 | 0.051 ns, shift mode included | sign-off `slack` |
-| SRAM input slew, slow corner | 0.595 ns | at most 0.512 ns | sign-off `electrical` |
-| Clock pin slew, typical corner | 150 ps | at most 81.5 ps | sign-off `clocks` |
-| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.574 ns, lanes at most 1.326 ns, reg 1.064 ns (slow) | `make clock-tree-report` |
-| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.468 ns slow, 0.293 ns fast; lanes at most 0.104 ns | same |
-| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers and drop counters at most 0.49 ns of delay and 0.09 ns of skew; request and acknowledge 0.88 and 1.75 ns; held address 0.304 ns and held write data 0.275 ns of skew at slow | `make gray-bus-report` |
-| Synchronizer stages, delay and setup from first to second stage | 1.2 ns (constraints), block MTBF at least 10^6 years at slow | 0.33 to 0.45 ns of delay and at most 0.39 ns of setup between the stages (at most 0.84 ns together), worst resolution time 6.428 ns on `core_clk`; block MTBF 10^11.7 years | `make gray-bus-report`, `make sync-mtbf-layout` |
+| Setup slack, slow corner, 5% OCV, 220 ps | 0 | 0.167 ns | sign-off `slack` |
+| Hold slack, fast corner | 0 | 0.050 ns, shift mode included (0.065 ns at slow) | sign-off `slack` |
+| SRAM input slew, slow corner | 0.595 ns | at most 0.552 ns | sign-off `electrical` |
+| Clock pin slew, typical corner | 150 ps | at most 101.3 ps | sign-off `clocks` |
+| Insertion delay, all sinks and macros | 2.7 ns on every clock | core 2.688 ns, lanes at most 1.353 ns, reg 1.050 ns (slow) | `make clock-tree-report` |
+| Clock skew, all sinks | core 0.6 ns, lanes 0.5 ns | core 0.526 ns slow, 0.350 ns fast; lanes at most 0.120 ns | same |
+| Gray pointers and handshake, delay and skew | 5.0 ns, 1.0 ns | Gray pointers and drop counters at most 0.50 ns of delay and 0.11 ns of skew; request and acknowledge 1.04 and 1.73 ns; held address 0.309 ns and held write data 0.281 ns of skew at slow | `make gray-bus-report` |
+| Synchronizer stages, delay and setup from first to second stage | 1.2 ns (constraints), block MTBF at least 10^6 years at slow | 0.33 to 0.44 ns of delay and at most 0.38 ns of setup between the stages (at most 0.83 ns together), worst resolution time 6.442 ns on `core_clk`; block MTBF 10^11.75 years | `make gray-bus-report`, `make sync-mtbf-layout` |
 | Timing models against flat timing | within 10 ps optimistic, 0.1 ns pessimistic | every arc within 2 ps at slow, typical and fast | `make model-check-views` |
-| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.108% on VDD (1.30 mV), 0.106% on VSS | sign-off `ir` |
+| Static IR drop at the chip's TopMetal2 feed points (100.8 um pitch) | 3% per rail | 0.100% on VDD (1.20 mV), 0.105% on VSS (1.27 mV) | sign-off `ir` |
 | Power at the workload | none | 106.4 mW at the typical corner | sign-off `power` |
-| Placed utilization | 50% starting | 50.5% starting, 59.7% final | `make utilization-check` |
+| Placed utilization | 50% starting | 50.5% starting, 60.0% final | `make utilization-check` |
 | Scan chains | about 600 flip-flops, one domain each | 17 chains: 12 of 595 or 596 on core_clk, 4 of 522 or 523 on the lane clocks, 58 on reg_clk, the 35 spare flip-flops included; every chain shifts a pattern through | `make scan-sim` |
-| Spare cells | about 1% of the logic cells | 490 in 35 clusters, one for each bin of 310 x 290 um; every standard cell within 350 um of one (farthest 319 um) | `make check-floorplan`, run on the release build after the release run |
+| Spare cells | about 1% of the logic cells | 490 in 35 clusters, one for each bin of 310 x 290 um; every standard cell within 350 um of one (farthest 319 um) | `make check-floorplan`, run on release 1.5's release build after its release run; release 1.6 has the same placement |
 | Four-state reset simulation | no control output unknown after reset | none unknown | `make four-state` |
 | TopMetal2 | empty | no shape | `make no-topmetal2` |
 | DRC, LVS | clean | DRC: no marker (density not checked by the command); LVS: every pin and port on its net (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| Antenna ratio in the GDS, the SRAMs' own metal and gates included, a diode counted from the level that joins it | 200 (the kit's rule Ant.b, the technology LEF's limit) | release 1.6: no gate over 200 (no marker; 1,139 s on 2 threads in its sign-off run). Not measured on release 1.5's GDS, which has no diodes at the SRAMs' pins | `make antenna-strict` |
 | Hand-off views equal the committed ones | equal | 6 of 6 | sign-off `rebuilt` |
 
 ## Required tools
@@ -173,7 +207,8 @@ equal a fresh run of the generator, runs `signoff run signoff/dmap.toml
 and its self-test, the proofs of the merge's window rule
 (`make merge-proofs`) and the register port's reset bench
 (`make reg-port-reset`) with their failure on release 1.4's merge and port,
-takes the flow from synthesis through global placement with the floorplan
+runs the strict antenna check on a small spoiled layout of the kit's cells
+(`make antenna-strict-selftest`), takes the flow from synthesis through global placement with the floorplan
 and scan-chain check and its failing self-test, and runs
 `signoff run --early` on the placed database. It ends with a line
 `N passed, N failed`.
@@ -181,7 +216,8 @@ and scan-chain check and its failing self-test, and runs
 `make signoff` is the release run. It builds the layout from a clean
 checkout to GDS (synthesis, floorplan with port buffers, scan, grid,
 placement with chain stitching, clock trees, global and detailed routing,
-three rounds of timing ECO, final database), writes the hand-off views
+three rounds of timing ECO, an antenna repair with a margin, a fourth
+timing ECO round, a last antenna repair, final database), writes the hand-off views
 (`make views`), and runs the sign-off command on 7 threads while the
 project's own checks of the layout and their self-tests run beside it
 (`scripts/own_checks.sh signoff`). The own checks of the RTL run beside the
@@ -191,8 +227,9 @@ merge and the register port's reset bench. The layout's checks include the
 long workload on the final netlist, the same workload at seeds 1 to 25 on
 the RTL and at the three worst of them on the final netlist, each seed's
 lane peaks against an ideal merge, the synchronizer stages and Gray buses,
-and the comparison of every timing-model arc with flat timing at three
-corners. Every stage runs on 8 threads (`NUM_CORES` is fixed in the
+the comparison of every timing-model arc with flat timing at three
+corners, and the strict antenna check of the GDS (`make antenna-strict`,
+which runs beside the others on 2 threads). Every stage runs on 8 threads (`NUM_CORES` is fixed in the
 Makefile, so a run repeats exactly), and the stage times go to
 `build/dmap/logs/stage_times.txt`. `make signoff SIGNOFF_FLAGS=--record`
 also renews `runs/signoff.csv`. After a final run, `make views-commit`
@@ -208,9 +245,12 @@ Other targets: `make place`, `make cases`, `make bench`,
 `make workload-long`, `make workload-long-netlist`, `make workload-seeds`,
 `make workload-seeds-netlist`, `make lost-marker-seeds`,
 `make lane-occupancy`, `make model-check-views`, `make sync-mtbf`,
+`make antenna-strict`, `make antenna-strict-selftest`,
 `make picture`, `make congestion-map`, `make own-checks` and
 `make own-checks-selftest`. The flow's timing ECO stage is
-`make timing-eco`. Build results go to `build/`, which is not committed.
+`make timing-eco`, its antenna repair with a margin `make antenna`,
+the fourth ECO round after it `make eco-after-antenna`, and the last
+antenna repair `make antenna-last`. Build results go to `build/`, which is not committed.
 
 The functional ECO of rows D8 to D10 on release 1.4's layout, which
 release 1.5 replaced by a new layout, is kept in `eco/` with
@@ -256,8 +296,9 @@ run as committed at commit d29dfc5, whose Makefile has their targets.
   measured on the layout (`make sync-mtbf-layout`).
 - The timing models cover the functional mode only, and their clock-tree
   paths are not compared with flat timing.
-- The bench runs take about 47 s in all, over the 40 s that the sign-off
-  command advises for its gate-level and mutant runs.
+- The bench runs took 55 s in all in release 1.6's sign-off run (47 s in
+  release 1.5's), over the 40 s that the sign-off command advises for its
+  gate-level and mutant runs.
 - No bench run reaches lines 147 and 148 of `rtl/reg_port.sv`, where the
   acknowledge phase ends because a core reset stopped the core after the
   master lowered `reg_req` (row D10); line coverage is 99.88%.
@@ -284,6 +325,38 @@ run as committed at commit d29dfc5, whose Makefile has their targets.
   netlist, the first development run stood at -3.35 ns after global
   routing (`runs/release_1_5.rst`). 174 nets still cross codebook0 under
   the hit-count RAM.
+- The sign-off command's `antenna` check runs `check_antennas`, which sees
+  of an SRAM only its abstract: not the metal and gates inside it, so a net
+  into an SRAM can break the kit's antenna rule in the GDS while the check
+  passes, and `check_antennas` also passed nets that the strict deck found
+  at 200.0 to 201.2 against 200 (`runs/antenna_macros.rst`). The own check
+  `make antenna-strict` stands in for that part: a copy of the kit's deck,
+  made at run time, in which a diode or driver protects a gate only from
+  the metal level that joins it, run on the whole GDS. It takes about
+  25 minutes on 2 threads. A gate that only the metal rule flags, at a
+  ratio up to 220, stands and is listed as over the limit of 200; any other
+  marker fails. `signoff/pending` has no row for it, since the command's
+  own check passes and a row under which nothing fails must go.
+- The flow's antenna margin is taken from `check_antennas`, which reads
+  lower ratios than the strict deck; nets that a later stage routes again
+  are not measured again for the margin, only against the limit.
+- `repair_antennas` run between an incremental global route and detailed
+  routing lost the ports of port nets routed again (16 opens in one
+  development run), so the antenna stages run it only where no port net
+  is routed again. The fourth ECO round's repair after detailed routing
+  left a long Metal2 run over the limit, which the last antenna stage
+  fixes. Both antenna stages carry the same loop of diode, legalization
+  and new route (`flow/antenna.tcl`, `flow/antenna_last.tcl`), not yet
+  folded into one procedure.
+- SRAM inputs held by a tie cell (1,602) get no diode of their own; the
+  tie cell's diffusion is on the net, at most 50 um away, and the strict
+  check judges them with the rest. Diodes that legalizing moved away from
+  their pins stay in the layout when a later pass adds one nearer, so the
+  SRAMs' pins carry more diodes than pins.
+- The `core_clk` tree's latest arrival at the slow corner is 2.688 ns
+  against the 2.7 ns insertion limit in release 1.6 (`make
+  clock-tree-report`), 0.114 ns later than release 1.5's 2.574 ns; the
+  cause was not traced.
 - The register port's new copy of `core_running` is one flip-flop, which
   settles for a whole `reg_clk` cycle, not a two-stage synchronizer (row E8).
 
@@ -294,10 +367,18 @@ Closed: specification, reference model, RTL at full size with release
 long sustained workload at seeds 1 to 25, coverage and mutant scores,
 constraints of both modes with the synchronizer bound, the flow from
 synthesis to GDS with spare cells and the timing ECO as stages of
-`make signoff`, repeating exactly from a clean checkout, the own checks with
+`make signoff` (shown to repeat exactly from a clean checkout for release
+1.5's flow, not yet for release 1.6's), the own checks with
 their self-tests, the hand-off views with models that match flat timing,
-and the integration notes. Release 1.5 is signed off (`SIGNOFF PASS`,
+and the integration notes. Release 1.6 is signed off (`SIGNOFF PASS`,
 `signoff/pending` empty).
 
-Missed: the size of about 32,000 instances (51,696 cells in release 1.5's
-release run).
+Antenna protection at the SRAMs (run record `runs/antenna_macros.rst`):
+the flow puts a diode beside each SRAM input that logic, a port or a clock
+drives and beside each gate that an SRAM output drives, and the strict
+antenna check found no gate over the limit in release 1.6's GDS. Release
+1.6's sign-off run ran on a development build, not a fresh clone, and
+`signoff run --release` has not been run on it.
+
+Missed: the size of about 32,000 instances (51,696 cells in release 1.6's
+sign-off run).
